@@ -138,19 +138,23 @@ below shows the usual case without that wait.
 Step                                Cycles       Verdict at, AES-128 / 256
 =================================== ============ ============================
 sample select and load              1            L+1
-header protection AES               20 / 28      L+21 / L+29
-unmask first byte and number        1            L+22 / L+30
-number expansion                    2            L+24 / L+32
-window check                        2            L+26 / L+34
-verdict word accepted by the lane   2            L+28 / L+36
+header protection AES               21 / 29      L+22 / L+30
+unmask first byte and number        1            L+23 / L+31
+number expansion                    2            L+25 / L+33
+window check                        2            L+27 / L+35
+verdict word accepted by the lane   2            L+29 / L+37
 =================================== ============ ============================
 
-The limits are 33 and 41 cycles, so the worst case (L+29 and L+37) keeps 4
-cycles of margin. An assertion in ``rxdec_top`` checks every verdict against
-the limits. The parser holds ``in_tready`` low before a beat that would
-complete a sample while the header AES is busy, so the count never includes a
-wait for the engine. The AES engine takes 21 or 29 cycles a packet, inside the
-32-cycle acceptance interval.
+The header AES spends its first cycle loading the block and the key, so
+that no S-box follows the flow memory or the start pulse, and then two
+cycles on each round. The limits are 33 and 41 cycles, so the worst case
+(L+30 and L+38) keeps 3 cycles of margin. An assertion in ``rxdec_top``
+checks every verdict against the limits. The parser holds ``in_tready`` low
+before a beat that would complete a sample while the header AES is busy, so
+the count never includes a wait for the engine. The next sample is loaded in
+the cycle that the engine finishes at the earliest, so the engine starts at
+most once in 23 cycles (AES-128) or 31 cycles (AES-256), inside the 32-cycle
+acceptance interval.
 
 The replay state is committed only at the merge, in arrival order, after a
 good tag. A commit is a read, shift and write of the number row and the

@@ -5,6 +5,7 @@
 module rxdec_axil (
   input  logic         ctl_clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         s_axil_aresetn,
   output logic         slave_in_reset,
 
@@ -76,11 +77,16 @@ module rxdec_axil (
   localparam logic [1:0]  RESP_OKAY    = 2'd0;
   localparam logic [1:0]  RESP_SLVERR  = 2'd2;
 
-  // The slave samples the rst_n port itself, so that it is in reset from the
-  // first control edge that sees rst_n low and no later edge takes a transfer.
+  // Only the five ready and valid registers sample the rst_n port, so that
+  // they drop at the first control edge that sees rst_n low. The rest of the
+  // slave takes the registered copy, one core cycle later, to keep the port's
+  // half-cycle budget off a wide fanout. A transfer taken inside that cycle
+  // is cleared with the rest of the slave at the next control edge.
+  logic handshake_reset;
   logic reset;
 
-  assign reset = !rst_n || !s_axil_aresetn;
+  assign handshake_reset = !rst_n || !s_axil_aresetn;
+  assign reset           = !port_rst_n || !s_axil_aresetn;
 
   // The install control reads this register instead of s_axil_aresetn,
   // because the port's 890 ps input delay leaves no time for a clk path.
@@ -134,33 +140,34 @@ module rxdec_axil (
 
   always_ff @(posedge ctl_clk) begin
     if (reset) begin
-      aw_held   <= 1'b0;
-      w_held    <= 1'b0;
+      aw_held <= 1'b0;
+      w_held  <= 1'b0;
+    end else begin
+      aw_held <= aw_held_next;
+      w_held  <= w_held_next;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (handshake_reset) begin
       awready_q <= 1'b0;
       wready_q  <= 1'b0;
       bvalid_q  <= 1'b0;
     end else begin
-      aw_held   <= aw_held_next;
-      w_held    <= w_held_next;
       awready_q <= !aw_held_next && !bvalid_next;
       wready_q  <= !w_held_next && !bvalid_next;
       bvalid_q  <= bvalid_next;
     end
   end
 
+  // Held address and data, qualified by aw_held and w_held
   always_ff @(posedge ctl_clk) begin
-    if (reset) begin
-      write_word   <= '0;
-      write_data   <= '0;
-      write_strobe <= '0;
-    end else begin
-      if (aw_take) begin
-        write_word <= s_axil_awaddr[11:2];
-      end
-      if (w_take) begin
-        write_data   <= s_axil_wdata;
-        write_strobe <= s_axil_wstrb;
-      end
+    if (aw_take) begin
+      write_word <= s_axil_awaddr[11:2];
+    end
+    if (w_take) begin
+      write_data   <= s_axil_wdata;
+      write_strobe <= s_axil_wstrb;
     end
   end
 
@@ -190,16 +197,14 @@ module rxdec_axil (
   endfunction
 
   always_ff @(posedge ctl_clk) begin
-    if (reset) begin
-      s_axil_bresp <= RESP_OKAY;
-    end else if (write_fire) begin
+    if (write_fire) begin
       s_axil_bresp <= command_refused ? RESP_SLVERR : RESP_OKAY;
     end
   end
 
   // The staging clears one control edge into a reset, from a register, so
-  // that rst_n drives only the handshake flops and not a thousand staging
-  // flops within half a core cycle. Both resets last longer than that edge.
+  // that s_axil_aresetn does not reach a thousand staging flops within its
+  // input budget. Both resets last longer than that edge.
   logic staging_reset;
 
   always_ff @(posedge ctl_clk) begin
@@ -255,19 +260,25 @@ module rxdec_axil (
 
   // Bytes without a strobe count as zero, so bit 31 needs wstrb[3] and the
   // flow index needs wstrb[0].
+  logic command_take;
+
+  assign command_take = write_fire && command_write && !install_busy && write_strobe[3] && write_data[31];
+
   always_ff @(posedge ctl_clk) begin
     if (reset) begin
-      cmd_req    <= 1'b0;
-      cmd_remove <= 1'b0;
-      cmd_flow   <= '0;
-    end else if (write_fire && command_write && !install_busy) begin
-      if (write_strobe[3] && write_data[31]) begin
-        cmd_req    <= 1'b1;
-        cmd_remove <= write_word == ADDR_REMOVE;
-        cmd_flow   <= write_strobe[0] ? write_data[7:0] : 8'h00;
-      end
+      cmd_req <= 1'b0;
+    end else if (command_take) begin
+      cmd_req <= 1'b1;
     end else if (cmd_busy) begin
       cmd_req <= 1'b0;
+    end
+  end
+
+  // The core reads the command only while cmd_req is high
+  always_ff @(posedge ctl_clk) begin
+    if (command_take) begin
+      cmd_remove <= write_word == ADDR_REMOVE;
+      cmd_flow   <= write_strobe[0] ? write_data[7:0] : 8'h00;
     end
   end
 
@@ -288,16 +299,24 @@ module rxdec_axil (
   always_ff @(posedge ctl_clk) begin
     if (reset) begin
       read_pending <= 1'b0;
-      arready_q    <= 1'b0;
-      rvalid_q     <= 1'b0;
-      read_word    <= '0;
     end else begin
       read_pending <= read_pending_next;
-      arready_q    <= !read_pending_next && !rvalid_next;
-      rvalid_q     <= rvalid_next;
-      if (ar_take) begin
-        read_word <= s_axil_araddr[11:2];
-      end
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (handshake_reset) begin
+      arready_q <= 1'b0;
+      rvalid_q  <= 1'b0;
+    end else begin
+      arready_q <= !read_pending_next && !rvalid_next;
+      rvalid_q  <= rvalid_next;
+    end
+  end
+
+  always_ff @(posedge ctl_clk) begin
+    if (ar_take) begin
+      read_word <= s_axil_araddr[11:2];
     end
   end
 
@@ -333,10 +352,9 @@ module rxdec_axil (
     end
   end
 
+  // Read data is qualified by rvalid, so it keeps no reset
   always_ff @(posedge ctl_clk) begin
-    if (reset) begin
-      s_axil_rdata <= '0;
-    end else if (read_pending) begin
+    if (read_pending) begin
       s_axil_rdata <= read_value;
     end
   end

@@ -69,17 +69,17 @@ module rxdec_hp_aes (
   // S-boxes
   // ---------------------------------------------------------------------------
 
-  logic [127:0] start_state;
   logic [63:0]  data_sbox_in;
   logic [63:0]  data_sbox_out;
   logic [31:0]  key_word;
   logic [31:0]  key_sbox_in;
   logic [31:0]  key_sbox_out;
 
-  assign start_state  = block_in ^ key[127:0];
-  assign data_sbox_in = start ? start_state[63:0] : (phase_b ? state[127:64] : state[63:0]);
-  assign key_word     = start ? key[127:96] : round_key[127:96];
-  assign key_sbox_in  = (start | rcon_step) ? {key_word[7:0], key_word[31:8]} : key_word;
+  // The first half of each round rotates the state by 64 bits, so the data
+  // S-boxes always read state[63:0] and no half select lies in the round.
+  assign data_sbox_in = state[63:0];
+  assign key_word     = round_key[127:96];
+  assign key_sbox_in  = rcon_step ? {key_word[7:0], key_word[31:8]} : key_word;
 
   for (genvar i = 0; i < 8; i++) begin : g_data_sbox
     aes_sbox u_sbox (
@@ -103,8 +103,8 @@ module rxdec_hp_aes (
   logic [31:0]  key_mix;
   logic [127:0] next_key;
 
-  assign key_base = start ? key[127:0] : (suite256 ? prev_key : round_key);
-  assign key_mix  = key_sbox_out ^ {24'd0, (start ? 8'h01 : (rcon_step ? rcon : 8'h00))};
+  assign key_base = suite256 ? prev_key : round_key;
+  assign key_mix  = key_sbox_out ^ {24'd0, (rcon_step ? rcon : 8'h00)};
 
   logic [31:0]  word0;
   logic [31:0]  word1;
@@ -160,10 +160,10 @@ module rxdec_hp_aes (
       done <= running & phase_b & last_round;
       if (start) begin
         running  <= 1'b1;
-        phase_b  <= 1'b1;
+        phase_b  <= 1'b0;
         round    <= 4'd1;
         suite256 <= aes256;
-        rcon     <= aes256 ? 8'h01 : 8'h02;
+        rcon     <= 8'h01;
       end else if (running) begin
         phase_b <= ~phase_b;
         if (phase_b) begin
@@ -179,16 +179,19 @@ module rxdec_hp_aes (
     end
   end
 
+  // Start only loads the registers, so the key row and the start pulse
+  // reach no S-box in that cycle. AES-128 makes round key 1 in the first
+  // half round like every later one.
   always_ff @(posedge clk) begin
     if (start) begin
-      state     <= start_state;
-      sub_low   <= data_sbox_out;
-      round_key <= aes256 ? key[255:128] : next_key;
+      state     <= block_in ^ key[127:0];
+      round_key <= aes256 ? key[255:128] : key[127:0];
       prev_key  <= key[127:0];
     end else if (running) begin
       if (phase_b) begin
         state <= round_out;
       end else begin
+        state   <= {state[63:0], state[127:64]};
         sub_low <= data_sbox_out;
       end
       if (key_step) begin

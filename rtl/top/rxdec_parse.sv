@@ -358,14 +358,22 @@ module rxdec_parse (
     end
   end
 
-  // DTLS length field, read from the first 32 header bytes
-  logic [255:0] head_view;
+  // DTLS length field
+  // The two bytes are picked from the window at the cursor offset plus the
+  // field position, not from the shifted chunk, so one byte select lies
+  // between the buffer and seg_left. In Head1 the chunk starts at header
+  // byte 16, and a field at byte 15 takes its first byte from hbuf.
   logic [4:0]   length_at;
+  logic [4:0]   length_index;
+  logic [7:0]   length_high;
+  logic [7:0]   length_low;
   logic [15:0]  record_length;
 
-  assign head_view     = (cstate == Head1) ? {chunk, hbuf[127:0]} : {128'd0, chunk};
   assign length_at     = (cstate == Head1) ? (pkt_align[4:0] - 5'd2) : (align_point[4:0] - 5'd2);
-  assign record_length = {head_view[8*length_at +: 8], head_view[8*(length_at + 5'd1) +: 8]};
+  assign length_index  = {1'b0, offset} + length_at - ((cstate == Head1) ? 5'd16 : 5'd0);
+  assign length_high   = ((cstate == Head1) && (length_at == 5'd15)) ? hbuf[127:120] : window[8*length_index +: 8];
+  assign length_low    = window[8*(length_index + 5'd1) +: 8];
+  assign record_length = {length_high, length_low};
 
   // ---------------------------------------------------------------------------
   // Payload chunk
@@ -389,13 +397,30 @@ module rxdec_parse (
   // second beat.
   assign sample_ahead = 128'(window >> {({1'b0, offset} + 5'd4), 3'b000});
 
-  assign need         = (seg_known && seg_left < 17'd16) ? seg_left[4:0] : 5'd16;
-  assign take         = (window_bytes < {1'b0, need}) ? window_bytes[4:0] : need;
-  assign window_ready = w0_valid & ((window_bytes >= {1'b0, need}) | end_in_window);
+  // take is the smaller of window_bytes and need. The decisions below
+  // compare both against their bounds in parallel instead of waiting for
+  // take, because they feed the step and pop of the cursor.
+  logic         need_full;
+  logic         seg_short;
+  logic         window_covers;
+  logic         take_full;
+  logic         take_nonzero;
+  logic         take_whole_window;
+
+  assign need_full         = ~(seg_known & (seg_left < 17'd16));
+  assign seg_short         = seg_known & (seg_left <= 17'd16);
+  assign need              = need_full ? 5'd16 : seg_left[4:0];
+  assign window_covers     = (window_bytes >= {1'b0, need});
+  assign take              = window_covers ? need : window_bytes[4:0];
+  assign take_full         = need_full & (window_bytes >= 6'd16);
+  assign take_nonzero      = (window_bytes != 6'd0) & (need != 5'd0);
+  assign take_whole_window = (window_bytes <= {1'b0, need});
+
+  assign window_ready = w0_valid & (window_covers | end_in_window);
   assign empty_packet = dgram_ended | (seg_known & (seg_left == 17'd0));
   assign last_chunk   = empty_packet
-                      | (seg_known & ({12'd0, take} == seg_left))
-                      | (end_in_window & ({1'b0, take} == window_bytes));
+                      | (seg_short & (window_bytes >= seg_left[5:0]))
+                      | (end_in_window & take_whole_window);
   assign chunk_trunc  = seg_known & ({12'd0, (empty_packet ? 5'd0 : take)} != seg_left);
   assign bad_word     = pkt_bad | ~(sampled | sample_now);
 
@@ -405,15 +430,15 @@ module rxdec_parse (
     sample_hi    = 1'b0;
     if (!pkt_bad && !sampled && !empty_packet) begin
       if (cfg_dtls) begin
-        sample_now   = (chunk_index == 2'd0) & (take == 5'd16);
+        sample_now   = (chunk_index == 2'd0) & take_full;
         sample_bytes = chunk;
         sample_hi    = (offset != 4'd0);
       end else if (chunk_index == 2'd0) begin
-        sample_now   = (take == 5'd16) & (offset <= 4'd12) & (window_bytes >= 6'd20);
+        sample_now   = take_full & (offset <= 4'd12) & (window_bytes >= 6'd20);
         sample_bytes = sample_ahead;
         sample_hi    = 1'b1;
       end else begin
-        sample_now   = (chunk_index == 2'd1) & p0_full & (take >= 5'd4);
+        sample_now   = (chunk_index == 2'd1) & p0_full & (window_bytes >= 6'd4) & (need >= 5'd4);
         sample_bytes = {chunk[31:0], sample_low};
         sample_hi    = (offset >= 4'd13);
       end
@@ -524,34 +549,70 @@ module rxdec_parse (
   assign start_take = (window_bytes < 6'd16) ? window_bytes : 6'd16;
   assign cid_bad    = (cfg_cidlen > 5'd20);
 
+  // Header steps
+  logic [4:0]   start_consume;
+  logic         start_short;
+  logic [4:0]   head1_consume;
+  logic         head1_short;
+
+  always_comb begin
+    start_consume = 5'd0;
+    start_short   = 1'b0;
+    if (!dgram_seen || !first_ok || cid_bad) begin
+      start_consume = 5'd0;
+    end else if (align_point > 6'd16) begin
+      start_consume = start_take[4:0];
+      start_short   = (start_take != 6'd16);
+    end else begin
+      start_consume = (start_take < align_point) ? start_take[4:0] : align_point[4:0];
+      start_short   = (start_take < align_point);
+    end
+    head1_consume = (start_take < (pkt_align - 6'd16)) ? start_take[4:0] : 5'(pkt_align - 6'd16);
+    head1_short   = (start_take < (pkt_align - 6'd16));
+  end
+
   always_comb begin
     consume    = 5'd0;
     head_short = 1'b0;
     if (step_start) begin
-      if (!dgram_seen || !first_ok || cid_bad) begin
-        consume = 5'd0;
-      end else if (align_point > 6'd16) begin
-        consume    = start_take[4:0];
-        head_short = (start_take != 6'd16);
-      end else begin
-        consume    = (start_take < align_point) ? start_take[4:0] : align_point[4:0];
-        head_short = (start_take < align_point);
-      end
+      consume    = start_consume;
+      head_short = start_short;
     end else if (step_head1) begin
-      consume    = (start_take < (pkt_align - 6'd16)) ? start_take[4:0] : 5'(pkt_align - 6'd16);
-      head_short = (start_take < (pkt_align - 6'd16));
+      consume    = head1_consume;
+      head_short = head1_short;
     end else if (step_pay && !empty_packet) begin
       consume = take;
     end
   end
 
   assign offset_sum = {1'b0, offset} + consume;
-  // A chunk that ends the datagram inside the second beat retires both
-  // beats at once.
-  assign pop        = w0_valid & (consume != 5'd0) & (consume >= w0_left);
-  assign pop2       = pop & ~head_last[0] & w1_valid & head_last[1]
-                    & ({1'b0, consume} == window_bytes);
-  assign pop_last   = pop & (head_last[0] | pop2);
+
+  // Pops
+  // Each step's pop is decided from its own byte count, and the late step
+  // only picks one. A payload chunk pops the first beat when both window_bytes
+  // and need reach w0_left. A chunk that ends the datagram inside the second
+  // beat retires both beats at once.
+  logic         start_pop;
+  logic         head1_pop;
+  logic         pay_pop;
+  logic         start_pop2;
+  logic         head1_pop2;
+  logic         pop2_ready;
+
+  assign start_pop  = (start_consume != 5'd0) & (start_consume >= w0_left);
+  assign head1_pop  = (head1_consume != 5'd0) & (head1_consume >= w0_left);
+  assign pay_pop    = take_nonzero & (need >= w0_left) & (window_bytes >= {1'b0, w0_left});
+  assign start_pop2 = ({1'b0, start_consume} == window_bytes);
+  assign head1_pop2 = ({1'b0, head1_consume} == window_bytes);
+  assign pop2_ready = ~head_last[0] & w1_valid & head_last[1];
+
+  assign pop      = w0_valid & ((step_start & start_pop)
+                               | (step_head1 & head1_pop)
+                               | (step_pay & ~empty_packet & pay_pop));
+  assign pop2     = pop & pop2_ready & ((step_start & start_pop2)
+                                      | (step_head1 & head1_pop2)
+                                      | (step_pay & take_whole_window));
+  assign pop_last = pop & (head_last[0] | pop2);
 
   // Position sums
   // The upper bits are incremented from registers in parallel with the
@@ -701,7 +762,7 @@ module rxdec_parse (
               chunk_index <= chunk_index + 2'd1;
             end
             if (chunk_index == 2'd0) begin
-              p0_full <= (take == 5'd16);
+              p0_full <= take_full;
             end
             if (sample_now) begin
               sampled <= 1'b1;

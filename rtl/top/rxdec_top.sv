@@ -221,6 +221,7 @@ module rxdec_top (
   rxdec_axil u_axil (
     .ctl_clk        (ctl_clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .s_axil_aresetn (s_axil_aresetn),
     .slave_in_reset (slave_in_reset),
     .s_axil_awvalid (s_axil_awvalid),

@@ -112,22 +112,22 @@ module tb_rxdec_hp_aes;
 
     // FIPS-197, Appendix C.1 (AES-128) and C.3 (AES-256)
     run_block("FIPS-197 C.1 AES-128", 1'b0, wire_order(Fips128Key, 16), wire_order(FipsPlain, 16),
-              wire_order(256'h69c4e0d86a7b0430d8cdb78070b4c55a, 16), 16, 20);
+              wire_order(256'h69c4e0d86a7b0430d8cdb78070b4c55a, 16), 16, 21);
     run_block("FIPS-197 C.3 AES-256", 1'b1, wire_order(Fips256Key, 32), wire_order(FipsPlain, 16),
-              wire_order(256'h8ea2b7ca516745bfeafc49904b496089, 16), 16, 28);
+              wire_order(256'h8ea2b7ca516745bfeafc49904b496089, 16), 16, 29);
 
     // RFC 9001, Appendix A.2 (client Initial) and A.3 (server Initial):
     // header protection key, sample and the five mask bytes
     run_block("RFC 9001 A.2 mask", 1'b0, wire_order(256'h9f50449e04a0e810283a1e9933adedd2, 16),
               wire_order(256'hd1b1c98dd7689fb8ec11d242b123dc9b, 16),
-              wire_order(256'h437b9aec36, 5), 5, 20);
+              wire_order(256'h437b9aec36, 5), 5, 21);
     run_block("RFC 9001 A.3 mask", 1'b0, wire_order(256'hc206b8d9b9f0f37644430b490eeaa314, 16),
               wire_order(256'h2cd0991cd25b0aac406a5816b6394100, 16),
-              wire_order(256'h2ec0d8356a, 5), 5, 20);
+              wire_order(256'h2ec0d8356a, 5), 5, 21);
 
     // Back to back, AES-256 after AES-128, to catch state left from the last block
     run_block("FIPS-197 C.1 again", 1'b0, wire_order(Fips128Key, 16), wire_order(FipsPlain, 16),
-              wire_order(256'h69c4e0d86a7b0430d8cdb78070b4c55a, 16), 16, 20);
+              wire_order(256'h69c4e0d86a7b0430d8cdb78070b4c55a, 16), 16, 21);
 
     if (errors == 0) begin
       $display("PASS tb_rxdec_hp_aes (%0d checks)", checks);
