@@ -149,8 +149,33 @@ ci:
 # -----------------------------------------------------------------------------
 
 # The top's levels check reads the lane's own run, so the lane goes first.
-signoff: synth-lane synth-top
-	$(MAKE) lane-final
-	$(SIGNOFF) run signoff/rxdec_lane.toml -j $(THREADS)
+# Every step runs even after one has failed, so that a single run lists every
+# open item, and the last line counts them.
+SIGNOFF_STEPS := signoff-lane signoff-top \
+                 check-floorplan check-floorplan-top check-slvt check-slvt-top \
+                 check-utilization-lane check-scan-shift check-scan-shift-top \
+                 check-four-state check-four-state-netlist \
+                 check-flat-timing check-idle-power check-ir-combined
+
+.PHONY: signoff-lane signoff-top
+
+signoff-lane: synth-lane
+	$(MAKE) lane-final lane-views
+	$(SIGNOFF) run signoff/rxdec_lane.toml -j $(THREADS) --out build/signoff/rxdec_lane
+
+signoff-top: synth-top
 	$(MAKE) top-final
-	$(SIGNOFF) run signoff/rxdec_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/rxdec_top.toml -j $(THREADS) --out build/signoff/rxdec_top
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "signoff: $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

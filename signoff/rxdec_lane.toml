@@ -5,14 +5,18 @@
 include = "signoff/rxdec_lane.limits.toml"
 design  = "designs/rxdec_lane.json"
 
+# The lane's build folder
+[vars]
+lane = "build/rxdec_lane"
+
 # -----------------------------------------------------------------------------
 # Build products
 # -----------------------------------------------------------------------------
 
 [files]
-synth = "build/rxdec_lane/synth/rxdec_lane.v"
-odb   = "build/rxdec_lane/6_final.odb"
-gds   = "build/rxdec_lane/6_final.gds"
+synth = "$lane/synth/rxdec_lane.v"
+odb   = "$lane/6_final.odb"
+gds   = "$lane/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros

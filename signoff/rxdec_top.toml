@@ -6,14 +6,19 @@ include  = "signoff/rxdec_top.limits.toml"
 design   = "designs/rxdec_top.json"
 patience = 3
 
+# The top's build, and the lane's, whose views and layout the top reads
+[vars]
+top  = "build/rxdec_top"
+lane = "build/rxdec_lane"
+
 # -----------------------------------------------------------------------------
 # Build products
 # -----------------------------------------------------------------------------
 
 [files]
-synth = "build/rxdec_top/synth/rxdec_top.v"
-odb   = "build/rxdec_top/6_final.odb"
-gds   = "build/rxdec_top/6_final.gds"
+synth = "$top/synth/rxdec_top.v"
+odb   = "$top/6_final.odb"
+gds   = "$top/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -39,9 +44,9 @@ model = ["sim/sram/fakeram_256x128.sv"]
 
 [[macro]]
 name = "rxdec_lane"
-lef  = "build/rxdec_lane/rxdec_lane.lef"
-gds  = "build/rxdec_lane/6_final.gds"
-lib  = { slow = "build/rxdec_lane/rxdec_lane_SS.lib", typical = "build/rxdec_lane/rxdec_lane_TT.lib", fast = "build/rxdec_lane/rxdec_lane_FF.lib" }
+lef  = "$lane/rxdec_lane.lef"
+gds  = "$lane/6_final.gds"
+lib  = { slow = "$lane/rxdec_lane_SS.lib", typical = "$lane/rxdec_lane_TT.lib", fast = "$lane/rxdec_lane_FF.lib" }
 
 # -----------------------------------------------------------------------------
 # Modes

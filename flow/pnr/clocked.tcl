@@ -13,14 +13,22 @@ source $::env(PNR_DIR)/setup.tcl
 # built tree the clock gates see their clock about 90 ps ahead of the
 # registers, so SE setup at the gates fails by some 250 ps on paths that no
 # sign-off mode has. Setup from scan_en gets a second cycle here, and its
-# hold check stays on the launch edge.
-proc relax_scan_enable {} {
-  set enable [get_ports -quiet scan_en]
-  if {![llength $enable]} {
-    return
+# hold check stays on the launch edge. test_mode is held at one value in
+# every mode, and at the top it reaches the lanes' clock gates, which are
+# clocked near the root, so it is treated the same way. Neither reaches a
+# ctl_clk register in a sign-off mode, since ctl_clk is replaced by clk in
+# shift and both are 0 in func, so those paths are left out of the flow.
+proc relax_test_inputs {} {
+  foreach name {scan_en test_mode} {
+    set port [get_ports -quiet $name]
+    if {![llength $port]} continue
+    set_multicycle_path -setup 2 -from $port
+    set_multicycle_path -hold  1 -from $port
+    set control [get_clocks -quiet ctl_clk]
+    if {[llength $control]} {
+      set_false_path -from $port -to $control
+    }
   }
-  set_multicycle_path -setup 2 -from $enable
-  set_multicycle_path -hold  1 -from $enable
 }
 
 # -----------------------------------------------------------------------------
@@ -33,7 +41,7 @@ proc load_clocked_stage {name} {
   set ::clock_tree_built 1
   load_stage $name
   set_propagated_clock [all_clocks]
-  relax_scan_enable
+  relax_test_inputs
 }
 
 # -----------------------------------------------------------------------------

@@ -98,8 +98,8 @@ TOP_NETLIST   ?= $(TOP_OUT)/synth/rxdec_top.v
 TOP_SDC       ?= constraints/rxdec_top_flow.sdc
 TOP_FUNC_SDC  ?= constraints/rxdec_top_func.sdc
 TOP_LANE_LEF  ?= $(LANE_OUT)/rxdec_lane.lef
-TOP_LANE_SLOW ?=
-TOP_LANE_FAST ?=
+TOP_LANE_SLOW ?= $(LANE_OUT)/rxdec_lane_SS.lib
+TOP_LANE_FAST ?= $(LANE_OUT)/rxdec_lane_FF.lib
 
 $(TOP_OUT)/%.odb: export PNR_OUT             = $(TOP_OUT)
 $(TOP_OUT)/%.odb: export PNR_NETLIST         = $(TOP_NETLIST)
@@ -128,7 +128,7 @@ $(TOP_OUT)/2_3_pdn.odb: $(TOP_OUT)/2_2_tapcell.odb pnr-force
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_3_pdn.odb pnr-force
 	$(call pnr_stage,scan_swap.tcl)
 
-$(TOP_OUT)/3_1_global_place.odb: $(TOP_OUT)/2_floorplan.odb pnr-force
+$(TOP_OUT)/3_1_global_place.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_LANE_SLOW) $(TOP_LANE_FAST) pnr-force
 	$(call pnr_stage,global_place.tcl)
 
 $(TOP_OUT)/3_2_scan_stitch.odb: $(TOP_OUT)/3_1_global_place.odb pnr-force

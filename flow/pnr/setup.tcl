@@ -112,11 +112,54 @@ proc load_stage {name} {
   apply_settings
   set_routing_layers -signal M2-$::env(PNR_TOP_LAYER) -clock M4-$::env(PNR_TOP_LAYER)
   read_sdc $::env(PNR_SDC)
+  model_block_clocks
 
   # A flow limit, not a sign-off one. Without it the placer's buffering
   # strung scan_en to 4,000 SE pins as one chain of more than 30 buffers,
   # 2.2 ns long, and with it the repairs build a tree.
   set_max_fanout 24 [current_design]
+}
+
+# A block's insertion is read from its slow view, as the mean of the rising
+# min and max clock tree paths.
+proc block_insertion {} {
+  set total 0.0
+  set count 0
+  foreach view $::env(PNR_BLOCK_SLOW_LIBS) {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+      if {[regexp $pattern $text match value]} {
+        set total [expr {$total + $value}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no clock tree path in the block views: $::env(PNR_BLOCK_SLOW_LIBS)"
+  }
+  return [expr {$total / $count}]
+}
+
+# Before the tree, clocks are ideal, while a block's view counts its own
+# insertion into every arc. The tree hangs each block's gate early by that
+# insertion (cts.tcl), so its clock pin is given that much negative latency
+# here, and paths into and out of the block are timed as they will be.
+proc model_block_clocks {} {
+  if {[info exists ::clock_tree_built] || ![llength $::env(PNR_BLOCK_SLOW_LIBS)]} {
+    return
+  }
+  set insertion [block_insertion]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
+      set_clock_latency -[expr {$insertion}] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
 }
 
 proc save_stage {name} {

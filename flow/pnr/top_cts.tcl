@@ -1,0 +1,629 @@
+# =============================================================================
+# top_cts.tcl : top clock tree, branch balance and repair
+# =============================================================================
+
+source $::env(PNR_DIR)/clocked.tcl
+
+load_stage 3_place
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $out/reports
+
+# -----------------------------------------------------------------------------
+# Clock sinks kept off the tree
+# -----------------------------------------------------------------------------
+
+# The tree builder gives SRAM clock pins a macro tree of their own, which
+# clocked them 150 ps ahead of their flops. Their clock pins are taken off the
+# net here and hung on the register tree once it is built.
+set detached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend detached [list $iterm $net]
+    $iterm disconnect
+  }
+}
+puts "clock pins taken off the tree: [llength $detached]"
+
+# Two kinds of clock gate head a long branch of their own: a hardened
+# block's gate, which drives only the block's clock pin, and the control
+# clock divider, which drives further gates. Left on the tree, the builder
+# put them at its leaves like any gate, so that the lanes and the control
+# domain were clocked 150 to 250 ps after the top's registers, and its delay
+# buffers for balance made that worse. Their clock pins are taken off here
+# and joined after the tree where the branch below them lands on the mean
+# arrival of the top's registers.
+proc heads_branch {inst} {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$gated getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![heads_branch $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  lappend root_gates [list $clock_pin [$clock_pin getNet]]
+}
+foreach item $root_gates {
+  [lindex $item 0] disconnect
+}
+puts "branch gates taken off the tree: [llength $root_gates]"
+
+# The placer put the lanes' gates near their enable logic, up to 100 um from
+# the lane, and the gate's wire to the lane's clock pin then cost 150 ps. Each
+# such gate moves to the channel just below its block's clock pin.
+foreach item $root_gates {
+  set gate [[lindex $item 0] getInst]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    set row_height [expr {round(0.27 * $dbu)}]
+    $gate setLocation $pin_x [expr {$pin_y - 2 * $row_height}]
+    $gate setPlacementStatus PLACED
+  }
+}
+
+# Each gate gets a buffer of its own beside it, so that the long net it is
+# hung on later does not set the slew at its clock pin.
+set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set gate_drivers {}
+foreach item $root_gates {
+  set clock_pin [lindex $item 0]
+  set gate [$clock_pin getInst]
+  set driver [odb::dbInst_create $block $driver_master [$gate getName]_driver]
+  set driven [odb::dbNet_create $block [$gate getName]_driver_clk]
+  $driven setSigType CLOCK
+  set box [$gate getBBox]
+  $driver setLocation [$box xMin] [$box yMin]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm Y] connect $driven
+  $clock_pin connect $driven
+  lappend gate_drivers [$driver findITerm A]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Tree
+# -----------------------------------------------------------------------------
+
+# BUFx12 in LVT throughout, with clock wires estimated at M5 values. LVT
+# keeps the tree out of the SLVT share.
+set clock_buffer BUFx12_ASAP7_75t_L
+
+repair_clock_inverters
+
+# The tree takes no non-default rule, since repair_timing after it stopped
+# with ODB-0445 on the rule's wires.
+clock_tree_synthesis \
+  -root_buf $clock_buffer \
+  -buf_list [list $clock_buffer] \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none \
+  -dont_use_dummy_load \
+  -no_insertion_delay
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# -----------------------------------------------------------------------------
+
+# Each SRAM clock pin joins the leaf net, below its own root, whose buffer
+# lies nearest, so that it sees about the same insertion as the flops around
+# it. Clock gates are not crossed, so the pin keeps its gating. Any buffer is
+# followed, since the port's own repeater stands ahead of the tree's root.
+proc register_leaves {root_net} {
+  set leaves {}
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set has_register 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend queue $next
+        }
+      } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+        set has_register 1
+      }
+    }
+    if {$has_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {iterm root_net} {
+  set box [[$iterm getInst] getBBox]
+  set pin_x [$box xMin]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$iterm getAvgXY] found x y
+  if {$found} {
+    set pin_x $x
+    set pin_y $y
+  }
+  set best $root_net
+  set best_distance 1e30
+  foreach net [register_leaves $root_net] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [$driver getAvgXY] found x y
+      if {!$found} continue
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+  }
+  return $best
+}
+
+foreach item $detached {
+  lassign $item iterm root_net
+  set leaf [nearest_leaf $iterm $root_net]
+  $iterm connect $leaf
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+}
+
+# -----------------------------------------------------------------------------
+# Branch gates
+# -----------------------------------------------------------------------------
+
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Mean arrival (ps) at the registers below a gate, through buffers and
+# further gates.
+proc branch_mean {inst {with_count 0}} {
+  set total 0.0
+  set count 0
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [[$sink findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$sink findITerm GCLK] getNet]
+      } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+        set total [expr {$total + [arrival [$sink getName]/CLK]}]
+        incr count
+      }
+    }
+  }
+  set mean [expr {$count ? $total / $count : 0.0}]
+  if {$with_count} {
+    return [list $mean $count]
+  }
+  return $mean
+}
+
+# -----------------------------------------------------------------------------
+# Gated groups
+# -----------------------------------------------------------------------------
+
+# The builder balanced the free registers against the gated groups with a
+# chain of delay buffers at the root of the register tree, which left the
+# free registers 250 ps after most gated ones. The tree is built without
+# that balance, and each gated group or free leaf is brought to the median
+# arrival of its clock's registers: an early one is padded with buffers, and
+# a late gate is moved up the tree.
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# The gate or port at the head of a clock pin's branch
+proc branch_head {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return port
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master]} {
+      return port
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return port
+}
+
+proc pad_ahead {iterm count prefix} {
+  global block pad_master
+  set box [[$iterm getInst] getBBox]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $pad_master ${prefix}_pad$index]
+    set padded [odb::dbNet_create $block ${prefix}_pad${index}_clk]
+    $padded setSigType CLOCK
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set source [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $padded
+    $iterm connect $padded
+  }
+}
+
+# Buffered nets below a root net, without crossing a gate, with the arrival
+# at each driver output
+proc tree_nets {root_net} {
+  set nets {}
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm Y] getNet]
+      if {$next eq "NULL"} continue
+      lappend nets [list $next [arrival [$inst getName]/Y] $inst]
+      lappend queue $next
+    }
+  }
+  return $nets
+}
+
+# Moves the given register clock pins of one net behind a chain of buffers
+proc pad_sinks {net pins count prefix} {
+  global block pad_master
+  set source $net
+  set box [[[lindex $pins 0] getInst] getBBox]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $pad_master ${prefix}_split$index]
+    set padded [odb::dbNet_create $block ${prefix}_split${index}_clk]
+    $padded setSigType CLOCK
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $padded
+    set source $padded
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $source
+  }
+}
+
+proc balance_gated_groups {} {
+  global block root_gates dbu
+  set branch_gates [lmap item $root_gates { [[lindex $item 0] getInst] getName }]
+
+  # Free registers by the head of their branch and by their leaf net
+  set free [dict create]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match DFF* $master]} continue
+    set clock_pin [$inst findITerm CLK]
+    set head [branch_head $clock_pin]
+    if {$head eq "port" || $head in $branch_gates} {
+      set time [arrival [$inst getName]/CLK]
+      dict lappend free $head $time
+      dict lappend leaves [list $head [[$clock_pin getNet] getName]] [list $clock_pin $time]
+    }
+  }
+
+  # Gated groups by the head of the gate's own branch
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[$inst getName] in $branch_gates} continue
+    lassign [branch_mean $inst 1] mean count
+    if {$count == 0} continue
+    dict lappend groups [branch_head [$inst findITerm CLK]] [list $inst $mean $count]
+  }
+
+  # A BUFx4 that drives the next one beside it takes about 28 ps at SS.
+  set per_buffer 28.0
+  set reach [expr {150 * $dbu}]
+  set padded 0
+  dict for {head members} $groups {
+    set times {}
+    if {[dict exists $free $head]} {
+      set times [dict get $free $head]
+    }
+    foreach member $members {
+      lassign $member inst mean count
+      lappend times {*}[lrepeat $count $mean]
+    }
+    set times [lsort -real $times]
+    set target [lindex $times [expr {int(0.5 * ([llength $times] - 1))}]]
+    if {$head eq "port"} {
+      set root_net [[$block findBTerm clk] getNet]
+    } else {
+      set root_net [[[$block findInst $head] findITerm GCLK] getNet]
+    }
+    set candidates [tree_nets $root_net]
+
+    # Early groups are padded ahead of their gate. A late group's gate moves
+    # up the tree, to the latest net within reach that arrives early enough.
+    set pads 0
+    set hoisted 0
+    foreach member $members {
+      lassign $member inst mean
+      set clock_pin [$inst findITerm CLK]
+      set buffers [expr {int(round(($target - $mean) / $per_buffer))}]
+      if {$buffers > 0} {
+        pad_ahead $clock_pin $buffers [$inst getName]
+        incr pads $buffers
+        continue
+      }
+      if {$mean - $target < 20.0} continue
+      set wanted [expr {[arrival [$inst getName]/CLK] - ($mean - $target)}]
+      set box [$inst getBBox]
+      set best ""
+      set best_arrival -1e30
+      foreach candidate $candidates {
+        lassign $candidate net net_arrival driver
+        if {$net_arrival > $wanted || $net_arrival <= $best_arrival} continue
+        set driver_box [$driver getBBox]
+        if {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin]) > $reach} continue
+        set best $net
+        set best_arrival $net_arrival
+      }
+      if {$best eq "" || $best eq [$clock_pin getNet]} continue
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr hoisted
+    }
+
+    # Early free registers are padded by leaf: ahead of the leaf buffer where
+    # it drives registers only, else behind a chain of their own.
+    set leaf_pads 0
+    dict for {key items} $leaves {
+      lassign $key leaf_head net_name
+      if {$leaf_head ne $head} continue
+      set pins [lmap item $items { lindex $item 0 }]
+      set mean [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / [llength $items]}]
+      set buffers [expr {int(round(($target - $mean) / $per_buffer))}]
+      if {$buffers <= 0} continue
+      set net [$block findNet $net_name]
+      set driver ""
+      set others 0
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        } elseif {[lsearch -exact $pins $pin] < 0} {
+          incr others
+        }
+      }
+      if {$driver ne "" && !$others && [string match BUF* [[$driver getMaster] getName]]} {
+        pad_ahead [$driver findITerm A] $buffers [$driver getName]
+      } else {
+        pad_sinks $net $pins $buffers $net_name
+      }
+      incr leaf_pads $buffers
+    }
+    puts [format "groups under %s: %d, target %.1f ps, %d gate pads, %d gates moved up, %d leaf pads" \
+      $head [llength $members] $target $pads $hoisted $leaf_pads]
+    incr padded [expr {$pads + $leaf_pads}]
+  }
+  return $padded
+}
+
+# Each gate is first joined at the root to measure the branch below it, and
+# then moved to the tree net, within reach, whose driver output arrives
+# latest before the top's mean register arrival less that branch.
+if {[llength $root_gates]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [clock_spread clk slow] low register_mean high
+
+  # Only nets of the ungated tree are candidates, found from the root
+  # through buffers, so that no gate is hung below itself.
+  set port_net [[$block findBTerm clk] getNet]
+  set tree_drivers {}
+  set queue [list $port_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set next [[$inst findITerm Y] getNet]
+      if {$next eq "NULL"} continue
+      lappend tree_drivers [list $next [arrival [$inst getName]/Y] $inst]
+      lappend queue $next
+    }
+  }
+
+  # The branches are measured with the gates on the earliest tree net.
+  set earliest [lindex [lsort -real -index 1 $tree_drivers] 0 0]
+  foreach driver_input $gate_drivers {
+    $driver_input connect $earliest
+  }
+  estimate_parasitics -placement
+  balance_gated_groups
+  estimate_parasitics -placement
+  lassign [clock_spread clk slow] low register_mean high
+
+  set branches {}
+  foreach item $root_gates driver_input $gate_drivers {
+    lassign $item clock_pin root_net
+    set gate [$clock_pin getInst]
+    set start [arrival [[$driver_input getInst] getName]/A]
+    set block_pin ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {$block_pin ne ""} {
+      set branch [expr {[arrival $block_pin] - $start + [block_insertion]}]
+    } else {
+      set branch [expr {[branch_mean $gate] - $start}]
+    }
+    lappend branches $branch
+  }
+
+  set reach [expr {400 * $dbu}]
+  set padding_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach item $root_gates branch $branches driver_input $gate_drivers {
+    lassign $item clock_pin root_net
+    set gate_box [[$clock_pin getInst] getBBox]
+    set target [expr {$register_mean - $branch}]
+    # The wire from a distant net adds to its arrival, so the nets within
+    # reach are tried from the latest that arrives before the target, and the
+    # first whose arrival at the gate's driver meets the target is kept.
+    set tries {}
+    foreach driver $tree_drivers {
+      lassign $driver net driver_arrival inst
+      set box [$inst getBBox]
+      set distance [expr {abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])}]
+      if {$distance > $reach || $driver_arrival > $target} continue
+      lappend tries [list $net $driver_arrival]
+    }
+    set tries [lsort -real -decreasing -index 1 $tries]
+    if {![llength $tries]} {
+      set tries [list [lindex [lsort -real -index 1 $tree_drivers] 0]]
+    }
+    set best ""
+    set best_arrival 1e30
+    foreach try [lrange $tries 0 5] {
+      set net [lindex $try 0]
+      $driver_input disconnect
+      $driver_input connect $net
+      estimate_parasitics -placement
+      set now [arrival [[$driver_input getInst] getName]/A]
+      if {abs($now - $target) < abs($best_arrival - $target)} {
+        set best $net
+        set best_arrival $now
+      }
+      if {$now <= $target + 15.0} break
+    }
+    $driver_input disconnect
+    $driver_input connect $best
+
+    # Where no net near the gate arrives as late as the target, buffers are
+    # strung ahead of its driver until it does.
+    set gate [$clock_pin getInst]
+    set gate_name [$gate getName]
+    set driver_name [[$driver_input getInst] getName]
+    set gate_box [$gate getBBox]
+    set padding 0
+    while {$padding < 16} {
+      estimate_parasitics -placement
+      set now [arrival $driver_name/A]
+      if {$now >= $target - 8.0} break
+      set buffer [odb::dbInst_create $block $padding_master ${gate_name}_pad$padding]
+      set padded [odb::dbNet_create $block ${gate_name}_pad${padding}_clk]
+      $padded setSigType CLOCK
+      $buffer setLocation [$gate_box xMin] [$gate_box yMin]
+      $buffer setPlacementStatus PLACED
+      set source [$driver_input getNet]
+      $driver_input disconnect
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $padded
+      $driver_input connect $padded
+      incr padding
+    }
+    puts [format "%s on %s and %d buffers: branch %.1f ps, target %.1f ps, arrival %.1f ps" \
+      $driver_name [$best getName] $padding $branch $target [arrival $driver_name/A]]
+  }
+}
+
+save_stage 4_1_tree
+
+# -----------------------------------------------------------------------------
+# Constraints on the built tree
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the registers, so the SDC
+# is read again now that the tree gives real arrivals.
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+relax_test_inputs
+
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  puts [format "after the tree, %s: setup %.1f ps (TNS %.1f ns), hold %.1f ps (TNS %.1f ns)" $corner \
+    [worst_slack -corner $corner -max] [expr {[total_negative_slack -corner $corner -max] / 1000.0}] \
+    [worst_slack -corner $corner -min] [expr {[total_negative_slack -corner $corner -min] / 1000.0}]]
+}
+
+# -----------------------------------------------------------------------------
+# Setup and hold repair
+# -----------------------------------------------------------------------------
+
+# Sign-off times one corner at a time on extracted wires, and the top's flat
+# timing reads the block's internal hold 4 to 6 ps worse than the block
+# alone, so hold is repaired with a margin on top of both.
+set setup_margin $::env(PNR_SETUP_MARGIN)
+set hold_margin  $::env(PNR_HOLD_MARGIN)
+
+repair_design -slew_margin 10 -cap_margin 10
+
+set rounds 3
+for {set round 0} {$round < $rounds} {incr round} {
+  set before [worst_slack -max]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  set after [worst_slack -max]
+  puts [format "setup round %d: worst slack %.1f to %.1f ps" $round $before $after]
+  if {$after >= $setup_margin || $after - $before < 1.0} {
+    break
+  }
+}
+
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 4_cts
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} -digits 1 > $reports/cts_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout input_pin} -digits 1 > $reports/cts_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_clock_skew -setup -digits 1 > $reports/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/cts_skew.rpt
+
+write_timing_figures $reports/cts_figures.rpt
