@@ -2,13 +2,15 @@
 # checks.mk : project checks beyond the sign-off command
 # =============================================================================
 
-CHECKS_OUT ?= build/checks
-OPENROAD   ?= openroad
-IVERILOG   ?= iverilog
-VVP        ?= vvp
+CHECKS_OUT  ?= build/checks
+SCRIPTS_OUT ?= build/scripts
+OPENROAD    ?= openroad
+IVERILOG    ?= iverilog
+VVP         ?= vvp
 
 .PHONY: checks check-floorplan-top check-slvt check-slvt-top check-scan-shift check-scan-shift-top
-.PHONY: check-four-state check-four-state-netlist
+.PHONY: check-four-state check-four-state-netlist check-utilization-lane check-ir-combined
+.PHONY: check-flat-timing check-flat-timing-trial check-idle-power check-idle-power-trial
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -37,14 +39,57 @@ check-slvt-top:
 # Scan shift
 # -----------------------------------------------------------------------------
 
-LANE_SHIFT_ODB ?= build/rxdec_lane/3_place.odb
-TOP_SHIFT_ODB  ?= build/rxdec_top/3_place.odb
+LANE_SHIFT_ODB     ?= build/rxdec_lane/3_place.odb
+TOP_SHIFT_ODB      ?= build/rxdec_top/3_place.odb
+LANE_SHIFT_NETLIST ?= build/rxdec_lane/6_final.v
 
 check-scan-shift:
 	scripts/scan_shift_sim rxdec_lane $(LANE_SHIFT_ODB) $(CHECKS_OUT)/scan_shift_lane
 
 check-scan-shift-top:
-	scripts/scan_shift_sim rxdec_top $(TOP_SHIFT_ODB) $(CHECKS_OUT)/scan_shift_top
+	scripts/scan_shift_sim rxdec_top $(TOP_SHIFT_ODB) $(CHECKS_OUT)/scan_shift_top $(LANE_SHIFT_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Final layout of the lane
+# -----------------------------------------------------------------------------
+
+LANE_FINAL_ODB ?= build/rxdec_lane/6_final.odb
+
+check-utilization-lane:
+	CHECK_ODB=$(LANE_FINAL_ODB) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/utilization.tcl
+
+# -----------------------------------------------------------------------------
+# Levels together
+# -----------------------------------------------------------------------------
+
+LANE_REPORT ?= build/signoff/rxdec_lane/report.json
+TOP_REPORT  ?= build/signoff/rxdec_top/report.json
+
+check-ir-combined:
+	python3 scripts/ir_combined.py $(LANE_REPORT) $(TOP_REPORT)
+
+FLAT_TOP_NETLIST  ?= build/rxdec_top/6_final.v
+FLAT_TOP_SPEF     ?= build/rxdec_top/6_final.spef
+FLAT_LANE_NETLIST ?= build/rxdec_lane/6_final.v
+FLAT_LANE_SPEF    ?= build/rxdec_lane/6_final.spef
+FLAT_TRIAL_ODB    ?= build/rxdec_top/3_place.odb
+FLAT_INPUTS        = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+                     FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF)
+POWER_INPUTS       = POWER_TOP_NETLIST=$(FLAT_TOP_NETLIST) POWER_TOP_SPEF=$(FLAT_TOP_SPEF) \
+                     POWER_LANE_NETLIST=$(FLAT_LANE_NETLIST) POWER_LANE_SPEF=$(FLAT_LANE_SPEF)
+
+check-flat-timing:
+	$(FLAT_INPUTS) FLAT_OUT=$(SCRIPTS_OUT)/flat_timing scripts/flat_timing
+
+# A trial times the placed top and never passes.
+check-flat-timing-trial:
+	$(FLAT_INPUTS) FLAT_OUT=$(SCRIPTS_OUT)/flat_timing_trial FLAT_TRIAL_ODB=$(FLAT_TRIAL_ODB) scripts/flat_timing
+
+check-idle-power:
+	$(POWER_INPUTS) POWER_OUT_DIR=$(SCRIPTS_OUT)/idle_power scripts/idle_power
+
+check-idle-power-trial:
+	$(POWER_INPUTS) POWER_OUT_DIR=$(SCRIPTS_OUT)/idle_power_trial POWER_TRIAL_ODB=$(FLAT_TRIAL_ODB) scripts/idle_power
 
 # -----------------------------------------------------------------------------
 # Four-state reset

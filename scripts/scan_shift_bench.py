@@ -45,6 +45,13 @@ def read_module(path, module):
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()\s]*)\s*\)", pins):
             if net.strip():
                 connections[pin] = name_of(net)
+
+        # A bus pin of a block is written as a concatenation, most significant
+        # bit first.
+        for pin, nets in re.findall(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", pins, re.S):
+            bits = [name_of(net) for net in re.findall(r"\\\S+\s|[^,\s]+", nets)]
+            for index, net in enumerate(reversed(bits)):
+                connections[f"{pin}[{index}]"] = net
         instances.append((cell, name_of(name), connections))
 
     aliases = {}
@@ -57,9 +64,11 @@ def read_module(path, module):
 # Chain tracing
 # -----------------------------------------------------------------------------
 
-def trace(instances, aliases, start, end):
+def trace(instances, aliases, start, end, blocks=None):
     """Follows a chain from a start net to an end port through scan flops,
-    buffers and inverters, and returns its flop count and inversions."""
+    buffers, inverters and the chains of blocks, and returns its flop count,
+    inversions and the block chains passed."""
+    blocks = blocks or {}
     loads = {}
     for cell, name, connections in instances:
         for pin, net in connections.items():
@@ -69,6 +78,7 @@ def trace(instances, aliases, start, end):
     net = start
     flops = 0
     inverters = 0
+    passed = []
     seen = set()
     while True:
         pending = [(net, 0)]
@@ -90,17 +100,30 @@ def trace(instances, aliases, start, end):
                     pending.append((connections["Y"], inversions))
                 elif cell.startswith("INV") and "Y" in connections:
                     pending.append((connections["Y"], inversions + 1))
-                elif not re.match(r"[A-Z]", cell):
-                    found.append(("block", name, inversions))
+                elif cell in blocks and re.match(r"scan_in\[\d+\]$", pin):
+                    found.append(("block", (cell, name, pin, connections), inversions))
+                elif not re.match(r"[A-Z]", cell) and pin.startswith("scan_in"):
+                    found.append(("unknown", name, inversions))
         if len(found) != 1:
             kinds = ", ".join(kind for kind, _, _ in found) or "nothing"
             fail(f"chain from {start} splits or breaks at net {net} ({kinds}) after {flops} flops")
         kind, target, inversions = found[0]
         inverters += inversions
         if kind == "port":
-            return flops, inverters
-        if kind == "block":
+            return flops, inverters, passed
+        if kind == "unknown":
             fail(f"chain from {start} enters block {target}, which this bench does not trace")
+        if kind == "block":
+            cell, name, pin, connections = target
+            index = int(re.search(r"\d+", pin).group())
+            block_flops, block_inverters = blocks[cell](index)
+            flops += block_flops
+            inverters += block_inverters
+            passed.append((name, index, block_flops))
+            net = connections.get(f"scan_out[{index}]")
+            if net is None:
+                fail(f"scan_out[{index}] of {name} drives nothing")
+            continue
         name, connections = target
         if name in seen:
             fail(f"chain from {start} loops at {name}")
@@ -178,20 +201,39 @@ def write_bench(path, module, ports, chains):
 # Main
 # -----------------------------------------------------------------------------
 
+def lane_chains(netlist):
+    """Traces the lane's own chains on demand, once each."""
+    ports, instances, aliases = read_module(netlist, "rxdec_lane")
+    traced = {}
+
+    def chain(index):
+        if index not in traced:
+            flops, inverters, _ = trace(instances, aliases, f"scan_in[{index}]", f"scan_out[{index}]")
+            traced[index] = (flops, inverters)
+        return traced[index]
+    return chain
+
+
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: scan_shift_bench.py NETLIST MODULE BENCH")
-    netlist, module, bench = sys.argv[1:]
+    if len(sys.argv) not in (4, 5):
+        fail("usage: scan_shift_bench.py NETLIST MODULE BENCH [LANE_NETLIST]")
+    netlist, module, bench = sys.argv[1:4]
     ports, instances, aliases = read_module(netlist, module)
     if "scan_in" not in ports or "scan_out" not in ports:
         fail(f"{module} has no scan_in or scan_out bus")
     high = int(re.match(r"\[(\d+):", ports["scan_in"][1]).group(1)) if ports["scan_in"][1] else 0
+    blocks = {"rxdec_lane": lane_chains(sys.argv[4])} if len(sys.argv) == 5 else {}
 
+    # At the top, chain k passes chain k%2 of lane k/2 and nothing else.
     chains = []
     for chain in range(high + 1):
-        flops, inverters = trace(instances, aliases, f"scan_in[{chain}]", f"scan_out[{chain}]")
+        flops, inverters, passed = trace(instances, aliases, f"scan_in[{chain}]", f"scan_out[{chain}]", blocks)
         inverted = (flops + inverters) % 2
-        print(f"chain {chain}: {flops} flops, {inverters} inverters, {'inverted' if inverted else 'true'}")
+        through = "".join(f", {count} in {name} chain {index}" for name, index, count in passed)
+        print(f"chain {chain}: {flops} flops{through}, {inverters} inverters, {'inverted' if inverted else 'true'}")
+        if blocks and [(name, index) for name, index, _ in passed] != [(f"u_lane{chain // 2}", chain % 2)]:
+            fail(f"chain {chain} passes {[(name, index) for name, index, _ in passed]}, "
+                 f"expected chain {chain % 2} of u_lane{chain // 2}")
         chains.append((flops, inverted))
     write_bench(bench, module, ports, chains)
 
