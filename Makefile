@@ -157,6 +157,10 @@ SIGNOFF_STEPS := signoff-lane signoff-top \
                  check-four-state check-four-state-netlist \
                  check-flat-timing check-idle-power check-ir-combined
 
+# The own checks read the final layouts here, not the placed ones.
+SIGNOFF_CHECK_VARS := LANE_SHIFT_ODB=build/rxdec_lane/6_final.odb TOP_SHIFT_ODB=build/rxdec_top/6_final.odb \
+                      LANE_SHARE_ODB=build/rxdec_lane/6_final.odb TOP_SHARE_ODB=build/rxdec_top/6_final.odb
+
 .PHONY: signoff-lane signoff-top
 
 signoff-lane: synth-lane
@@ -170,7 +174,7 @@ signoff-top: synth-top
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_CHECK_VARS); then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \

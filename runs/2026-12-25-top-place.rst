@@ -117,6 +117,65 @@ flops, whose fanout a read-data register without reset would cut::
     -36.9 rst_n                    -> s_axil_wready_reg
     -16.8 rst_n                    -> cmd_flow[5]_reg
 
+3.2 Run 4
+---------
+
+Run 4 placed the netlist of commit 31c3e98 (the fourth round of RTL timing
+work: the header AES's key load in a cycle of its own, the parser's
+decisions in parallel, AXI4-Lite data registers without reset; 52,080 cells
+and +60.9 ps in synthesis) with ``make synth-top top-place`` at 8 threads.
+Three things changed besides the RTL. The chains are now stitched by clock
+gate (``scan_stitch.tcl``). The lane's Liberty views are read
+(``build/lane_r1``, copies of the first routed lane's views), so that paths
+into and out of the lanes are timed for the first time. Before the tree,
+each lane clock pin gets a latency of -276 ps, the mean clock tree path of
+the lane's slow view, because the clock tree hangs each lane's gate early by
+that much (``model_block_clocks`` in ``setup.tcl``). The repair logged::
+
+    repair round 0: worst slack -335.5 to -130.9 ps
+    repair round 1: worst slack -130.9 to -79.8 ps
+    repair round 2: worst slack -79.8 to -79.8 ps
+    SLVT recovery: 0 of 206 candidates to LVT
+
+=============================== ===============
+Figure                          Run 4
+=============================== ===============
+placed cells                    58,770
+setup WNS at SS, func SDC       -147.2 ps
+setup TNS at SS, func SDC       -35.5 ns
+setup WNS at FF                 41.3 ps
+hold WNS at FF (ideal clocks)   -290.9 ps
+SLVT cells                      2.1%
+cell area                       8,279.7 um2
+utilization                     58.8%
+=============================== ===============
+
+The top misses the goal of -44 ps by 103 ps. Repair stopped at -79.8 ps and
+detailed placement lost the rest. The failing endpoints of the functional
+mode are grouped in the next table (count, worst ps), as read from
+``3_place.odb`` with ``constraints/rxdec_top_func.sdc``.
+
+=============================== ====== ========
+Endpoints                       Count  Worst
+=============================== ====== ========
+``u_merge``                     290    -147.2
+clock gate enables              9      -118.8
+``u_dispatch``                  68     -111.6
+``hp_result``                   120    -102.7
+``lane_clock_enable``           3      -90.1
+``hp_block``                    119    -70.6
+``out_tdata``                   94     -65.4
+``pay_data``                    114    -64.8
+``u_parse``                     213    -63.4
+=============================== ====== ========
+
+The worst path runs from a flop that synthesis left unnamed (``_91631_``)
+through an inverter and a fanout tree of six buffers into
+``u_merge.metadata``. The hold figure at FF is read with the
+lane latency in force and ideal clocks, and is not a hold result. Run 3's
+placement timed no lane path, so the two runs are not comparable at the
+lanes' edges.
+
 4. Paths that the RTL must change
 =================================
 

@@ -32,10 +32,12 @@ endef
 
 LANE_VIEWS_SDC ?= constraints/rxdec_lane_views.sdc
 
-$(LANE_OUT)/%.odb: export PNR_SETUP_MARGIN = 5
-$(LANE_OUT)/%.odb: export PNR_HOLD_MARGIN  = 12
-$(LANE_OUT)/%.odb: export PNR_ROUTE_ADJUST = M2:0.30 M3:0.15 M4:0.10 M5:0.15
-$(LANE_OUT)/%.odb: export PNR_ROUTE_IMAGE  = runs/rxdec_lane_route.png
+$(LANE_OUT)/%.odb: export PNR_SETUP_MARGIN     = 5
+$(LANE_OUT)/%.odb: export PNR_HOLD_MARGIN      = 12
+$(LANE_OUT)/%.odb: export PNR_ECO_SETUP_MARGIN = 5
+$(LANE_OUT)/%.odb: export PNR_ECO_HOLD_MARGIN  = 6
+$(LANE_OUT)/%.odb: export PNR_ROUTE_ADJUST     = M2:0.30 M3:0.15 M4:0.10 M5:0.15
+$(LANE_OUT)/%.odb: export PNR_ROUTE_IMAGE      = runs/rxdec_lane_route.png
 $(LANE_OUT)/%.lib: export PNR_OUT             = $(LANE_OUT)
 $(LANE_OUT)/%.lib: export PNR_NETLIST         = $(LANE_NETLIST)
 $(LANE_OUT)/%.lib: export PNR_SDC             = $(LANE_SDC)
@@ -53,8 +55,20 @@ $(LANE_OUT)/4_cts.odb: $(LANE_OUT)/3_place.odb pnr-force
 $(LANE_OUT)/5_1_grt.odb: $(LANE_OUT)/4_cts.odb pnr-force
 	$(call backend_stage,global_route.tcl,$(MARGIN_SETTINGS) 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
 
-$(LANE_OUT)/5_2_route.odb: $(LANE_OUT)/5_1_grt.odb pnr-force
+# The ECO's result is the checkpoint that finish.tcl reads (5_2_route), so
+# the detailed route writes its own into a folder of its own.
+LANE_ROUTE := $(LANE_OUT)/route
+
+$(LANE_ROUTE)/5_2_route.odb: export PNR_OUT = $(LANE_ROUTE)
+$(LANE_ROUTE)/5_2_route.odb: $(LANE_OUT)/5_1_grt.odb pnr-force
+	@mkdir -p $(LANE_ROUTE)
+	@ln -sfn ../5_1_grt.odb $(LANE_ROUTE)/5_1_grt.odb
 	$(call backend_stage,detail_route.tcl)
+
+$(LANE_OUT)/5_2_route.odb: $(LANE_ROUTE)/5_2_route.odb pnr-force
+	$(call backend_stage,eco.tcl,'PNR_ECO_INPUT=route/5_2_route' \
+	  'PNR_ECO_SETUP_MARGIN=$(PNR_ECO_SETUP_MARGIN)' 'PNR_ECO_HOLD_MARGIN=$(PNR_ECO_HOLD_MARGIN)' \
+	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
 
 $(LANE_OUT)/6_final.odb: $(LANE_OUT)/5_2_route.odb pnr-force
 	$(call backend_stage,finish.tcl,'PNR_ROUTE_IMAGE=$(PNR_ROUTE_IMAGE)')
@@ -89,10 +103,10 @@ $(TOP_OUT)/%.odb: export PNR_ROUTE_ADJUST   = M2:0.30 M3:0.25 M4:0.20 M5:0.20 M6
 $(TOP_OUT)/%.odb: export PNR_ROUTE_IMAGE    = runs/rxdec_top_route.png
 
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_LANE_SLOW) $(TOP_LANE_FAST) pnr-force
-	$(call backend_stage,cts.tcl,$(MARGIN_SETTINGS))
+	$(call backend_stage,top_cts.tcl,$(MARGIN_SETTINGS))
 
 $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb pnr-force
-	$(call backend_stage,global_route.tcl,$(MARGIN_SETTINGS) 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
+	$(call backend_stage,global_route.tcl,$(MARGIN_SETTINGS) 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)' 'PNR_REPAIR_PASSES=20')
 
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb pnr-force
 	$(call backend_stage,detail_route.tcl)

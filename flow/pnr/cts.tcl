@@ -56,7 +56,8 @@ clock_tree_synthesis \
 
 # Each SRAM clock pin joins the leaf net, below its own root, whose buffer
 # lies nearest, so that it sees about the same insertion as the flops around
-# it. Clock gates are not crossed, so the pin keeps its gating.
+# it. Clock gates are not crossed, so the pin keeps its gating. Any buffer is
+# followed, since the port's own repeater stands ahead of the tree's root.
 proc register_leaves {root_net} {
   set leaves {}
   set queue [list $root_net]
@@ -67,7 +68,7 @@ proc register_leaves {root_net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set master [[[$iterm getInst] getMaster] getName]
-      if {$master eq $::clock_buffer} {
+      if {[string match BUF* $master]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
         if {$next ne "NULL"} {
           lappend queue $next
@@ -127,7 +128,7 @@ save_stage 4_1_tree
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
-relax_scan_enable
+relax_test_inputs
 
 estimate_parasitics -placement
 

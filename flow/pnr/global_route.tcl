@@ -44,8 +44,15 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
 
+# The top repairs only its worst paths here, in a bounded number of passes,
+# since a full pass over 2,800 failing endpoints did not end in 25 minutes.
+set repair_effort {-repair_tns 100}
+if {[info exists ::env(PNR_REPAIR_PASSES)]} {
+  set repair_effort [list -repair_tns 0 -max_passes $::env(PNR_REPAIR_PASSES)]
+}
+
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin {*}$repair_effort
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 
 global_route -start_incremental

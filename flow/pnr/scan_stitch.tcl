@@ -1,5 +1,5 @@
 # =============================================================================
-# scan_stitch.tcl : scan chains stitched by location
+# scan_stitch.tcl : scan chains stitched by clock gate and location
 # =============================================================================
 
 source $::env(PNR_DIR)/setup.tcl
@@ -11,23 +11,22 @@ set dbu    [$block getDbUnitsPerMicron]
 set chains $::env(PNR_CHAINS)
 
 # -----------------------------------------------------------------------------
-# Chain order
+# Flops and their clock nets
 # -----------------------------------------------------------------------------
 
-# The flops are split into equal chains from west to east. Each chain runs
-# north through the west half of its share and back south through the east
-# half, band by band, so that both ends lie near the south pins. A band of
-# height sqrt(3 W H / n) over n flops in W x H gives the shortest serpentine,
-# since its wire is about W H / band across and n band / 3 along.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set clock [[[$inst findITerm CLK] getNet] getName]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
 }
 set flops [lsort -integer -index 1 $flops]
 set row_height [expr {round(0.27 * $dbu)}]
+set per_chain  [expr {int(ceil(double([llength $flops]) / $chains))}]
 
+# A band of height sqrt(3 W H / n) over n flops in W x H gives the shortest
+# serpentine, since its wire is about W H / band across and n band / 3 along.
 proc serpentine {members direction} {
   global row_height
   set xs [lmap member $members { lindex $member 1 }]
@@ -55,6 +54,117 @@ proc serpentine {members direction} {
   return $ordered
 }
 
+# Wire (um) and clock net changes along a set of chain orders
+proc chain_figures {orders} {
+  global dbu
+  set wire 0.0
+  set changes 0
+  foreach order $orders {
+    set last {}
+    foreach member $order {
+      if {[llength $last]} {
+        set wire [expr {$wire + (abs([lindex $member 1] - [lindex $last 1]) + abs([lindex $member 2] - [lindex $last 2])) / double($dbu)}]
+        if {[lindex $member 3] ne [lindex $last 3]} {
+          incr changes
+        }
+      }
+      set last $member
+    }
+  }
+  return [list $wire $changes]
+}
+
+# -----------------------------------------------------------------------------
+# Order by location alone
+# -----------------------------------------------------------------------------
+
+# The flops are split into equal chains from west to east, and each chain
+# runs north through the west half of its share and back south through the
+# east half. This order is only measured, as the reference for the one below.
+set location_orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set share [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set half [expr {[llength $share] / 2}]
+  set north [serpentine [lrange $share 0 [expr {$half - 1}]] north]
+  set south [serpentine [lrange $share $half end] south]
+  lappend location_orders [concat $north $south]
+}
+
+# -----------------------------------------------------------------------------
+# Order by clock gate
+# -----------------------------------------------------------------------------
+
+# Consecutive flops on different gated branches see up to 60 ps of skew on a
+# scan path with no logic, and hold repair then put a buffer on nearly every
+# SI pin. The flops are therefore grouped by the net on their CLK pin, and
+# each group is kept together in a serpentine of its own.
+set members_of [dict create]
+foreach flop $flops {
+  dict lappend members_of [lindex $flop 3] $flop
+}
+set groups {}
+dict for {clock members} $members_of {
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set count [llength $members]
+  lappend groups [list $clock $count [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}]]
+}
+set groups [lsort -integer -index 2 $groups]
+
+# The groups take the path that the flops take above, by their centres and
+# flop counts: shares from west to east, north through the west half of a
+# share and south through its east half.
+set shares {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend shares {}
+}
+set counted 0
+foreach group $groups {
+  set middle [expr {$counted + [lindex $group 1] / 2.0}]
+  set chain [expr {min($chains - 1, int($middle / $per_chain))}]
+  lset shares $chain [concat [lindex $shares $chain] [list $group]]
+  incr counted [lindex $group 1]
+}
+
+# Each group runs north or south, whichever starts nearer to where the last
+# group ended.
+proc append_group {members} {
+  global gate_order
+  set north [serpentine $members north]
+  set south [serpentine $members south]
+  if {[llength $gate_order]} {
+    set last [lindex $gate_order end]
+    set to_north [expr {abs([lindex $north 0 1] - [lindex $last 1]) + abs([lindex $north 0 2] - [lindex $last 2])}]
+    set to_south [expr {abs([lindex $south 0 1] - [lindex $last 1]) + abs([lindex $south 0 2] - [lindex $last 2])}]
+    if {$to_south < $to_north} {
+      set north $south
+    }
+  }
+  lappend gate_order {*}$north
+}
+
+set gate_order {}
+foreach share $shares {
+  set total [tcl::mathop::+ 0 {*}[lmap group $share { lindex $group 1 }]]
+  set west {}
+  set east {}
+  set counted 0
+  foreach group $share {
+    if {$counted + [lindex $group 1] / 2.0 < $total / 2.0} {
+      lappend west $group
+    } else {
+      lappend east $group
+    }
+    incr counted [lindex $group 1]
+  }
+  foreach group [lsort -integer -index 3 $west] {
+    append_group [dict get $members_of [lindex $group 0]]
+  }
+  foreach group [lsort -integer -decreasing -index 3 $east] {
+    append_group [dict get $members_of [lindex $group 0]]
+  }
+}
+
 # A chain never ends on the first stage of a synchronizer, since its output
 # would reach scan_out through a crossing. Such a flop trades places with
 # the one before it.
@@ -69,14 +179,10 @@ proc keep_clear_end {order} {
   return $order
 }
 
-set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
+# Equal chains cut from the one order, so a group can span two chains
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set share [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half [expr {[llength $share] / 2}]
-  set north [serpentine [lrange $share 0 [expr {$half - 1}]] north]
-  set south [serpentine [lrange $share $half end] south]
-  lappend orders [keep_clear_end [concat $north $south]]
+  lappend orders [keep_clear_end [lrange $gate_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]]
 }
 
 # -----------------------------------------------------------------------------
@@ -140,18 +246,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   set length 0
-  set wire 0.0
-  set last_x 0
-  set last_y 0
   foreach member $order {
-    lassign $member inst x y
+    set inst [lindex $member 0]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
-    if {$length > 0} {
-      set wire [expr {$wire + (abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
-    }
-    set last_x $x
-    set last_y $y
     puts $chain_file "$chain $length [$inst getName]"
     incr length
   }
@@ -173,10 +271,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # Every SDFH stage passes QN on, so a chain of odd length delivers its
   # input inverted.
   set polarity [expr {$length % 2 ? "inverted" : "true"}]
-  puts $report [format "chain %d  length %5d  %-8s  wire %8.1f um  first %s  last %s" $chain $length \
-    $polarity $wire [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+  lassign [chain_figures [list $order]] wire changes
+  puts $report [format "chain %d  length %5d  %-8s  wire %8.1f um  gate changes %4d  first %s  last %s" \
+    $chain $length $polarity $wire $changes [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
+
+lassign [chain_figures $location_orders] wire changes
+puts $report [format "by location alone        wire %8.1f um  gate changes %4d" $wire $changes]
+lassign [chain_figures $orders] wire changes
+puts $report [format "by clock gate, stitched  wire %8.1f um  gate changes %4d" $wire $changes]
+puts $report [format "clock nets               %d over %d flops" [llength $groups] [llength $flops]]
 close $chain_file
+close $report
+
+set report [open $out/reports/scan_chains.rpt]
+puts [read $report]
 close $report
 
 save_stage 3_2_scan_stitch

@@ -145,8 +145,12 @@ proc block_insertion {} {
 
 # Before the tree, clocks are ideal, while a block's view counts its own
 # insertion into every arc. The tree hangs each block's gate early by that
-# insertion (cts.tcl), so its clock pin is given that much negative latency
-# here, and paths into and out of the block are timed as they will be.
+# insertion (top_cts.tcl), so its clock pin is given that much negative
+# latency here, and paths into and out of the block are timed as they will
+# be. The latency also holds on a propagated clock, so it is dropped as soon
+# as the tree is built: left in, it made hold repair insert 20,000 buffers.
+set ::block_clock_pins {}
+
 proc model_block_clocks {} {
   if {[info exists ::clock_tree_built] || ![llength $::env(PNR_BLOCK_SLOW_LIBS)]} {
     return
@@ -157,9 +161,18 @@ proc model_block_clocks {} {
     if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
-      set_clock_latency -[expr {$insertion}] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set_clock_latency -[expr {$insertion}] $pin
+      lappend ::block_clock_pins $pin
     }
   }
+}
+
+proc drop_block_clock_model {} {
+  foreach pin $::block_clock_pins {
+    unset_clock_latency $pin
+  }
+  set ::block_clock_pins {}
 }
 
 proc save_stage {name} {

@@ -119,6 +119,8 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -no_insertion_delay
 
+drop_block_clock_model
+
 # -----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # -----------------------------------------------------------------------------
@@ -592,10 +594,13 @@ set hold_margin  $::env(PNR_HOLD_MARGIN)
 
 repair_design -slew_margin 10 -cap_margin 10
 
+# With -repair_tns 100 the first pass had not ended after 25 minutes at
+# 2,800 failing endpoints. Each round takes the worst paths only, in at most
+# 20 passes (about 3 minutes).
 set rounds 3
 for {set round 0} {$round < $rounds} {incr round} {
   set before [worst_slack -max]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20
   set after [worst_slack -max]
   puts [format "setup round %d: worst slack %.1f to %.1f ps" $round $before $after]
   if {$after >= $setup_margin || $after - $before < 1.0} {
@@ -604,7 +609,7 @@ for {set round 0} {$round < $rounds} {incr round} {
 }
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20
 
 detailed_placement
 optimize_mirroring

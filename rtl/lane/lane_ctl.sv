@@ -329,7 +329,6 @@ module lane_ctl #(
   logic         ks_push;
   logic [127:0] ks_in;
 
-  assign front_active = (front_left != 7'd0);
   assign start_slot   = wait_slot[0];
   assign head_ready   = (wait_count != 2'd0) && ready[start_slot];
   assign start_good   = hdr_ok[start_slot] && len_ok[start_slot];
@@ -346,13 +345,19 @@ module lane_ctl #(
   assign aes_256   = suite[key_slot];
   assign aes_block = {(front_active ? front_counter : 8'h01), 24'h0, nonce_iv[key_slot]};
 
+  // front_active always equals front_left != 0. It is a register of its own
+  // because the compare ahead of the key and block selects was the lane's
+  // worst path after routing.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      front_left <= 7'd0;
+      front_left   <= 7'd0;
+      front_active <= 1'b0;
     end else if (load_j0) begin
-      front_left <= ct_blocks[start_slot];
+      front_left   <= ct_blocks[start_slot];
+      front_active <= (ct_blocks[start_slot] != 7'd0);
     end else if (load_block) begin
-      front_left <= front_left - 7'd1;
+      front_left   <= front_left - 7'd1;
+      front_active <= (front_left != 7'd1);
     end
   end
 

@@ -4,13 +4,13 @@
 # =============================================================================
 #
 # Usage: tests/lane/run_lane_tests.sh [icarus|verilator|all] [SBOX_COUNT ...]
-# Output goes to build/lane/tests. Exits non-zero on any failed, missing or
-# timed-out run.
+# Output goes to build/lane/tests, or to LANE_TEST_OUT if set. Exits non-zero
+# on any failed, missing or timed-out run.
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/lane/tests"
+out=${LANE_TEST_OUT:-$root/build/lane/tests}
 which_sim=${1:-all}
 shift $(( $# > 0 ? 1 : 0 ))
 counts=${*:-16 32}

@@ -1,0 +1,426 @@
+# =============================================================================
+# eco.tcl : timing repair on the routed block
+# =============================================================================
+
+source $::env(PNR_DIR)/clocked.tcl
+
+set reports $out/reports
+set routed  $::env(PNR_ECO_INPUT)
+
+# -----------------------------------------------------------------------------
+# Parasitics of the routed block
+# -----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the block, so it runs in a
+# session of its own and this one reads only the SPEF.
+set spef    $out/eco_input.spef
+set extract $out/logs/eco_extract.tcl
+set script [open $extract w]
+puts $script "read_db $out/$routed.odb"
+puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+puts $script "write_spef $spef"
+close $script
+file delete $spef
+exec $::env(OPENROAD) -no_init -no_splash -threads $::env(PNR_THREADS) -exit $extract \
+  > $out/logs/eco_extract.log 2>@1
+if {![file exists $spef]} {
+  error "eco.tcl: extraction wrote no SPEF, see $out/logs/eco_extract.log"
+}
+
+load_clocked_stage $routed
+set block [ord::get_db_block]
+
+# The SPEF is read again after each batch of edits, because a resized or
+# swapped cell drops the parasitics of its nets, and the timer then read
+# them without wire. That flattered setup by some 20 ps in a trial, where
+# the repaired block met timing in the session and missed by 15 ps once
+# routed and extracted. Only nets that the edits created stay without wire.
+proc read_parasitics {} {
+  global spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+read_parasitics
+
+# The global router loads its guides before the first edit. Without that,
+# its callbacks crashed on the first resized cell (signal 11 in
+# GRouteDbCbk).
+if {![grt::have_routes]} {
+  error "eco.tcl: $routed.odb holds no global routes"
+}
+
+proc slack_summary {label} {
+  set line [format "%-8s" $label]
+  foreach corner {slow fast} {
+    append line [format "  %s setup %6.1f ps (TNS %7.1f ps) hold %6.1f ps (TNS %7.1f ps)" $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+  return $line
+}
+
+set summary [open $reports/eco.rpt w]
+fconfigure $summary -buffering line
+puts $summary [slack_summary before]
+
+# -----------------------------------------------------------------------------
+# Snapshot of cells and connections
+# -----------------------------------------------------------------------------
+
+# A cell's state leaves out its Vt flavour, since the twins share footprint
+# and pins, and a swap between them needs no new routing.
+proc cell_states {} {
+  global block
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+    dict set states [$inst getName] [list $footprint {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_pins {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set cells_before [cell_states]
+set pins_before  [net_pins]
+
+# -----------------------------------------------------------------------------
+# Clock gates ahead of late launches
+# -----------------------------------------------------------------------------
+
+# The tree balances gated branches against the free registers with delay
+# buffers ahead of the gates, and the worst paths started at registers behind
+# such a gate. A gate that heads the start of a failing path moves its clock
+# pin up past one delay buffer, and keeps the move only if worst slack holds
+# and total slack gains. Hold at its registers is repaired below.
+proc gate_of {register} {
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+proc balance_buffer_ahead {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match delaybuf* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc late_gates {} {
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    set cell [get_cells -quiet -of_objects $start]
+    if {![llength $cell]} continue
+    set gate [gate_of [sta::sta_to_db_inst $cell]]
+    if {$gate ne "" && [lsearch $gates $gate] < 0} {
+      lappend gates $gate
+    }
+  }
+  return $gates
+}
+
+set advanced 0
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  foreach gate [late_gates] {
+    set buffer [balance_buffer_ahead $gate]
+    if {$buffer eq ""} continue
+    set before [worst_slack -corner slow -max]
+    set total_before [total_negative_slack -corner slow -max]
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect [[$buffer findITerm A] getNet]
+    set after [worst_slack -corner slow -max]
+    set total_after [total_negative_slack -corner slow -max]
+    set kept [expr {$after >= $before && $total_after > $total_before}]
+    puts $summary [format "gate %s past %s: worst %.1f to %.1f ps, total %.1f to %.1f ps, %s" \
+      [$gate getName] [$buffer getName] $before $after $total_before $total_after [expr {$kept ? "kept" : "undone"}]]
+    if {!$kept} {
+      $clock_pin disconnect
+      $clock_pin connect $old_net
+      continue
+    }
+    incr moved
+    incr advanced
+
+    # A delay buffer left without loads goes, since the router stops on a
+    # net that has only a driver (DRT-0222).
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  if {!$moved} break
+}
+puts $summary "clock gates advanced: $advanced"
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Repair does not start an incremental route, because that rebuilt changed
+# nets from the old guides and stopped where they no longer reached every
+# pin (RSZ-0074). Buffer removal is left out, since merging two nets stopped
+# the global router's callbacks (GRT-0013). Setup is repaired in rounds, each
+# judged on the SPEF read again, while the worst slack gains a picosecond.
+set setup_margin $::env(PNR_ECO_SETUP_MARGIN)
+set hold_margin  $::env(PNR_ECO_HOLD_MARGIN)
+
+proc repair_setup_rounds {label} {
+  global setup_margin summary
+  for {set round 0} {$round < 3} {incr round} {
+    set before [worst_slack -corner slow -max]
+    if {$before >= $setup_margin} break
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+    read_parasitics
+    set after [worst_slack -corner slow -max]
+    puts $summary [format "%s setup round %d: worst slack %.1f to %.1f ps" $label $round $before $after]
+    if {$after - $before < 1.0} break
+  }
+}
+
+repair_setup_rounds first
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+read_parasitics
+repair_setup_rounds second
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+read_parasitics
+
+puts $summary [slack_summary repaired]
+
+# -----------------------------------------------------------------------------
+# SLVT recovery
+# -----------------------------------------------------------------------------
+
+# The repairs leave the lane near the specification's 25% of SLVT cells.
+# SLVT cells whose output keeps 25 ps of setup slack go back to their LVT
+# twins, most slack first, 500 at a time, and a batch that costs worst or
+# total slack is undone. The twins share the footprint and pins, so the
+# swaps need no new routing and the extracted parasitics stay valid.
+proc slvt_share {} {
+  global block
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+set slvt_before [slvt_share]
+set slvt_margin 25.0
+set batch_size  500
+set db [ord::get_db]
+
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master]} continue
+  set twin [string range $master 0 end-2]L
+  if {[$db findMaster $twin] eq "NULL"} continue
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  if {[llength $output] != 1} continue
+  set slack [get_property $output slack_max]
+  if {$slack >= $slvt_margin} {
+    lappend candidates [list [$inst getName] $slack $master $twin]
+  }
+}
+set candidates [lsort -real -decreasing -index 1 $candidates]
+
+set worst_floor [expr {min($setup_margin, [worst_slack -corner slow -max])}]
+set total_floor [total_negative_slack -corner slow -max]
+set recovered 0
+for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
+  set batch [lrange $candidates $first [expr {$first + $batch_size - 1}]]
+  foreach candidate $batch {
+    replace_cell [get_cells [lindex $candidate 0]] [lindex $candidate 3]
+  }
+  read_parasitics
+  if {[worst_slack -corner slow -max] < $worst_floor - 0.5 || [total_negative_slack -corner slow -max] < $total_floor - 5.0} {
+    foreach candidate $batch {
+      replace_cell [get_cells [lindex $candidate 0]] [lindex $candidate 2]
+    }
+    read_parasitics
+    break
+  }
+  incr recovered [llength $batch]
+}
+puts $summary [format "SLVT recovery: %d of %d candidates to LVT, SLVT cells %.1f%% to %.1f%%" \
+  $recovered [llength $candidates] $slvt_before [slvt_share]]
+puts $summary [slack_summary recovered]
+
+# -----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# -----------------------------------------------------------------------------
+
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move and the routing of the rest stays valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+  if {[lindex [dict get $cells_before $name] 0] ne $footprint} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+
+detailed_placement
+check_placement -verbose
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# -----------------------------------------------------------------------------
+# Touched nets
+# -----------------------------------------------------------------------------
+
+# A net is rerouted when its pins changed, or when one of its cells is new,
+# resized or moved.
+set cells_after [cell_states]
+set pins_after  [net_pins]
+
+set changed_cells {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    lappend changed_cells $name
+  }
+}
+
+set touched [dict create]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name $changed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+
+set added 0
+set resized 0
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+    incr resized
+  }
+}
+set removed 0
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+puts $summary [format "cells added %d, resized %d, removed %d, moved or changed %d" \
+  $added $resized $removed [llength $changed_cells]]
+puts $summary [format "nets touched %d, wires destroyed %d" [dict size $touched] $destroyed]
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+
+# Each touched net is disconnected from one pin and joined again inside the
+# incremental route, so that the global router takes it as changed. A full
+# global route with the other wires in place overflowed (GRT-0116).
+foreach item $::env(PNR_ROUTE_ADJUST) {
+  lassign [split $item :] layer fraction
+  set_global_routing_layer_adjustment $layer $fraction
+}
+global_route -start_incremental
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} continue
+  $iterm disconnect
+  $iterm connect $net
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+set violations 0
+if {[dict size $touched] > 0} {
+  detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -output_maze $out/logs/eco_maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+puts $summary "detailed route: $violations violations left"
+close $summary
+
+set summary [open $reports/eco.rpt]
+puts [read $summary]
+close $summary
+
+if {![design_is_routed]} {
+  error "eco.tcl: nets are left unrouted"
+}
+if {$violations > 0} {
+  error "eco.tcl: $violations violations left, see $reports/eco_drc.rpt"
+}
+
+save_stage 5_2_route
