@@ -107,30 +107,49 @@ module rxdec_dispatch (
   // -----------------------------------------------------------------------------
 
   // Round robin over lanes with a free slot, starting after the last lane
-  // used, and the lower free slot within the lane
+  // used, and the lower free slot within the lane. The choice is registered
+  // from the previous cycle's table. No grant directly follows a grant, so
+  // it never names a slot taken since, and a freed slot waits one cycle more.
   logic [1:0] last_lane;
+  logic       search_found;
+  logic [1:0] search_lane;
+  logic       search_slot;
   logic       choice_found;
   logic [1:0] choice_lane;
   logic       choice_slot;
+  logic [7:0] choice_entry;
   logic       grant_next;
 
   always_comb begin
     logic [1:0] candidate;
 
-    choice_found = 1'b0;
-    choice_lane  = '0;
-    choice_slot  = 1'b0;
+    search_found = 1'b0;
+    search_lane  = '0;
+    search_slot  = 1'b0;
     for (int step = 1; step <= 4; step++) begin
       candidate = last_lane + 2'(step);
-      if (!choice_found && !(slot_busy[2*candidate] && slot_busy[2*candidate+1])) begin
-        choice_found = 1'b1;
-        choice_lane  = candidate;
-        choice_slot  = slot_busy[2*candidate];
+      if (!search_found && !(slot_busy[2*candidate] && slot_busy[2*candidate+1])) begin
+        search_found = 1'b1;
+        search_lane  = candidate;
+        search_slot  = slot_busy[2*candidate];
       end
     end
   end
 
-  // A request is still high in its grant cycle, so it is not granted twice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_found <= 1'b0;
+      choice_lane  <= '0;
+      choice_slot  <= 1'b0;
+      choice_entry <= '0;
+    end else begin
+      choice_found <= search_found;
+      choice_lane  <= search_lane;
+      choice_slot  <= search_slot;
+      choice_entry <= search_found ? 8'b1 << {search_lane, search_slot} : 8'd0;
+    end
+  end
+
   assign grant_next = alloc_req && !alloc_grant && choice_found;
 
   always_ff @(posedge clk) begin
@@ -207,7 +226,7 @@ module rxdec_dispatch (
           slot_busy[e] <= 1'b0;
         end
 
-        if (grant_next && grant_index == 3'(e)) begin
+        if (grant_next && choice_entry[e]) begin
           slot_busy[e]             <= 1'b1;
           entry_flow[e]            <= alloc_flow;
           entry_valid_seen[e]      <= alloc_valid_seen;
@@ -277,23 +296,63 @@ module rxdec_dispatch (
 
   assign head_index = order_entry[order_read];
 
-  assign head_ready = order_count != 4'd0
-                   && entry_hdr_arrived[head_index]
-                   && entry_end_arrived[head_index]
-                   && entry_verdict_arrived[head_index];
+  // Head select
+  // The one-hot select lags the queue by a cycle and is stale after a pop or
+  // after a grant into an empty queue, so the head counts as unknown then.
+  // The inverted copy keeps synthesis from merging the two and serves
+  // head_pn alone. head_ready is registered again for the distant merge.
+  logic [2:0] head_entry;
+  logic [7:0] head_select;
+  logic [7:0] head_select_n;
+  logic       head_known;
+  logic [7:0] entry_complete;
+  logic       head_complete;
 
-  assign head_lane          = head_index[2:1];
-  assign head_slot          = head_index[0];
-  assign head_flow          = entry_flow[head_index];
-  assign head_protocol      = entry_protocol[head_index];
-  assign head_status        = entry_status[head_index];
-  assign head_hlen          = entry_hlen[head_index];
-  assign head_pn            = entry_pn[head_index];
-  assign head_keyphase      = entry_keyphase[head_index];
-  assign head_payload_bytes = entry_payload_bytes[head_index];
-  assign head_trunc         = entry_trunc[head_index];
-  assign head_cipher_offset = entry_cipher_offset[head_index];
-  assign head_verdict_ok    = entry_verdict_ok[head_index];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_entry    <= '0;
+      head_select   <= '0;
+      head_select_n <= '1;
+      head_known    <= 1'b0;
+      head_ready    <= 1'b0;
+    end else begin
+      head_entry    <= head_index;
+      head_select   <= 8'b1 << head_index;
+      head_select_n <= ~(8'b1 << head_index);
+      head_known    <= order_count != 4'd0 && !head_pop;
+      head_ready    <= head_complete && !head_pop;
+    end
+  end
+
+  assign entry_complete = entry_hdr_arrived & entry_end_arrived & entry_verdict_arrived;
+  assign head_complete  = head_known && (head_select & entry_complete) != 8'd0;
+  assign head_lane      = head_entry[2:1];
+  assign head_slot      = head_entry[0];
+
+  always_comb begin
+    head_flow          = '0;
+    head_protocol      = 1'b0;
+    head_status        = '0;
+    head_hlen          = '0;
+    head_pn            = '0;
+    head_keyphase      = '0;
+    head_payload_bytes = '0;
+    head_trunc         = 1'b0;
+    head_cipher_offset = '0;
+    head_verdict_ok    = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      head_flow          = head_flow          | (entry_flow[e]          & {8{head_select[e]}});
+      head_protocol      = head_protocol      | (entry_protocol[e]      & head_select[e]);
+      head_status        = head_status        | (entry_status[e]        & {4{head_select[e]}});
+      head_hlen          = head_hlen          | (entry_hlen[e]          & {6{head_select[e]}});
+      head_pn            = head_pn            | (entry_pn[e]            & {64{!head_select_n[e]}});
+      head_keyphase      = head_keyphase      | (entry_keyphase[e]      & {2{head_select[e]}});
+      head_payload_bytes = head_payload_bytes | (entry_payload_bytes[e] & {11{head_select[e]}});
+      head_trunc         = head_trunc         | (entry_trunc[e]         & head_select[e]);
+      head_cipher_offset = head_cipher_offset | (entry_cipher_offset[e] & {3{head_select[e]}});
+      head_verdict_ok    = head_verdict_ok    | (entry_verdict_ok[e]    & head_select[e]);
+    end
+  end
 
   // -----------------------------------------------------------------------------
   // Install hold-off
@@ -380,7 +439,7 @@ module rxdec_dispatch (
       busy_next[record_index] = 1'b0;
     end
     if (grant_next) begin
-      busy_next[grant_index] = 1'b1;
+      busy_next = busy_next | choice_entry;
     end
   end
 
@@ -408,6 +467,9 @@ module rxdec_dispatch (
 
   always_ff @(posedge clk) begin
     if (rst_n && check_rst_n) begin
+      if (grant_next) begin
+        grant_to_free_slot : assert (!slot_busy[grant_index]);
+      end
       if (desc_verdict_word) begin
         verdict_word_with_header : assert (hdr_valid && hdr_index == desc_entry && hdr_hlen == desc_data[69:64]);
       end

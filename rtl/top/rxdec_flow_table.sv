@@ -11,6 +11,7 @@ module rxdec_flow_table (
   output logic [255:0] fm_key,
   output logic [255:0] fm_hpkey,
   output logic [255:0] fm_ivh,
+  output logic [6:0]   fm_config_n,
   output logic [255:0] flow_valid,
 
   input  logic [31:0]  stg_config,
@@ -50,6 +51,7 @@ module rxdec_flow_table (
   logic           op_remove;
   logic           abandoned;
 
+  logic           drained;
   logic           accept;
   logic           cancel;
   logic           row_write;
@@ -72,6 +74,18 @@ module rxdec_flow_table (
   // ---------------------------------------------------------------------------
   // Install and removal sequence
   // ---------------------------------------------------------------------------
+
+  // The pending checks of the dispatch and the parser are registered before
+  // the drain decision. Once the valid bit is cleared pending can only fall,
+  // so a value one cycle old is safe. In the first drain cycle the flop
+  // still holds the answer for the previous flow and is not used.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= (state == Drain) & ~inst_pending & ~hdr_pending;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,7 +125,7 @@ module rxdec_flow_table (
         Drain: begin
           if (cancel) begin
             state <= Idle;
-          end else if (!inst_pending && !hdr_pending) begin
+          end else if (drained) begin
             if (op_remove) begin
               state <= Idle;
             end else begin
@@ -196,11 +210,15 @@ module rxdec_flow_table (
     end
   end
 
+  // The parser's decisions read their own inverted copy of the suite,
+  // protocol and CID length bits. It stays apart from fm_ivh in synthesis
+  // and is placed by the parser instead of by the memory.
   always_ff @(posedge clk) begin
     if (read_issued) begin
-      fm_key   <= key_rdata;
-      fm_hpkey <= hpkey_rdata;
-      fm_ivh   <= ivh_rdata;
+      fm_key      <= key_rdata;
+      fm_hpkey    <= hpkey_rdata;
+      fm_ivh      <= ivh_rdata;
+      fm_config_n <= ~{ivh_rdata[236:232], ivh_rdata[225:224]};
     end
   end
 

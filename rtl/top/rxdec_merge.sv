@@ -86,9 +86,12 @@ module rxdec_merge #(
   logic [5:0]  packet_hlen;
   logic [63:0] packet_pn;
   logic [1:0]  packet_keyphase;
+  logic [10:0] packet_payload_bytes;
+  logic [2:0]  packet_cipher_offset;
   logic [10:0] packet_plain_bytes;
   logic        handoff_take;
   logic        head_good;
+  logic        head_good_seen;
   logic [3:0]  head_first_failure;
 
   assign head_pop  = head_ready && verdict_state == VERDICT_IDLE;
@@ -106,34 +109,42 @@ module rxdec_merge #(
     end
   end
 
+  // The packet registers follow the head in every idle cycle, so head_pop
+  // reaches only the state and the commit request. head_ready rises only
+  // after the head fields have stood for a cycle, so the good verdict can
+  // come from a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      verdict_state      <= VERDICT_IDLE;
-      commit_req         <= 1'b0;
-      packet_lane        <= '0;
-      packet_slot        <= 1'b0;
-      packet_flow        <= '0;
-      packet_protocol    <= 1'b0;
-      packet_status      <= STATUS_OK;
-      packet_hlen        <= '0;
-      packet_pn          <= '0;
-      packet_keyphase    <= '0;
-      packet_plain_bytes <= '0;
+      verdict_state        <= VERDICT_IDLE;
+      commit_req           <= 1'b0;
+      head_good_seen       <= 1'b0;
+      packet_lane          <= '0;
+      packet_slot          <= 1'b0;
+      packet_flow          <= '0;
+      packet_protocol      <= 1'b0;
+      packet_status        <= STATUS_OK;
+      packet_hlen          <= '0;
+      packet_pn            <= '0;
+      packet_keyphase      <= '0;
+      packet_payload_bytes <= '0;
+      packet_cipher_offset <= '0;
     end else begin
+      head_good_seen <= head_good;
       case (verdict_state)
         VERDICT_IDLE : begin
+          packet_lane          <= head_lane;
+          packet_slot          <= head_slot;
+          packet_flow          <= head_flow;
+          packet_protocol      <= head_protocol && head_first_failure != STATUS_FLOW;
+          packet_status        <= head_first_failure;
+          packet_hlen          <= head_hlen;
+          packet_pn            <= head_pn;
+          packet_keyphase      <= head_first_failure == STATUS_FLOW ? 2'b00 : head_keyphase;
+          packet_payload_bytes <= head_payload_bytes;
+          packet_cipher_offset <= head_cipher_offset;
+          commit_req           <= head_pop && head_good_seen;
           if (head_pop) begin
-            packet_lane        <= head_lane;
-            packet_slot        <= head_slot;
-            packet_flow        <= head_flow;
-            packet_protocol    <= head_protocol && head_first_failure != STATUS_FLOW;
-            packet_status      <= head_first_failure;
-            packet_hlen        <= head_hlen;
-            packet_pn          <= head_pn;
-            packet_keyphase    <= head_first_failure == STATUS_FLOW ? 2'b00 : head_keyphase;
-            packet_plain_bytes <= head_payload_bytes - 11'(head_cipher_offset) - 11'd16;
-            commit_req         <= head_good;
-            if (head_good) begin
+            if (head_good_seen) begin
               verdict_state <= VERDICT_COMMIT;
             end else begin
               verdict_state <= VERDICT_READY;
@@ -157,6 +168,12 @@ module rxdec_merge #(
         end
       endcase
     end
+  end
+
+  // The plaintext length is needed only by a good packet, which spends
+  // several cycles in the commit, so it is formed a cycle after the pop.
+  always_ff @(posedge clk) begin
+    packet_plain_bytes <= packet_payload_bytes - 11'(packet_cipher_offset) - 11'd16;
   end
 
   assign commit_flow = packet_flow;
@@ -312,6 +329,22 @@ module rxdec_merge #(
     end
   end
 
+  // The oldest beat waits in a front register, so the packer starts from
+  // flops instead of a select over the queue. A beat pushed while the queue
+  // is empty and the front is free goes to the front directly.
+  logic [127:0]          front_data;
+  logic [4:0]            front_bytes;
+  logic                  front_first;
+  logic                  front_last;
+  logic                  front_valid;
+  logic                  front_load;
+  logic                  queue_take;
+  logic                  queue_push;
+
+  assign front_load = !front_valid || beat_pop;
+  assign queue_take = front_load && queue_count != '0;
+  assign queue_push = beat_push && !(front_load && queue_count == '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= '0;
@@ -324,17 +357,40 @@ module rxdec_merge #(
         queue_bytes[q] <= '0;
       end
     end else begin
-      if (beat_push) begin
+      if (queue_push) begin
         queue_data[queue_write]  <= push_data & push_mask;
         queue_bytes[queue_write] <= push_count;
         queue_first[queue_write] <= push_first;
         queue_last[queue_write]  <= push_last;
         queue_write              <= queue_write + 1'b1;
       end
-      if (beat_pop) begin
+      if (queue_take) begin
         queue_read <= queue_read + 1'b1;
       end
-      queue_count <= queue_count + (DEPTH_BITS+1)'(beat_push) - (DEPTH_BITS+1)'(beat_pop);
+      queue_count <= queue_count + (DEPTH_BITS+1)'(queue_push) - (DEPTH_BITS+1)'(queue_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_valid <= 1'b0;
+      front_data  <= '0;
+      front_bytes <= '0;
+      front_first <= 1'b0;
+      front_last  <= 1'b0;
+    end else if (front_load) begin
+      front_valid <= queue_count != '0 || beat_push;
+      if (queue_count != '0) begin
+        front_data  <= queue_data[queue_read];
+        front_bytes <= queue_bytes[queue_read];
+        front_first <= queue_first[queue_read];
+        front_last  <= queue_last[queue_read];
+      end else begin
+        front_data  <= push_data & push_mask;
+        front_bytes <= push_count;
+        front_first <= push_first;
+        front_last  <= push_last;
+      end
     end
   end
 
@@ -353,24 +409,16 @@ module rxdec_merge #(
   logic         emit_last;
   logic [11:0]  emit_user;
 
-  logic [127:0] head_data;
-  logic [4:0]   head_bytes;
-  logic         head_first;
-  logic         head_last;
   logic [255:0] joined;
   logic [5:0]   joined_bytes;
-  logic [11:0]  head_user;
+  logic [11:0]  front_user;
 
-  assign head_data  = queue_data[queue_read];
-  assign head_bytes = queue_bytes[queue_read];
-  assign head_first = queue_first[queue_read];
-  assign head_last  = queue_last[queue_read];
-  assign head_user  = head_first ? {head_data[103:100], head_data[111:104]} : record_user;
+  assign front_user = front_first ? {front_data[103:100], front_data[111:104]} : record_user;
 
-  assign joined       = {128'd0, residue} | ({128'd0, head_data} << {residue_bytes, 3'b000});
-  assign joined_bytes = 6'(residue_bytes) + 6'(head_bytes);
+  assign joined       = {128'd0, residue} | ({128'd0, front_data} << {residue_bytes, 3'b000});
+  assign joined_bytes = 6'(residue_bytes) + 6'(front_bytes);
 
-  assign beat_pop = emit_ready && !flush_pending && queue_count != '0;
+  assign beat_pop = emit_ready && !flush_pending && front_valid;
 
   function automatic logic [15:0] keep_mask(input logic [5:0] bytes);
     for (int b = 0; b < 16; b++) begin
@@ -383,7 +431,7 @@ module rxdec_merge #(
     emit_data  = joined[127:0];
     emit_keep  = '1;
     emit_last  = 1'b0;
-    emit_user  = head_user;
+    emit_user  = front_user;
     if (flush_pending) begin
       emit_valid = emit_ready;
       emit_data  = residue;
@@ -391,7 +439,7 @@ module rxdec_merge #(
       emit_last  = 1'b1;
       emit_user  = record_user;
     end else if (beat_pop) begin
-      if (head_last) begin
+      if (front_last) begin
         emit_valid = 1'b1;
         emit_keep  = keep_mask(joined_bytes);
         emit_last  = joined_bytes <= 6'd16;
@@ -414,12 +462,12 @@ module rxdec_merge #(
         flush_pending <= 1'b0;
       end
     end else if (beat_pop) begin
-      record_user <= head_user;
+      record_user <= front_user;
       if (joined_bytes >= 6'd16) begin
         residue       <= joined[255:128];
         residue_bytes <= 4'(joined_bytes - 6'd16);
-        flush_pending <= head_last && joined_bytes > 6'd16;
-      end else if (head_last) begin
+        flush_pending <= front_last && joined_bytes > 6'd16;
+      end else if (front_last) begin
         residue       <= '0;
         residue_bytes <= '0;
       end else begin
@@ -539,7 +587,13 @@ module rxdec_merge #(
         beat_queue_not_full : assert (32'(queue_count) < BEAT_DEPTH);
         one_push_a_cycle : assert (!(handoff_take && lane_beat));
       end
-      if (beat_pop && head_first) begin
+      if (handoff_take && packet_full) begin
+        plain_bytes_settled : assert (packet_plain_bytes == packet_payload_bytes - 11'(packet_cipher_offset) - 11'd16);
+      end
+      if (head_pop) begin
+        head_good_settled : assert (head_good_seen == head_good);
+      end
+      if (beat_pop && front_first) begin
         record_starts_aligned : assert (residue_bytes == 4'd0);
       end
     end

@@ -20,6 +20,7 @@ module rxdec_parse (
   input  logic [255:0] fm_key,
   input  logic [255:0] fm_hpkey,
   input  logic [255:0] fm_ivh,
+  input  logic [6:0]   fm_config_n,
   input  logic [7:0]   inst_query_flow,
   output logic         hdr_pending,
 
@@ -320,13 +321,13 @@ module rxdec_parse (
   logic [4:0]   cfg_cidlen;
   logic [15:0]  cfg_epoch;
 
-  assign cfg_suite  = fm_ivh[224];
-  assign cfg_dtls   = fm_ivh[225];
-  assign cfg_cidlen = fm_ivh[236:232];
+  assign cfg_suite  = ~fm_config_n[0];
+  assign cfg_dtls   = ~fm_config_n[1];
+  assign cfg_cidlen = ~fm_config_n[6:2];
   assign cfg_epoch  = fm_ivh[255:240];
 
   logic         unused_config;
-  assign unused_config = ^{fm_ivh[239:237], fm_ivh[231:226]};
+  assign unused_config = ^fm_ivh[239:224];
 
   // ---------------------------------------------------------------------------
   // Header decode at the packet start
@@ -387,15 +388,14 @@ module rxdec_parse (
   logic         chunk_trunc;
   logic         bad_word;
   logic         sample_now;
-  logic [127:0] sample_bytes;
   logic         sample_hi;
-  logic [127:0] sample_ahead;
+  logic [31:0]  tail_ahead;
 
   // QUIC sample taken with the first payload chunk when the window already
   // holds its last four bytes, so the engine need not wait for a full chunk.
-  // The shift is 5 bits wide because at offset 12 the sample starts on the
+  // Those four bytes follow the chunk, and at offset 12 they start on the
   // second beat.
-  assign sample_ahead = 128'(window >> {({1'b0, offset} + 5'd4), 3'b000});
+  assign tail_ahead = 32'(window >> {({1'b0, offset} + 5'd16), 3'b000});
 
   // take is the smaller of window_bytes and need. The decisions below
   // compare both against their bounds in parallel instead of waiting for
@@ -425,22 +425,18 @@ module rxdec_parse (
   assign bad_word     = pkt_bad | ~(sampled | sample_now);
 
   always_comb begin
-    sample_now   = 1'b0;
-    sample_bytes = chunk;
-    sample_hi    = 1'b0;
+    sample_now = 1'b0;
+    sample_hi  = 1'b0;
     if (!pkt_bad && !sampled && !empty_packet) begin
       if (cfg_dtls) begin
-        sample_now   = (chunk_index == 2'd0) & take_full;
-        sample_bytes = chunk;
-        sample_hi    = (offset != 4'd0);
+        sample_now = (chunk_index == 2'd0) & take_full;
+        sample_hi  = (offset != 4'd0);
       end else if (chunk_index == 2'd0) begin
-        sample_now   = take_full & (offset <= 4'd12) & (window_bytes >= 6'd20);
-        sample_bytes = sample_ahead;
-        sample_hi    = 1'b1;
+        sample_now = take_full & (offset <= 4'd12) & (window_bytes >= 6'd20);
+        sample_hi  = 1'b1;
       end else begin
-        sample_now   = (chunk_index == 2'd1) & p0_full & (window_bytes >= 6'd4) & (need >= 5'd4);
-        sample_bytes = {chunk[31:0], sample_low};
-        sample_hi    = (offset >= 4'd13);
+        sample_now = (chunk_index == 2'd1) & p0_full & (window_bytes >= 6'd4) & (need >= 5'd4);
+        sample_hi  = (offset >= 4'd13);
       end
     end
   end
@@ -464,7 +460,6 @@ module rxdec_parse (
   logic [4:0]   hp_left;
   logic         hp_free;
 
-  assign early_idle = (early_left == 3'd0);
   assign hp_free    = (hp_left == 5'd0);
 
   // ---------------------------------------------------------------------------
@@ -501,6 +496,9 @@ module rxdec_parse (
     end
   end
 
+  // The free entry at pq_index takes the chunk in every cycle, and only
+  // pq_fill waits for the late step_pay, so the push never reaches the
+  // enables of the data flops.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (pq_pop && i < 3) begin
@@ -510,7 +508,7 @@ module rxdec_parse (
         pq_lane[i]  <= pq_lane[i + 1];
         pq_slot[i]  <= pq_slot[i + 1];
       end
-      if (pq_push && pq_index == 3'(i)) begin
+      if (pq_index == 3'(i)) begin
         pq_data[i]  <= pq_in_data;
         pq_count[i] <= pq_in_count;
         pq_last[i]  <= last_chunk;
@@ -650,7 +648,6 @@ module rxdec_parse (
       dgram_flow  <= 8'd0;
       dgram_seen  <= 1'b0;
       cursor_tag  <= 3'd0;
-      pkt_start   <= 16'd0;
       pkt_align   <= 6'd0;
       pkt_bad     <= 1'b0;
       pkt_status  <= StatusOk;
@@ -699,7 +696,6 @@ module rxdec_parse (
 
         Read: begin
           cstate      <= Start;
-          pkt_start   <= 16'd0;
           need_alloc  <= 1'b1;
           granted     <= 1'b0;
           chunk_index <= 2'd0;
@@ -784,7 +780,6 @@ module rxdec_parse (
                 cstate <= Idle;
               end else begin
                 cstate     <= Start;
-                pkt_start  <= pos_next;
                 need_alloc <= 1'b1;
               end
             end
@@ -795,6 +790,26 @@ module rxdec_parse (
           cstate <= Idle;
         end
       endcase
+    end
+  end
+
+  // Packet start
+  // A packet that follows another in the same datagram starts where the
+  // cursor stands in the cycle after the last chunk, so pkt_start is loaded
+  // from pos then instead of from the late pos_next.
+  logic         start_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      pkt_start     <= 16'd0;
+    end else begin
+      start_pending <= (cstate == Pay) & step_pay & last_chunk & ~dgram_ended & ~pop_last;
+      if (cstate == Read) begin
+        pkt_start <= 16'd0;
+      end else if (start_pending) begin
+        pkt_start <= pos;
+      end
     end
   end
 
@@ -868,23 +883,33 @@ module rxdec_parse (
   // Packet end
   // ---------------------------------------------------------------------------
 
+  // The last chunk's count is added to the running total in the cycle after,
+  // from flops, because take settles late and the dispatch reads the sum
+  // only with end_valid.
+  logic [10:0]  end_base;
+  logic [4:0]   end_take;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      end_valid         <= 1'b0;
-      end_lane          <= 2'd0;
-      end_slot          <= 1'b0;
-      end_payload_bytes <= 11'd0;
-      end_trunc         <= 1'b0;
+      end_valid <= 1'b0;
+      end_lane  <= 2'd0;
+      end_slot  <= 1'b0;
+      end_base  <= 11'd0;
+      end_take  <= 5'd0;
+      end_trunc <= 1'b0;
     end else begin
       end_valid <= step_pay & last_chunk;
       if (step_pay && last_chunk) begin
-        end_lane          <= pkt_lane;
-        end_slot          <= pkt_slot;
-        end_payload_bytes <= empty_packet ? pay_bytes : pay_next;
-        end_trunc         <= chunk_trunc;
+        end_lane  <= pkt_lane;
+        end_slot  <= pkt_slot;
+        end_base  <= pay_bytes;
+        end_take  <= empty_packet ? 5'd0 : take;
+        end_trunc <= chunk_trunc;
       end
     end
   end
+
+  assign end_payload_bytes = end_base + 11'(end_take);
 
   // ---------------------------------------------------------------------------
   // Header job: sample to AES
@@ -901,6 +926,7 @@ module rxdec_parse (
   logic         job_seq16;
   logic [255:0] job_hbuf;
   logic [31:0]  job_raw;
+  logic [31:0]  sample_tail;
 
   logic [7:0]   seq_byte0;
   logic [7:0]   seq_byte1;
@@ -940,16 +966,16 @@ module rxdec_parse (
 
   always_ff @(posedge clk) begin
     if (step_pay && sample_now) begin
-      hp_block   <= sample_bytes;
-      job_lane   <= pkt_lane;
-      job_slot   <= pkt_slot;
-      job_flow   <= dgram_flow;
-      job_dtls   <= cfg_dtls;
-      job_epoch  <= cfg_epoch;
-      job_align  <= pkt_align;
-      job_target <= cfg_dtls ? seq_at : pkt_align[4:0];
-      job_seq16  <= hbuf[3];
-      job_hbuf   <= hbuf;
+      sample_tail <= (chunk_index == 2'd0) ? tail_ahead : chunk[31:0];
+      job_lane    <= pkt_lane;
+      job_slot    <= pkt_slot;
+      job_flow    <= dgram_flow;
+      job_dtls    <= cfg_dtls;
+      job_epoch   <= cfg_epoch;
+      job_align   <= pkt_align;
+      job_target  <= cfg_dtls ? seq_at : pkt_align[4:0];
+      job_seq16   <= hbuf[3];
+      job_hbuf    <= hbuf;
       if (cfg_dtls) begin
         job_raw <= {16'd0, seq_byte1, seq_byte0};
       end else if (chunk_index == 2'd0) begin
@@ -961,9 +987,12 @@ module rxdec_parse (
   end
 
   // The key row stays until the next datagram read, which waits for the job
-  // to start.
+  // to start. The sample is assembled from the chunk registers, which hold
+  // their first chunk until the job starts, since no chunk is taken while
+  // job_wait is high.
   assign hp_aes256 = job_suite;
   assign hp_key    = fm_hpkey;
+  assign hp_block  = job_dtls ? {sample_low, pn_raw} : {sample_tail, sample_low};
   assign rp_rd     = hp_start;
   assign rp_flow   = job_flow;
 
@@ -1078,9 +1107,12 @@ module rxdec_parse (
   assign send_early   = ~send_verdict & ~send_post & ~early_idle;
   assign send_bad     = ~send_verdict & ~send_post & early_idle & bad_pending;
 
+  // early_idle is kept as a flop of its own, because it gates the allocation
+  // request that the dispatch answers in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_left  <= 3'd0;
+      early_idle  <= 1'b1;
       early_lane  <= 2'd0;
       early_slot  <= 1'b0;
       bad_pending <= 1'b0;
@@ -1090,10 +1122,12 @@ module rxdec_parse (
     end else begin
       if (alloc_grant) begin
         early_left <= 3'd4;
+        early_idle <= 1'b0;
         early_lane <= alloc_lane;
         early_slot <= alloc_slot;
       end else if (send_early) begin
         early_left <= early_left - 3'd1;
+        early_idle <= early_left == 3'd1;
       end
       if (send_bad) begin
         bad_pending <= 1'b0;
@@ -1203,7 +1237,8 @@ module rxdec_parse (
 
   // Packet limits for the ingress check
   // The limits are registered from the cursor a cycle late. They change only
-  // when the cursor changes state, so the check treats that cycle as unsafe.
+  // when the cursor changes state, so the check treats that cycle as unsafe,
+  // and also the cycle after, when pkt_start was loaded late.
   logic [16:0]  start_limit;
   logic [16:0]  sample_start;
   cursor_state_t limit_state;
@@ -1213,12 +1248,12 @@ module rxdec_parse (
       sample_end   <= 17'd0;
       sample_start <= 17'd0;
       start_limit  <= 17'd0;
-      limit_state <= Idle;
+      limit_state  <= Idle;
     end else begin
       sample_end   <= {1'b0, pkt_start} + {11'd0, pkt_align} + (cfg_dtls ? 17'd16 : 17'd20);
       sample_start <= {1'b0, pkt_start} + {11'd0, pkt_align} + (cfg_dtls ? 17'd0 : 17'd4);
-      start_limit <= {1'b0, pkt_start} + 17'd2;
-      limit_state <= cstate;
+      start_limit  <= {1'b0, pkt_start} + 17'd2;
+      limit_state  <= start_pending ? Idle : cstate;
     end
   end
   assign hp_soon    = (hp_left <= 5'd3) & ~job_wait & ~hp_start;
@@ -1328,5 +1363,15 @@ module rxdec_parse (
     .verdict    (desc_valid & desc_job),
     .engine_busy(hp_busy)
   );
+
+  // ---------------------------------------------------------------------------
+  // Simulation checks
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_rst_n) begin
+      early_idle_agrees : assert (early_idle == (early_left == 3'd0));
+    end
+  end
 
 endmodule

@@ -475,6 +475,7 @@ module rxdec_replay (
   logic         cm_above;
   logic         cm_far;
   logic [6:0]   cm_amount;
+  logic [6:0]   cm_amount_n;
 
   // The difference op_pn - cm_largest is taken in two 32-bit halves, the
   // upper one for both borrows, and only its reductions are kept.
@@ -564,9 +565,15 @@ module rxdec_replay (
     end
   end
 
+  // The upper half of the shift reads a second, inverted copy of the amount,
+  // so that each copy drives half the shifter and synthesis keeps both.
+  logic [63:0]  shifted_low;
+  logic [63:0]  shifted_high;
   logic [127:0] shifted_window;
 
-  assign shifted_window = cm_far ? 128'd1 : ((cm_window << cm_amount) | 128'd1);
+  assign shifted_low    = 64'(cm_window << cm_amount);
+  assign shifted_high   = 64'((cm_window << ~cm_amount_n) >> 64);
+  assign shifted_window = cm_far ? 128'd1 : ({shifted_high, shifted_low} | 128'd1);
 
   always_ff @(posedge clk) begin
     if (cstate == Idle) begin
@@ -593,9 +600,10 @@ module rxdec_replay (
       part_all     <= {&high_borrow[31:0], &high_diff[31:0]};
     end
     if (cstate == Resolve) begin
-      cm_above  <= ~diff_sign & diff_nonzero;
-      cm_far    <= diff_sign ? ~(diff_all & (part_low != 7'd0)) : diff_any;
-      cm_amount <= diff_sign ? (7'd0 - part_low) : part_low;
+      cm_above    <= ~diff_sign & diff_nonzero;
+      cm_far      <= diff_sign ? ~(diff_all & (part_low != 7'd0)) : diff_any;
+      cm_amount   <= diff_sign ? (7'd0 - part_low) : part_low;
+      cm_amount_n <= ~(diff_sign ? (7'd0 - part_low) : part_low);
     end
     if (cstate == Update) begin
       if (cm_above) begin

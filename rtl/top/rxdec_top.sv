@@ -101,6 +101,7 @@ module rxdec_top (
   logic [255:0] fm_key;
   logic [255:0] fm_hpkey;
   logic [255:0] fm_ivh;
+  logic [6:0]   fm_config_n;
   logic [7:0]   inst_query_flow;
   logic         inst_pending;
   logic         hdr_pending;
@@ -270,6 +271,7 @@ module rxdec_top (
     .fm_key          (fm_key),
     .fm_hpkey        (fm_hpkey),
     .fm_ivh          (fm_ivh),
+    .fm_config_n     (fm_config_n),
     .flow_valid      (flow_valid),
     .stg_config      (stg_config),
     .stg_start       (stg_start),
@@ -314,6 +316,7 @@ module rxdec_top (
     .fm_key            (fm_key),
     .fm_hpkey          (fm_hpkey),
     .fm_ivh            (fm_ivh),
+    .fm_config_n       (fm_config_n),
     .inst_query_flow   (inst_query_flow),
     .hdr_pending       (hdr_pending),
     .hp_start          (hp_start),
@@ -404,16 +407,27 @@ module rxdec_top (
     .inst_wr_done   (inst_wr_done)
   );
 
-  // The parser's ready is a core register. It is also cleared by the first
-  // reset stage so that in_tready drops one cycle after rst_n does.
-  assign in_tready = parse_in_tready && port_rst_n;
+  // The parser's ready and the merge's valid are core registers. They are
+  // also cleared by copies of the first reset stage, so that in_tready and
+  // out_tvalid drop one cycle after rst_n does. The egress needs this because
+  // a record beat loaded at the edge that first samples rst_n low would
+  // otherwise stay valid one more edge. Each copy is placed at its own port.
+  // The copies are inverted so that synthesis keeps them apart from
+  // port_rst_n, and the ingress copy holds one cycle longer after the reset,
+  // while the parser's ready is still low, so that the two stay apart too.
+  logic ingress_hold;
+  logic egress_hold;
 
-  // The egress valid is masked the same way, because a record beat loaded at
-  // the edge that first samples rst_n low would otherwise stay valid one more
-  // edge.
+  always_ff @(posedge clk) begin
+    ingress_hold <= !(rst_n && port_rst_n);
+    egress_hold  <= !rst_n;
+  end
+
+  assign in_tready = parse_in_tready && !ingress_hold;
+
   logic merge_out_tvalid;
 
-  assign out_tvalid = merge_out_tvalid && port_rst_n;
+  assign out_tvalid = merge_out_tvalid && !egress_hold;
 
   // -----------------------------------------------------------------------------
   // Dispatch and merge

@@ -174,6 +174,7 @@ module tb_rxdec_dispatch;
   int         done_due [$];
   int         cycle;
   int         pending_free;
+  int         recent_free;
 
   // -----------------------------------------------------------------------------
   // Parser stand-in
@@ -220,16 +221,22 @@ module tb_rxdec_dispatch;
     drive_idle();
 
     // Grants
+    // The lane choice is registered, so it sees a freed slot one cycle late
     if (alloc_grant) begin
       int want_lane;
       int want_slot;
+      logic [7:0] busy_seen;
+      busy_seen = model_busy;
+      if (recent_free >= 0) begin
+        busy_seen[recent_free] = 1'b1;
+      end
       want_lane = -1;
       for (int step_lane = 1; step_lane <= 4; step_lane++) begin
         int candidate;
         candidate = (model_last_lane + step_lane) % 4;
-        if (want_lane < 0 && !(model_busy[2*candidate] && model_busy[2*candidate+1])) begin
+        if (want_lane < 0 && !(busy_seen[2*candidate] && busy_seen[2*candidate+1])) begin
           want_lane = candidate;
-          want_slot = model_busy[2*candidate] ? 1 : 0;
+          want_slot = busy_seen[2*candidate] ? 1 : 0;
         end
       end
       check("grant lane", 128'(alloc_lane), 128'(want_lane));
@@ -237,6 +244,7 @@ module tb_rxdec_dispatch;
     end
 
     // A slot freed by the last record_done is free only from this edge on
+    recent_free = pending_free;
     if (pending_free >= 0) begin
       model_busy[pending_free] = 1'b0;
       pending_free = -1;
@@ -432,6 +440,7 @@ module tb_rxdec_dispatch;
     repeat (4) @(negedge clk);
     model_busy      = '0;
     pending_free    = -1;
+    recent_free     = -1;
     model_last_lane = 3;
     next_packet     = 0;
     pop_next        = 0;

@@ -88,6 +88,7 @@ module tb_rxdec_install;
   logic [255:0] fm_key;
   logic [255:0] fm_hpkey;
   logic [255:0] fm_ivh;
+  logic [6:0]   fm_config_n;
   logic [7:0]   inst_query_flow;
   logic         inst_pending;
   logic         inst_wr_req;
@@ -155,6 +156,7 @@ module tb_rxdec_install;
     .fm_key          (fm_key),
     .fm_hpkey        (fm_hpkey),
     .fm_ivh          (fm_ivh),
+    .fm_config_n     (fm_config_n),
     .flow_valid      (flow_valid),
     .stg_config      (stg_config),
     .stg_start       (stg_start),

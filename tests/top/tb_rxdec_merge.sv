@@ -221,10 +221,12 @@ module tb_rxdec_merge;
     head_verdict_ok    = pk.verdict_ok;
   end
 
+  // As in the dispatch, head_ready rises only after the head fields have
+  // stood for a cycle, so it stays low in the first cycle after reset
   always @(posedge clk) begin
     if (!rst_n) begin
       head_index <= 0;
-      head_delay <= 0;
+      head_delay <= 1;
     end else if (head_pop) begin
       head_index <= head_index + 1;
       head_delay <= (random_word() % 3 == 0) ? int'(random_word() % 6) : 0;

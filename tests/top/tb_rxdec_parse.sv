@@ -28,6 +28,7 @@ module tb_rxdec_parse;
   logic [255:0] fm_key;
   logic [255:0] fm_hpkey;
   logic [255:0] fm_ivh;
+  logic [6:0]   fm_config_n;
   logic [7:0]   inst_query_flow;
   logic         hdr_pending;
   logic         hp_start;
