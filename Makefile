@@ -43,8 +43,9 @@ model:
 # Bench on the RTL
 # -----------------------------------------------------------------------------
 
-# The bench passes, so mutants run with it at both levels.
-CI_FUNCTION := lock,design,bench,mutants
+# The bench passes, so mutants run with it at both levels, and coverage runs
+# from the RTL freeze on.
+CI_FUNCTION := lock,design,bench,mutants,coverage
 FUNCTION_THREADS ?= 3
 
 ci-lane-function:
