@@ -23,7 +23,16 @@ File                           Use
 ============================== ==================================================================
 
 The flow files leave ``test_mode`` and ``scan_en`` free, so that one repair
-pass sees functional, shift and capture paths. The views files set no driving
+pass sees functional, shift and capture paths. Once the clock tree is built,
+the flow scripts give setup from both ports a second cycle and keep their
+hold check on the launch edge, because the clock gates are clocked ahead of
+their registers and no sign-off mode switches either port at the functional
+period. Their paths into ``ctl_clk`` registers are left out of the flow,
+since ``ctl_clk`` is replaced by ``clk`` in shift and both ports are 0 in
+func. These settings live in the flow scripts (``clocked.tcl``), not in the
+sign-off SDC files. Before the tree, the top gives each lane clock pin a
+latency of minus the lane's insertion, read from the lane's slow view, and
+removes it once the tree is built. The views files set no driving
 cell, because the timing model would otherwise add the driver's delay to every
 arc of the view. Every port budget is set through ``at_mean_arrival`` of the
 sign-off tool, so it counts from the mean clock arrival at the registers once

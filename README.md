@@ -13,46 +13,49 @@ AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the Murphi
-models of the replay protocol and the testbench are in place, and the bench,
-its mutants and its coverage pass at both levels. The lane has been placed,
-clock-tree synthesized, routed and streamed to GDS, and its full `signoff
-run` passes 25 checks and fails three (slack, gatesim, record). The top has
-been placed at 1.125 GHz but misses its placement timing goal by 14 ps. The
-top's clock tree, routing, GDS and `signoff run`, and the idle-power,
-IR-drop and flat-timing scripts have not been run yet. `tb/pending` lists what the
-sign-off command would find failing; the open items of this status are
-listed at the end.
+The design is **not signed off**. The RTL was frozen at commit 9a3a012;
+later RTL changes need a reason from a report, a review or a failing test.
+The bench, its mutants and its coverage pass at both levels. The lane has
+been placed, clock-tree synthesized, routed, repaired by a scripted ECO
+stage, streamed to GDS and given its LEF and Liberty views, and its full
+`signoff run` passes 25 checks with setup slack and the record open. The top
+has been placed and clock-tree synthesized at 1.125 GHz, but it misses its
+placement timing goal, and its first global route needed 50 overflow
+iterations over the lanes, so it has no detailed route, GDS or `signoff
+run` yet. `tb/pending` lists every open item with its figure.
 
 ## Targets and results
 
 Each figure names the run that produced it; the run records are in `runs/`.
-Bench figures come from `signoff run signoff/rxdec_top.toml --only
-lock,design,bench` on commit f40b408 (Verilator, RTL). Placement figures are
-at SS (0.63 V, 100 C) in the functional mode with scan flops, clock gates, 5%
-derates and uncertainty, on placement parasitics with ideal clocks; the
-routed lane figures are on extracted parasitics with its clock tree built.
+Bench figures come from the twelve bench runs on commit 9a3a012 (Verilator,
+RTL). Placement figures are at SS (0.63 V, 100 C) in the functional mode
+with scan flops, clock gates, 5% derates and uncertainty, on placement
+parasitics with ideal clocks; the routed lane figures are on extracted
+parasitics with its clock tree built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `aes128_gbps` | at least 52 | 52.96 | bench `case=workload128,idle_window=5000` |
-| `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256` |
-| `packet_cycles` | at most 32 | 30.00 | bench `case=cycles256` |
-| header verdict | 33 / 41 cycles | assertion silent in every run | every bench run |
-| mutants, top (all / control) | 85% / 70% | 93.3% / 90% | `--only mutants`, runs/README.rst |
-| mutants, lane (all / control) | 85% / 70% | 90% / 95% | `--only mutants` |
-| coverage, top (lines / branches) | 90% / 90% | 99.1% / 98.4% | `--only coverage` |
-| coverage, lane (lines / branches) | 90% / 90% | 97.9% / 97.6% | `--only coverage` |
-| lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 27,639 | runs/2026-12-25-lane-synth.rst |
-| top cells (synthesis) | 36,000 planned limit, 54,000 size check | 52,096 | `make synth-top`, f40b408 |
-| lane placed WNS at SS | at least -44 ps | -4.1 ps | runs/2026-12-25-lane-place.rst |
-| top placed WNS at SS, func | at least -44 ps | **-58.1 ps** (miss) | runs/2026-12-25-top-place.rst, run 3 |
-| lane routed WNS / hold at SS, FF | 0 / 0 | -25 ps / -1.1 ps (miss) | runs/2026-12-25-lane-route.rst; `signoff run` of the lane: 25 checks pass, slack, gatesim and record fail |
-| lane utilization | 53% within 2 points | 51.4% placed, **55.4% routed** (miss) | runs/2026-12-25-lane-route.rst |
-| SLVT share | at most 25% | lane 10.4%, top 8.2% (placed) | placement records |
-| top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-25-top-floorplan.rst |
-| top channels | at most 12 um | 11.664 um | top floorplan |
-| static IR drop, idle power, DRC, LVS, top routing | specification | not yet run | |
+| `aes128_gbps` | at least 52 | 52.86 | bench `case=workload128,idle_window=5000`, 9a3a012 |
+| `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, 9a3a012 |
+| `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, 9a3a012 |
+| header verdict | 33 / 41 cycles | assertion silent in every run (worst case L+30 / L+38 by design) | every bench run |
+| mutants, top (all / control) | 85% / 70% | MUTANTS_TOP | CI_RUN |
+| mutants, lane (all / control) | 85% / 70% | 90% / 95% | runs/2026-12-26-lane-eco.rst |
+| coverage, top (lines / branches) | 90% / 90% | COVERAGE_TOP | CI_RUN |
+| coverage, lane (lines / branches) | 90% / 90% | 97.95% / 97.62% | lane sign-off run, runs/2026-12-26-lane-eco.rst |
+| lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 27,537 | lane sign-off run, build/lane2 |
+| top cells (synthesis) | 36,000 planned, 54,000 size check | 52,574 | trial synthesis of 9a3a012 |
+| lane placed WNS at SS | at least -44 ps | -10.2 ps | runs/2026-12-26-lane-eco.rst |
+| top placed WNS at SS, func | at least -44 ps | **-147.2 ps** (miss); -111.4 ps in a trial placement of 9a3a012 | runs/2026-12-25-top-place.rst, run 4 |
+| lane routed setup / hold | 0 / 0 | **-73.9 ps** (miss) / +7.1 ps at FF | runs/2026-12-26-lane-eco.rst |
+| lane utilization, final | 53% within 2 points | 54.4% | `scripts/utilization.tcl` on build/lane2 |
+| SLVT share | at most 25% | lane 24.9% (routed), top 11.5% (after the tree) | lane and top records |
+| top clock tree, setup / hold at SS | 0 / 0 | -107.7 ps / -39.2 ps on placement parasitics | runs/2026-12-26-top-cts.rst |
+| top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-26-outline.rst |
+| top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
+| lane static IR drop | 1% (lane share) | 0.16% | lane sign-off run |
+| idle power | at most 15% | 1.10%, trial on the placed top from RTL activity (estimate, not a result) | `make check-idle-power-trial` |
+| top routing, DRC, LVS, IR, flat timing | specification | not yet run | |
 
 ## Layout of the repository
 
@@ -83,12 +86,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels in the
-background while it synthesizes both levels, takes the lane through global
-placement, runs `signoff run --early` at both levels and checks the lane's
-floorplan and scan targets (`scripts/check_floorplan.tcl`). A run from a
-fresh clone with an empty HOME took 11 minutes on this machine, the top's
-mutant run being the longest step. Other targets:
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both
+levels in the background while it synthesizes both levels, takes the lane
+through global placement, runs `signoff run --early` at both levels and
+checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
+CI_TIME Other targets:
 
 | Target | Action |
 |---|---|
@@ -96,31 +98,39 @@ mutant run being the longest step. Other targets:
 | `make vectors` | regenerate `tests/cases/` from the reference model |
 | `make model` | run the Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis |
-| `make lane-route`, `make lane-final`, `make lane-views` | lane clock tree, routing, fill, GDS and its LEF and Liberty views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` (the top's back end is not complete, so this target does not finish yet) |
+| `make lane-route`, `make lane-final`, `make lane-views` | lane clock tree, routing, ECO stage, fill, GDS and its LEF and Liberty views |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top's stages, with the lane's views |
+| `make signoff` | both levels from a clean checkout to GDS with `signoff run` on each, then the own checks: floorplan, SLVT share, lane utilization, scan shift through every chain, four-state reset, flat timing, idle power and combined IR drop; the last line counts the steps that passed and failed. It has not run to its end yet. |
+| `make check-flat-timing-trial`, `make check-idle-power-trial` | the two scripts on the placed top; they never print PASS |
 
 `build/` holds every result and is not committed.
 
 ## Open items
 
-- The top misses its placement goal: -58.1 ps against -44 ps at SS in the
-  functional mode (TNS -12 ns), with the lanes untimed because the lane's
-  Liberty view was not yet read. Its clock tree, routing and GDS are not
-  done.
-- The routed lane misses setup by 25 ps and hold by 1.1 ps on extracted
-  parasitics, and lands at 55.4% utilization, 2.4 points over 53%, because
-  of 3,373 hold buffers on scan paths. Its gate-level runs stop on the top's
-  RTL assertions, which fire at the first edges of a random start before the
-  reset has acted; the checks now wait for the `rst_n` port, and the bench
-  passes from random starts on the RTL, but the gate-level runs have not been
-  repeated.
-- Own scripts not yet written: idle power against full-load power, combined
-  static IR drop of lane and top, flat timing across the hierarchy, and the
-  clock slew measurement (no `set_max_transition` is set on clock paths, so
-  the last is not required yet). Scan shift simulation and the four-state
-  simulation pass on the lane; the top's chains pass through the lanes and
-  are not simulated yet.
-- `make signoff` does not finish, since the top's back end is not complete.
+- The top misses its placement goal: -147.2 ps against -44 ps at SS in the
+  functional mode (TNS -35.5 ns) in run 4, the first run with the lanes
+  timed; the frozen RTL placed at -111.4 ps in a trial. Its clock tree is
+  built (`flow/pnr/top_cts.tcl`) with the lane and divider gates hung by
+  their branches' insertion and the gated groups balanced to the median
+  arrival, but clock gate enables lose the depth of their branch (-483 ps
+  before repair) and 768 register clock pins are over 60 ps of slew at SS.
+- The top's first global route removed its overflow only after 50
+  iterations, with setup on the guides at -2,142 ps, because logic placed
+  in the channels between the lanes crossed them on M6 alone. The channels
+  are now soft placement blockages and the top is being placed again; the
+  top's detailed route, GDS, views and `signoff run`, the flat-timing,
+  idle-power and combined IR scripts on the final top, and the shorter
+  revision with its pin comparison are not done.
+- The routed lane misses setup by 73.9 ps after its ECO stage (51.6 ps
+  before it). The ECO stage's timing in the session does not predict the
+  routed result, and its setup repair made the lane worse; it should be
+  limited to hold repair until that is solved.
+- `make signoff` has not run to its end, since the top has no final layout.
+- `top_cts.tcl` repeats parts of the lane's `cts.tcl` (SRAM clock pins,
+  repair, reports); the lane has not been run with the top's script.
+- The dispatch's round-robin order is not observed by the top-level bench,
+  so a mutant of `last_lane` survives there (the dispatch unit bench sees
+  it).
 - Two parser functions read module state and are correct only because their
   callers sit in `always_comb`; passing their inputs as arguments would
   remove that hazard.
