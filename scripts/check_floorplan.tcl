@@ -131,13 +131,15 @@ foreach inst [$block getInsts] {
 
 # The flow sizes the lane for 53% at the final layout, with the scan
 # netlist grown by PNR_GROWTH for the clock tree, repair and hold buffers.
+# The final utilization is predicted with the growth that the last routed
+# run measured (PNR_FINAL_GROWTH).
 # Buffers that placement has already added are part of that allowance, so
 # the planned cell area is the larger of the cells now and the grown scan
 # netlist. Before repair the planned figure is judged, and from repair on the
 # measured one.
 if {$level eq "rxdec_lane"} {
   guard {
-    set growth [flow_setting PNR_GROWTH]
+    set growth [flow_setting PNR_FINAL_GROWTH]
     set inserted_pattern {^(place|fanout|wire|split|rebuffer|input|output|max_cap|max_length|hold|clkbuf|clkload|buffer|load_slew|clone)\d+$}
     set cell_area     0.0
     set inserted_area 0.0

@@ -39,10 +39,10 @@ parasitics with its clock tree built.
 | `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, 9a3a012 |
 | `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, 9a3a012 |
 | header verdict | 33 / 41 cycles | assertion silent in every run (worst case L+30 / L+38 by design) | every bench run |
-| mutants, top (all / control) | 85% / 70% | MUTANTS_TOP | CI_RUN |
-| mutants, lane (all / control) | 85% / 70% | 90% / 95% | runs/2026-12-26-lane-eco.rst |
-| coverage, top (lines / branches) | 90% / 90% | COVERAGE_TOP | CI_RUN |
-| coverage, lane (lines / branches) | 90% / 90% | 97.95% / 97.62% | lane sign-off run, runs/2026-12-26-lane-eco.rst |
+| mutants, top (all / control) | 85% / 70% | 90% / 90% | `make ci` from a fresh clone of commit dc39c82 |
+| mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make ci` from a fresh clone of commit dc39c82 |
+| coverage, top (lines / branches) | 90% / 90% | 99.14% / 98.57% | `make ci` from a fresh clone of commit dc39c82 |
+| coverage, lane (lines / branches) | 90% / 90% | 97.95% / 97.62% | `make ci` from a fresh clone of commit dc39c82 |
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 27,537 | lane sign-off run, build/lane2 |
 | top cells (synthesis) | 36,000 planned, 54,000 size check | 52,574 | trial synthesis of 9a3a012 |
 | lane placed WNS at SS | at least -44 ps | -10.2 ps | runs/2026-12-26-lane-eco.rst |
@@ -90,7 +90,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels in the background while it synthesizes both levels, takes the lane
 through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
-CI_TIME Other targets:
+A run from a fresh clone with an empty HOME took CI_MINUTES minutes on this
+machine. Other targets:
 
 | Target | Action |
 |---|---|
