@@ -32,6 +32,13 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-25 rxdec_lane  glb route 36,936     n/a    n/a     n/a    7        n/a   n/a          2026-12-25-lane-route.rst
 2026-12-25 rxdec_lane  glb route 37,302     -28    -1.0    10     0        n/a   n/a          2026-12-25-lane-route.rst
 2026-12-25 rxdec_lane  final     37,302     -25    -0.8    -1.1   0        0     4,701        2026-12-25-lane-route.rst
+2026-12-26 rxdec_top   placement 58,770     -147   -35.5   n/a    n/a      n/a   8,280        2026-12-25-top-place.rst
+2026-12-26 rxdec_lane  placement n/a        -10.2  n/a     n/a    n/a      n/a   n/a          2026-12-26-lane-eco.rst
+2026-12-26 rxdec_lane  clock     34,755     -19.3  -0.2    9.6    n/a      n/a   n/a          2026-12-26-lane-eco.rst
+2026-12-26 rxdec_lane  glb route 34,938     -38.5  -3.9    8.0    0        n/a   n/a          2026-12-26-lane-eco.rst
+2026-12-26 rxdec_lane  final     35,191     -73.9  -3.5    7.1    0        0     4,587        2026-12-26-lane-eco.rst
+2026-12-26 rxdec_top   clock     65,977     -108   -4.3    -26    n/a      n/a   n/a          2026-12-26-top-cts.rst
+2026-12-26 rxdec_top   glb route n/a        -2,142 n/a     -837   0 (50)   n/a   n/a          2026-12-26-top-cts.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The third and fourth rows are the lane at ``SBOX_COUNT`` 16 and 32 after the
@@ -46,5 +53,9 @@ the fifth (25.4%) being over the limit. The top's placement has the lanes
 as black boxes without timing, and its area is its own cells.
 
 Rows from the clock tree on are read with propagated clocks, the hold figure
-being the FF corner's. The final row is on extracted parasitics, and its DRC
-figure counts the router's own markers.
+being the FF corner's. The final rows are on extracted parasitics, and their
+DRC figure counts the router's own markers. The lane's final area of the
+second run is the cell area that its sign-off run reports.
+The top's global route row is the stage that removed its overflow only after
+its 50 iterations, read on the guides before repair, and the stage was
+stopped during the repair.
