@@ -90,8 +90,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels in the background while it synthesizes both levels, takes the lane
 through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
-A run from a fresh clone with an empty HOME took CI_MINUTES minutes on this
-machine. Other targets:
+A run from a fresh clone with an empty HOME took 14 minutes on this
+machine (commit 7e4ea22). Other targets:
 
 | Target | Action |
 |---|---|
