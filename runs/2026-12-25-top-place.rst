@@ -176,6 +176,25 @@ lane latency in force and ideal clocks, and is not a hold result. Run 3's
 placement timed no lane path, so the two runs are not comparable at the
 lanes' edges.
 
+3.3 Run 5
+---------
+
+Run 5 placed the same netlist as run 4 (commit 31c3e98) with the channels
+between the lanes made soft placement blockages (``top_floorplan.tcl``),
+after the first global route of the top overflowed over the lanes (see the
+clock tree record). The repair logged::
+
+    repair round 0: worst slack -288.4 to -101.5 ps
+    repair round 1: worst slack -101.5 to -64.0 ps
+    repair round 2: worst slack -64.0 to -59.5 ps
+    repair round 3: worst slack -59.5 to -59.5 ps
+
+After detailed placement the functional mode read -133.0 ps at SS (TNS
+-41.8 ns), with 58,753 cells, 3.6% SLVT and 58.9% utilization, against
+-147.2 ps and -35.5 ns in run 4. The frozen RTL of commit 9a3a012 has not
+been placed in this build; its trial placements are recorded with its
+commit.
+
 4. Paths that the RTL must change
 =================================
 

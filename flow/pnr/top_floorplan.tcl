@@ -87,6 +87,18 @@ foreach lane $lanes {
 set lanes_end [expr {$x - $channel}]
 set east_column [expr {$die_width - $margin - $lanes_end}]
 
+# The channels between lanes are kept for routing. In the first routed
+# attempt the placer filled them with logic whose nets then crossed the
+# lanes on M6 alone, and global routing overflowed in rows over the lanes.
+# Soft blockages keep global placement out, and leave room for buffers.
+set lane_top [expr {$lane_y + $lane_height}]
+for {set index 1} {$index < [llength $lanes]} {incr index} {
+  set channel_x [expr {$lane_x + $index * ($lane_width + $channel) - $channel}]
+  set blockage [odb::dbBlockage_create $block [expr {round($channel_x * $dbu)}] [expr {round($lane_y * $dbu)}] \
+    [expr {round(($channel_x + $channel) * $dbu)}] [expr {round($lane_top * $dbu)}]]
+  $blockage setSoft
+}
+
 # -----------------------------------------------------------------------------
 # Flow memories
 # -----------------------------------------------------------------------------
