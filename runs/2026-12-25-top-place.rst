@@ -195,6 +195,32 @@ After detailed placement the functional mode read -133.0 ps at SS (TNS
 been placed in this build; its trial placements are recorded with its
 commit.
 
+3.4 Trial placements of the fifth RTL round
+-------------------------------------------
+
+The fifth round of RTL work answered the paths of run 4 and was judged by
+placements in a scratch folder, at 4 threads and without the channel
+blockages, with the same lane views. The figures are given in the next
+table. The third netlist is the RTL frozen at commit 9a3a012.
+
+=================== ============ ============ ============ ============
+Netlist             Cells        Synthesis    Func WNS     Func TNS
+=================== ============ ============ ============ ============
+31c3e98 (run 4)     52,080       +60.9 ps     -147.2 ps    -35.5 ns
+trial 1             52,017       -15.8 ps     -179.5 ps    -75.0 ns
+trial 2             52,992       +41.6 ps     -100.1 ps    -46.5 ns
+trial 3 (9a3a012)   52,574       +41.9 ps     -111.4 ps    -63.1 ns
+=================== ============ ============ ============ ============
+
+The worst paths of trial 3 are ``u_replay.bank_read`` into ``cm_window``
+(-111.4 ps, not changed in this round), the parser's ``offset`` into
+``hbuf`` (-108.5 ps, 383 endpoints), ``hp_result`` (-89.7 ps) and the merge's
+``record_lane`` into ``queue_data`` (-80.7 ps, 1,065 endpoints, from a
+front register that the round added). The repair rounds spent their passes
+on ``scan_en`` paths, which the flow SDC leaves free, and started from -338
+to -802 ps with the same scripts, so differences of about 10 ps between
+trials were not taken as an effect of the RTL.
+
 4. Paths that the RTL must change
 =================================
 
