@@ -46,7 +46,7 @@ parasitics with its clock tree built.
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 27,537 | lane sign-off run, build/lane2 |
 | top cells (synthesis) | 36,000 planned, 54,000 size check | 52,574 | trial synthesis of 9a3a012 |
 | lane placed WNS at SS | at least -44 ps | -10.2 ps | runs/2026-12-26-lane-eco.rst |
-| top placed WNS at SS, func | at least -44 ps | **-147.2 ps** (miss); -111.4 ps in a trial placement of 9a3a012 | runs/2026-12-25-top-place.rst, run 4 |
+| top placed WNS at SS, func | at least -44 ps | **-133.0 ps** (miss) on the netlist of 31c3e98; -111.4 ps in a trial placement of 9a3a012 | runs/2026-12-25-top-place.rst, runs 5 and 3.4 |
 | lane routed setup / hold | 0 / 0 | **-73.9 ps** (miss) / +7.1 ps at FF | runs/2026-12-26-lane-eco.rst |
 | lane utilization, final | 53% within 2 points | 54.4% | `scripts/utilization.tcl` on build/lane2 |
 | SLVT share | at most 25% | lane 24.9% (routed), top 11.5% (after the tree) | lane and top records |
@@ -108,9 +108,11 @@ machine (commit 7e4ea22). Other targets:
 
 ## Open items
 
-- The top misses its placement goal: -147.2 ps against -44 ps at SS in the
-  functional mode (TNS -35.5 ns) in run 4, the first run with the lanes
-  timed; the frozen RTL placed at -111.4 ps in a trial. Its clock tree is
+- The top misses its placement goal: -133.0 ps against -44 ps at SS in the
+  functional mode (TNS -41.8 ns) in run 5, with the lanes timed; the frozen
+  RTL placed at -111.4 ps in a trial. The placement's repair spends its
+  passes on `scan_en` paths, which the flow SDC leaves free before the
+  tree. Its clock tree is
   built (`flow/pnr/top_cts.tcl`) with the lane and divider gates hung by
   their branches' insertion and the gated groups balanced to the median
   arrival, but clock gate enables lose the depth of their branch (-483 ps
@@ -118,7 +120,7 @@ machine (commit 7e4ea22). Other targets:
 - The top's first global route removed its overflow only after 50
   iterations, with setup on the guides at -2,142 ps, because logic placed
   in the channels between the lanes crossed them on M6 alone. The channels
-  are now soft placement blockages and the top is being placed again; the
+  are now soft placement blockages (run 5); the
   top's detailed route, GDS, views and `signoff run`, the flat-timing,
   idle-power and combined IR scripts on the final top, and the shorter
   revision with its pin comparison are not done.
