@@ -78,7 +78,10 @@ latency, and it stayed in force on the propagated clock, so hold at SS read
 -474 ps and hold repair inserted 17,914 buffers (20,056 in all). The
 latency is now removed as soon as the tree is built
 (``drop_block_clock_model``). Without it the worst hold after the tree was
--109 ps at SS and -171 ps at FF, and hold repair took 2,158 buffers.
+-109 ps at SS and -171 ps at FF, and hold repair took 2,158 buffers. The
+fix changed ``setup.tcl``, which every stage reads, but not what any stage
+before the tree does, so the stamps of the top's placement stages were
+written again for the new file instead of running those stages again.
 
 5. Results
 ==========
@@ -166,3 +169,57 @@ The channels between the lanes are now soft placement blockages
 (``top_floorplan.tcl``), so that the top's logic stays in the west third,
 the north strip, the south channel and the east column, and only nets
 between those regions cross the lanes.
+
+8. Tree and global route on placement run 5
+===========================================
+
+The tree was built again, with the same script, on placement run 5 (the
+same netlist, channels between the lanes blocked). The stage logged::
+
+    after the tree, slow: setup -534.0 ps (TNS -99.3 ns), hold -84.6 ps (TNS -15.2 ns)
+    after the tree, fast: setup 70.9 ps (TNS 0.0 ns), hold -203.5 ps (TNS -22.3 ns)
+    setup round 0: worst slack -406.5 to -184.9 ps
+    setup round 1: worst slack -184.9 to -128.8 ps
+    setup round 2: worst slack -128.8 to -114.7 ps
+    [INFO RSZ-0032] Inserted 3451 hold buffers.
+
+The two trees are compared in the next table, on placement parasitics with
+the flow SDC.
+
+=============================== ============ ============
+Figure                          Run 4 tree   Run 5 tree
+=============================== ============ ============
+setup WNS at SS (ps)            -107.7       -116.6
+setup TNS at SS (ns)            -4.3         -2.9
+hold WNS at SS (ps)             -39.2        -7.7
+hold WNS at FF (ps)             -26.4        -80.9
+``clk`` insertion mean, SS      544.3        534.1
+``ctl_clk`` insertion mean, SS  533.8        565.2
+``ctl_clk`` insertion mean, FF  430.1        470.3
+clock pin slew, worst (ps)      210.1        220.0
+cells                           65,977       64,765
+hold buffers                    4,432        3,451
+SLVT cells                      11.5%        12.2%
+=============================== ============ ============
+
+The control divider's branch (530 ps) was longer than the time to the
+earliest tree net near its gate allowed, so ``ctl_clk`` lands 31 ps after
+``clk`` at SS and 127 ps after it at FF.
+
+A global route with three congestion iterations on this tree overflowed in
+212 gcells, against 802 on the first tree::
+
+    M2             1459412        430362           29.49%             3 /  0 / 32
+    M4             1548909        327312           21.13%             2 /  0 / 125
+    M6             1596890        152954            9.58%             1 /  0 / 24
+    Total         10328649       1533374           14.85%             6 /  7 / 212
+
+The rows over the lanes are clear. Of the 142 reported gcells, 134 lie at
+x = 140 to 160 um and y below 16 um, the west mouth of the south channel.
+The number memory (x = 109.3 um) and the window memories (x = 137.8 um)
+stand on the south edge of the core, so every net from the west third to
+the south channel passes the 11.7 um gap between the window memories and
+lane 0. Starting the memory column above the south channel would open its
+mouth. The full stage's result is given below.
+
+GRT_RESULT
