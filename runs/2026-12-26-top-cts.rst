@@ -222,4 +222,15 @@ the south channel passes the 11.7 um gap between the window memories and
 lane 0. Starting the memory column above the south channel would open its
 mouth. The full stage's result is given below.
 
-GRT_RESULT
+The full stage (``make build/rxdec_top/5_1_grt.odb``) ran its 50 overflow
+iterations in 38 minutes and ended with 122 gcells still overflowing, so it
+stopped with GRT-0116 and wrote no checkpoint::
+
+    M4             1548909        329949           21.30%             4 /  0 / 44
+    M6             1596890        143059            8.96%             4 /  0 / 59
+    Total         10328649       1603923           15.53%             9 /  8 / 122
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The locations of the last 122 gcells were not read. The top has no global
+route, detailed route, GDS, views or sign-off run. The next floorplan
+change is to start the number and window memories above the south channel.

@@ -39,6 +39,9 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-26 rxdec_lane  final     35,191     -73.9  -3.5    7.1    0        0     4,587        2026-12-26-lane-eco.rst
 2026-12-26 rxdec_top   clock     65,977     -108   -4.3    -26    n/a      n/a   n/a          2026-12-26-top-cts.rst
 2026-12-26 rxdec_top   glb route n/a        -2,142 n/a     -837   0 (50)   n/a   n/a          2026-12-26-top-cts.rst
+2026-12-26 rxdec_top   placement 58,753     -133   -41.8   n/a    n/a      n/a   8,314        2026-12-25-top-place.rst
+2026-12-26 rxdec_top   clock     64,765     -117   -2.9    -81    n/a      n/a   n/a          2026-12-26-top-cts.rst
+2026-12-26 rxdec_top   glb route n/a        n/a    n/a     n/a    122      n/a   n/a          2026-12-26-top-cts.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The third and fourth rows are the lane at ``SBOX_COUNT`` 16 and 32 after the
@@ -58,4 +61,5 @@ DRC figure counts the router's own markers. The lane's final area of the
 second run is the cell area that its sign-off run reports.
 The top's global route row is the stage that removed its overflow only after
 its 50 iterations, read on the guides before repair, and the stage was
-stopped during the repair.
+stopped during the repair. The last global route row ended with 122
+overflowing gcells after 50 iterations and wrote no checkpoint.

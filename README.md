@@ -20,9 +20,9 @@ been placed, clock-tree synthesized, routed, repaired by a scripted ECO
 stage, streamed to GDS and given its LEF and Liberty views, and its full
 `signoff run` passes 25 checks with setup slack and the record open. The top
 has been placed and clock-tree synthesized at 1.125 GHz, but it misses its
-placement timing goal, and its first global route needed 50 overflow
-iterations over the lanes, so it has no detailed route, GDS or `signoff
-run` yet. `tb/pending` lists every open item with its figure.
+placement timing goal, and its global route still overflows (122 gcells
+after 50 iterations), so it has no detailed route, GDS or `signoff run`
+yet. `tb/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -117,13 +117,17 @@ machine (commit 7e4ea22). Other targets:
   their branches' insertion and the gated groups balanced to the median
   arrival, but clock gate enables lose the depth of their branch (-483 ps
   before repair) and 768 register clock pins are over 60 ps of slew at SS.
-- The top's first global route removed its overflow only after 50
-  iterations, with setup on the guides at -2,142 ps, because logic placed
-  in the channels between the lanes crossed them on M6 alone. The channels
-  are now soft placement blockages (run 5); the
-  top's detailed route, GDS, views and `signoff run`, the flat-timing,
-  idle-power and combined IR scripts on the final top, and the shorter
-  revision with its pin comparison are not done.
+- The top has no global route. Its first global route removed its
+  overflow only after 50 iterations, with setup on the guides at -2,142 ps,
+  because logic placed in the channels between the lanes crossed them on M6
+  alone. With the channels made soft placement blockages (run 5), the
+  overflow at the third iteration fell from 802 to 212 gcells, most of them
+  at the west mouth of the south channel beside the window memories, and the
+  stage still ended with 122 after 50 iterations (GRT-0116). The memories'
+  column is to start above the south channel next. The top's detailed
+  route, GDS, views and `signoff run`, the flat-timing, idle-power and
+  combined IR scripts on the final top, and the shorter revision with its
+  pin comparison are not done.
 - The routed lane misses setup by 73.9 ps after its ECO stage (51.6 ps
   before it). The ECO stage's timing in the session does not predict the
   routed result, and its setup repair made the lane worse; it should be
