@@ -63,20 +63,12 @@ bench:
 # -----------------------------------------------------------------------------
 
 synth-lane:
-	$(STAMP) build/rxdec_lane/synth/.stamp $(COMMON_RTL) $(LANE_RTL) flow/synth/rxdec_lane.tcl $(SYNTH_FLOW) -- \
-	  $(YOSYS) -q -l build/rxdec_lane/synth/yosys.log -c flow/synth/rxdec_lane.tcl
+	$(STAMP) $(LANE_OUT)/synth/.stamp $(COMMON_RTL) $(LANE_RTL) flow/synth/rxdec_lane.tcl $(SYNTH_FLOW) -- \
+	  env SYNTH_OUT=$(LANE_OUT)/synth $(YOSYS) -q -l $(LANE_OUT)/synth/yosys.log -c flow/synth/rxdec_lane.tcl
 
 synth-top:
-	$(STAMP) build/rxdec_top/synth/.stamp $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) flow/synth/rxdec_top.tcl flow/synth/abc_speed.abc $(SYNTH_FLOW) -- \
-	  $(YOSYS) -q -l build/rxdec_top/synth/yosys.log -c flow/synth/rxdec_top.tcl
-
-# Placement reads the netlist by date, so a missing netlist is made here and
-# a changed RTL is taken up by synth-lane.
-build/rxdec_lane/synth/rxdec_lane.v:
-	$(MAKE) synth-lane
-
-build/rxdec_top/synth/rxdec_top.v:
-	$(MAKE) synth-top
+	$(STAMP) $(TOP_OUT)/synth/.stamp $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) flow/synth/rxdec_top.tcl flow/synth/abc_speed.abc $(SYNTH_FLOW) -- \
+	  env SYNTH_OUT=$(TOP_OUT)/synth $(YOSYS) -q -l $(TOP_OUT)/synth/yosys.log -c flow/synth/rxdec_top.tcl
 
 # -----------------------------------------------------------------------------
 # Floorplan, placement and views
@@ -85,6 +77,14 @@ build/rxdec_top/synth/rxdec_top.v:
 include flow/pnr/pnr.mk
 include flow/pnr/backend.mk
 include scripts/checks.mk
+
+# Placement reads the netlist by date, so a missing netlist is made here and
+# a changed RTL is taken up by synth-lane.
+$(LANE_NETLIST):
+	$(MAKE) synth-lane
+
+$(TOP_NETLIST):
+	$(MAKE) synth-top
 
 # -----------------------------------------------------------------------------
 # Constraints and taps before routing
@@ -96,7 +96,7 @@ early-lane: lane-global-place
 	$(SIGNOFF) run signoff/rxdec_lane.toml --early $(LANE_PLACED) -j $(THREADS) --out build/signoff/early-lane
 
 early-top: synth-top
-	$(SIGNOFF) run signoff/rxdec_top.toml --early build/rxdec_top/synth/rxdec_top.v -j $(THREADS) --out build/signoff/early-top
+	$(SIGNOFF) run signoff/rxdec_top.toml --early $(TOP_NETLIST) -j $(THREADS) --out build/signoff/early-top
 
 early: early-lane early-top
 
@@ -152,25 +152,58 @@ ci:
 # The top's levels check reads the lane's own run, so the lane goes first.
 # Every step runs even after one has failed, so that a single run lists every
 # open item, and the last line counts them.
-SIGNOFF_STEPS := signoff-lane signoff-top \
+SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-short check-pins \
                  check-floorplan check-floorplan-top check-slvt check-slvt-top \
                  check-utilization-lane check-scan-shift check-scan-shift-top \
                  check-four-state check-four-state-netlist \
                  check-flat-timing check-idle-power check-ir-combined
 
 # The own checks read the final layouts here, not the placed ones.
-SIGNOFF_CHECK_VARS := LANE_SHIFT_ODB=build/rxdec_lane/6_final.odb TOP_SHIFT_ODB=build/rxdec_top/6_final.odb \
-                      LANE_SHARE_ODB=build/rxdec_lane/6_final.odb TOP_SHARE_ODB=build/rxdec_top/6_final.odb
+SIGNOFF_CHECK_VARS = LANE_SHIFT_ODB=$(LANE_OUT)/6_final.odb TOP_SHIFT_ODB=$(TOP_OUT)/6_final.odb \
+                     LANE_SHARE_ODB=$(LANE_OUT)/6_final.odb TOP_SHARE_ODB=$(TOP_OUT)/6_final.odb
 
 .PHONY: signoff-lane signoff-top
 
 signoff-lane: synth-lane
 	$(MAKE) lane-final lane-views
-	$(SIGNOFF) run signoff/rxdec_lane.toml -j $(THREADS) --out build/signoff/rxdec_lane
+	$(SIGNOFF) run signoff/rxdec_lane.toml -D lane=$(LANE_OUT) -j $(THREADS) --out build/signoff/rxdec_lane
 
 signoff-top: synth-top
 	$(MAKE) top-final
-	$(SIGNOFF) run signoff/rxdec_top.toml -j $(THREADS) --out build/signoff/rxdec_top
+	$(SIGNOFF) run signoff/rxdec_top.toml -D top=$(TOP_OUT) -D lane=$(LANE_OUT) -j $(THREADS) --out build/signoff/rxdec_top
+
+# -----------------------------------------------------------------------------
+# Shorter revision
+# -----------------------------------------------------------------------------
+
+# The top again in the outline without the north strip, from the base
+# floorplan, with the same netlist and lanes. Its pins are compared with the
+# base's on both final layouts.
+TOP_SHORT_OUT  ?= $(BUILD)/rxdec_top_short
+SHORT_SETTINGS  = TOP_OUT=$(TOP_SHORT_OUT) TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORPLAN=top_short.tcl \
+                  TOP_BASE_FLOORPLAN=$(TOP_OUT)/2_1_floorplan.odb \
+                  TOP_IMAGE=runs/rxdec_top_short_place.png TOP_ROUTE_IMAGE=runs/rxdec_top_short_route.png
+
+.PHONY: top-short-place top-short signoff-top-short check-pins
+
+top-short-place: $(TOP_OUT)/2_1_floorplan.odb
+	$(MAKE) top-place $(SHORT_SETTINGS)
+
+top-short: $(TOP_OUT)/2_1_floorplan.odb
+	$(MAKE) top-final $(SHORT_SETTINGS)
+
+signoff-top-short: synth-top
+	$(MAKE) top-final
+	$(MAKE) top-short
+	$(SIGNOFF) run signoff/rxdec_top.toml -D top=$(TOP_SHORT_OUT) -D lane=$(LANE_OUT) -j $(THREADS) --out build/signoff/rxdec_top_short
+
+check-pins:
+	@mkdir -p $(CHECKS_OUT)
+	PINS_ODB=$(TOP_OUT)/6_final.odb PINS_OUT=$(CHECKS_OUT)/pins_base.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/pin_list.tcl
+	PINS_ODB=$(TOP_SHORT_OUT)/6_final.odb PINS_OUT=$(CHECKS_OUT)/pins_short.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/pin_list.tcl
+	python3 scripts/compare_pins.py $(CHECKS_OUT)/pins_base.tsv $(CHECKS_OUT)/pins_short.tsv
 
 signoff:
 	@passed=0; failed=0; \

@@ -16,7 +16,7 @@ VVP         ?= vvp
 # Floorplan and scan targets
 # -----------------------------------------------------------------------------
 
-TOP_PLACED ?= build/rxdec_top/3_2_scan_stitch.odb
+TOP_PLACED ?= $(TOP_OUT)/3_2_scan_stitch.odb
 
 check-floorplan-top:
 	CHECK_LEVEL=rxdec_top CHECK_ODB=$(TOP_PLACED) \
@@ -26,8 +26,8 @@ check-floorplan-top:
 # SLVT share
 # -----------------------------------------------------------------------------
 
-LANE_SHARE_ODB ?= build/rxdec_lane/3_place.odb
-TOP_SHARE_ODB  ?= build/rxdec_top/3_place.odb
+LANE_SHARE_ODB ?= $(LANE_OUT)/3_place.odb
+TOP_SHARE_ODB  ?= $(TOP_OUT)/3_place.odb
 
 check-slvt:
 	CHECK_ODB=$(LANE_SHARE_ODB) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/slvt_share.tcl
@@ -39,9 +39,9 @@ check-slvt-top:
 # Scan shift
 # -----------------------------------------------------------------------------
 
-LANE_SHIFT_ODB     ?= build/rxdec_lane/3_place.odb
-TOP_SHIFT_ODB      ?= build/rxdec_top/3_place.odb
-LANE_SHIFT_NETLIST ?= build/rxdec_lane/6_final.v
+LANE_SHIFT_ODB     ?= $(LANE_OUT)/3_place.odb
+TOP_SHIFT_ODB      ?= $(TOP_OUT)/3_place.odb
+LANE_SHIFT_NETLIST ?= $(LANE_OUT)/6_final.v
 
 check-scan-shift:
 	scripts/scan_shift_sim rxdec_lane $(LANE_SHIFT_ODB) $(CHECKS_OUT)/scan_shift_lane
@@ -53,7 +53,7 @@ check-scan-shift-top:
 # Final layout of the lane
 # -----------------------------------------------------------------------------
 
-LANE_FINAL_ODB ?= build/rxdec_lane/6_final.odb
+LANE_FINAL_ODB ?= $(LANE_OUT)/6_final.odb
 
 check-utilization-lane:
 	CHECK_ODB=$(LANE_FINAL_ODB) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/utilization.tcl
@@ -68,11 +68,11 @@ TOP_REPORT  ?= build/signoff/rxdec_top/report.json
 check-ir-combined:
 	python3 scripts/ir_combined.py $(LANE_REPORT) $(TOP_REPORT)
 
-FLAT_TOP_NETLIST  ?= build/rxdec_top/6_final.v
-FLAT_TOP_SPEF     ?= build/rxdec_top/6_final.spef
-FLAT_LANE_NETLIST ?= build/rxdec_lane/6_final.v
-FLAT_LANE_SPEF    ?= build/rxdec_lane/6_final.spef
-FLAT_TRIAL_ODB    ?= build/rxdec_top/3_place.odb
+FLAT_TOP_NETLIST  ?= $(TOP_OUT)/6_final.v
+FLAT_TOP_SPEF     ?= $(TOP_OUT)/6_final.spef
+FLAT_LANE_NETLIST ?= $(LANE_OUT)/6_final.v
+FLAT_LANE_SPEF    ?= $(LANE_OUT)/6_final.spef
+FLAT_TRIAL_ODB    ?= $(TOP_OUT)/3_place.odb
 FLAT_INPUTS        = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
                      FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF)
 POWER_INPUTS       = POWER_TOP_NETLIST=$(FLAT_TOP_NETLIST) POWER_TOP_SPEF=$(FLAT_TOP_SPEF) \
@@ -99,6 +99,6 @@ check-four-state:
 	scripts/four_state_sim rtl $(CHECKS_OUT)/four_state_rtl
 
 check-four-state-netlist:
-	scripts/four_state_sim netlist $(CHECKS_OUT)/four_state_netlist
+	LANE_NETLIST=$(LANE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) scripts/four_state_sim netlist $(CHECKS_OUT)/four_state_netlist
 
 checks: check-floorplan check-slvt check-scan-shift check-four-state

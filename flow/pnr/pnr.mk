@@ -105,6 +105,9 @@ TOP_FUNC_SDC  ?= constraints/rxdec_top_func.sdc
 TOP_LANE_LEF  ?= $(LANE_OUT)/rxdec_lane.lef
 TOP_LANE_SLOW ?= $(LANE_OUT)/rxdec_lane_SS.lib
 TOP_LANE_FAST ?= $(LANE_OUT)/rxdec_lane_FF.lib
+TOP_FLOORPLAN ?= top_floorplan.tcl
+TOP_BASE_FLOORPLAN ?=
+TOP_IMAGE     ?= runs/rxdec_top_place.png
 
 $(TOP_OUT)/%.odb: export PNR_OUT             = $(TOP_OUT)
 $(TOP_OUT)/%.odb: export PNR_NETLIST         = $(TOP_NETLIST)
@@ -119,10 +122,14 @@ $(TOP_OUT)/%.odb: export PNR_TOP_LAYER       = M7
 $(TOP_OUT)/%.odb: export PNR_SLVT            = 1
 $(TOP_OUT)/%.odb: export PNR_CHAINS          = 8
 $(TOP_OUT)/%.odb: export PNR_SYNC_FIRST      = *sync*
-$(TOP_OUT)/%.odb: export PNR_IMAGE           = runs/rxdec_top_place.png
+$(TOP_OUT)/%.odb: export PNR_IMAGE           = $(TOP_IMAGE)
 
-$(TOP_OUT)/2_1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_LEF) pnr-force
-	$(call pnr_stage,top_floorplan.tcl)
+# The shorter revision takes its floorplan from the base one (TOP_FLOORPLAN =
+# top_short.tcl with TOP_BASE_FLOORPLAN), and the rest of the flow unchanged.
+$(TOP_OUT)/%.odb: export PNR_BASE_FLOORPLAN  = $(TOP_BASE_FLOORPLAN)
+
+$(TOP_OUT)/2_1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_BASE_FLOORPLAN) pnr-force
+	$(call pnr_stage,$(TOP_FLOORPLAN))
 
 $(TOP_OUT)/2_2_tapcell.odb: $(TOP_OUT)/2_1_floorplan.odb pnr-force
 	$(call pnr_stage,tapcell.tcl)

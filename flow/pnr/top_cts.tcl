@@ -96,7 +96,47 @@ foreach item $root_gates {
   $clock_pin connect $driven
   lappend gate_drivers [$driver findITerm A]
 }
+
+# A lane's clock pin loads its gate with 19.6 fF, and the ICGx2 gave it a slew
+# of 200 ps at SS. A buffer beside the pin drives it instead.
+foreach item $root_gates {
+  set gate [[lindex $item 0] getInst]
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set load [odb::dbInst_create $block $driver_master [$gate getName]_load]
+    set loaded [odb::dbNet_create $block [$gate getName]_load_clk]
+    $loaded setSigType CLOCK
+    set box [$gate getBBox]
+    $load setLocation [$box xMin] [expr {[$box yMax]}]
+    $load setPlacementStatus PLACED
+    $iterm disconnect
+    [$load findITerm A] connect $gated
+    [$load findITerm Y] connect $loaded
+    $iterm connect $loaded
+  }
+}
 detailed_placement
+
+# The block clock pin below a gate, through buffers
+proc block_clock_pin {gate} {
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return [$inst getName]/[[$iterm getMTerm] getName]
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
 
 # -----------------------------------------------------------------------------
 # Tree
@@ -110,16 +150,163 @@ repair_clock_inverters
 
 # The tree takes no non-default rule, since repair_timing after it stopped
 # with ODB-0445 on the rule's wires.
+# Clusters of at most 10 sinks within 30 um, since the default clusters of
+# small gated groups spread over 140 um and set 200 ps of slew at SS.
 clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list [list $clock_buffer] \
   -sink_clustering_enable \
+  -sink_clustering_size 10 \
+  -sink_clustering_max_diameter 30 \
+  -sink_clustering_levels 0 \
+  -distance_between_buffers 60 \
   -repair_clock_nets \
   -apply_ndr none \
   -dont_use_dummy_load \
   -no_insertion_delay
 
 drop_block_clock_model
+
+# -----------------------------------------------------------------------------
+# Wide leaves
+# -----------------------------------------------------------------------------
+
+# Gated groups whose registers lie far apart, such as the commit registers
+# between the merge and the replay unit, still end on leaves over 100 um
+# wide, which the builder's long-wire repair strung on a chain of buffers,
+# and some leaf buffers stand far from their sinks. The long-wire buffers
+# are taken out, and the sinks of each leaf that spans more than 50 um with
+# its driver are cut in halves across the longer side until every part fits
+# in 30 um. Each part gets a buffer at its centre, and a net whose parts
+# then spread over more than 80 um is split once more. The extra stages are
+# balanced with the rest of their group below.
+proc split_box {points} {
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set low_x  [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y  [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  return [list $low_x $high_x $low_y $high_y]
+}
+
+proc split_points {points size} {
+  lassign [split_box $points] low_x high_x low_y high_y
+  if {$high_x - $low_x + $high_y - $low_y <= $size || [llength $points] < 2} {
+    return [list $points]
+  }
+  if {$high_x - $low_x >= $high_y - $low_y} {
+    set index 1
+    set middle [expr {($low_x + $high_x) / 2}]
+  } else {
+    set index 2
+    set middle [expr {($low_y + $high_y) / 2}]
+  }
+  set low {}
+  set high {}
+  foreach point $points {
+    if {[lindex $point $index] <= $middle} {
+      lappend low $point
+    } else {
+      lappend high $point
+    }
+  }
+  return [concat [split_points $low $size] [split_points $high $size]]
+}
+
+proc register_clock_nets {} {
+  global block
+  set nets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master] && ![string match DFF* $master] && ![string match ICG* $master]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc split_wide_nets {nets wide part tag fewest} {
+  global block dbu clock_buffer
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set split {}
+  set added 0
+  foreach net [lsort -unique $nets] {
+    set points {}
+    set skip 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set skip 1
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$skip || [llength $points] < $fewest} continue
+    set spread $points
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend spread [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    lassign [split_box $spread] low_x high_x low_y high_y
+    if {$high_x - $low_x + $high_y - $low_y <= $wide * $dbu} continue
+    set parts [split_points $points [expr {$part * $dbu}]]
+    set index 0
+    foreach part_points $parts {
+      set name [$net getName]_$tag$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set driven [odb::dbNet_create $block ${name}_clk]
+      $driven setSigType CLOCK
+      lassign [split_box $part_points] low_x high_x low_y high_y
+      $buffer setLocation [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]
+      $buffer setPlacementStatus PLACED
+      foreach point $part_points {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $driven
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $driven
+      incr index
+    }
+    lappend split $net
+    incr added $index
+  }
+  puts [format "nets over %d um split in parts of %d um: %d, buffers added: %d" $wide $part [llength $split] $added]
+  return $split
+}
+
+# The long-wire repair's buffers on leaves go first, so that their registers
+# are split with the rest of the leaf.
+set leaf_nets [register_clock_nets]
+set dissolved 0
+foreach net [lsort -unique $leaf_nets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match wire* [$driver getName]]} continue
+  set source [[$driver findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr dissolved
+}
+puts "long-wire buffers on leaves removed: $dissolved"
+
+set parents [split_wide_nets [register_clock_nets] 50 30 part 1]
+split_wide_nets $parents 80 60 group 2
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -301,16 +488,25 @@ proc tree_nets {root_net} {
   return $nets
 }
 
-# Moves the given register clock pins of one net behind a chain of buffers
+# Moves the given register clock pins of one net behind a chain of buffers,
+# which stands at their centre, since the pins can span a whole leaf.
 proc pad_sinks {net pins count prefix} {
   global block pad_master
   set source $net
-  set box [[[lindex $pins 0] getInst] getBBox]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+  }
+  set centre_x [expr {$sum_x / [llength $pins]}]
+  set centre_y [expr {$sum_y / [llength $pins]}]
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $pad_master ${prefix}_split$index]
     set padded [odb::dbNet_create $block ${prefix}_split${index}_clk]
     $padded setSigType CLOCK
-    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $padded
@@ -481,12 +677,7 @@ if {[llength $root_gates]} {
     lassign $item clock_pin root_net
     set gate [$clock_pin getInst]
     set start [arrival [[$driver_input getInst] getName]/A]
-    set block_pin ""
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set block_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
-    }
+    set block_pin [block_clock_pin $gate]
     if {$block_pin ne ""} {
       set branch [expr {[arrival $block_pin] - $start + [block_insertion]}]
     } else {

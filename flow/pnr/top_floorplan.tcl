@@ -119,13 +119,16 @@ set flow_end [expr {$x - $channel}]
 # Number and window memories
 # -----------------------------------------------------------------------------
 
-# The four window banks form one column on the core's south edge against the
-# lanes, and the number memory stands one channel west of it. Both face west
-# to the replay logic, between them and the parser at the ingress pins.
+# The four window banks form one column against the lanes, and the number
+# memory stands one channel west of it. Both face west to the replay logic,
+# between them and the parser at the ingress pins. Both start level with the
+# lanes, so that the south channel stays open to the west. Standing on the
+# core's south edge, they closed its mouth, and global routing overflowed
+# there (134 of 142 overflowing gcells at the third iteration).
 set windows [lmap item [instances_of fakeram7_128x64 *u_win_ram*] { lindex $item 1 }]
 set window_width [um [[[lindex $windows 0] getMaster] getWidth]]
 set window_x [expr {floor(($lane_x - $window_width) / $grid_x) * $grid_x}]
-set y $margin
+set y $lane_y
 foreach window $windows {
   place_facing $window $window_x $y west $grid_x $grid_y
   set y [expr {$y + [um [[$window getMaster] getHeight]]}]
@@ -134,7 +137,7 @@ set window_top $y
 
 set number [instance_named fakeram_256x64 *u_pn_ram*]
 set number_x [expr {$window_x - $channel - [um [[$number getMaster] getWidth]]}]
-place_facing $number $number_x $margin west $grid_x $grid_y
+place_facing $number $number_x $lane_y west $grid_x $grid_y
 
 # -----------------------------------------------------------------------------
 # Pins
