@@ -86,3 +86,21 @@ set_input_delay  {*}$core_clock -max $half_period $core_inputs
 set_input_delay  {*}$core_clock -min 0            $core_inputs
 set_output_delay {*}$core_clock -max $half_period $core_outputs
 set_output_delay {*}$core_clock -min 0            $core_outputs
+
+# -----------------------------------------------------------------------------
+# Test inputs
+# -----------------------------------------------------------------------------
+
+# scan_en switches only in shift, where the clock period is 10 ns, and
+# test_mode is held at one value in every mode, so setup from both gets a
+# second core cycle and hold stays on the launch edge. Neither reaches a
+# ctl_clk register in a sign-off mode, since ctl_clk is replaced by clk in
+# shift and both are 0 in func. Without this, placement repair spent every
+# pass on scan_en to 9,900 SE pins (-764 ps) and left the functional paths
+# as placed. The flow scripts set the same after the tree.
+foreach name {scan_en test_mode} {
+  set_multicycle_path -setup 2 -from [get_ports $name]
+  set_multicycle_path -hold  1 -from [get_ports $name]
+  set_false_path -from [get_ports $name] -to [get_clocks ctl_clk]
+}
+

@@ -30,7 +30,9 @@ their registers and no sign-off mode switches either port at the functional
 period. Their paths into ``ctl_clk`` registers are left out of the flow,
 since ``ctl_clk`` is replaced by ``clk`` in shift and both ports are 0 in
 func. These settings live in the flow scripts (``clocked.tcl``), not in the
-sign-off SDC files. Before the tree, the top gives each lane clock pin a
+sign-off SDC files. The top's flow file sets the same from placement on,
+because its placement repair otherwise spent every pass on ``scan_en`` to
+9,900 scan enable pins and left the functional paths as placed. Before the tree, the top gives each lane clock pin a
 latency of minus the lane's insertion, read from the lane's slow view, and
 removes it once the tree is built. The views files set no driving
 cell, because the timing model would otherwise add the driver's delay to every

@@ -236,7 +236,9 @@ east column                merge, order queue and egress pins
 ========================== ======================================================================
 
 Macros stand R0 or MY only, since their pins lie on M4 along one long edge,
-and each faces its pins toward the logic that reads it. Lanes route on M1 to
+and each faces its pins toward the logic that reads it. The number and
+window memories start level with the lanes, so that the south channel stays
+open to the west, where the dispatch bus enters it. Lanes route on M1 to
 M5 with supply pins on M5. The top routes to M7 and crosses the lanes on M6
 and M7. Lane core utilization is 53%. The outline is derived from the lane
 size after the first synthesis at about 1.9:1, so that the shorter revision,
@@ -257,6 +259,12 @@ keep their GDS and positions. West, east and south pins keep their
 coordinates, and the AXI4-Lite pins keep their order and x positions on the
 new north edge. Only the top is placed and routed again, and a script
 compares the pins of both revisions.
+
+The shorter floorplan is made from the base one: the die loses its top 12%,
+and the AXI4-Lite pins move down onto the new edge. The lanes end 0.95 um
+below that edge, above the base's core margin of 2.16 um, so the core of the
+shorter revision reaches to one row (0.27 um) below the north edge. The flow
+memories fit under it and keep their places.
 
 9. Decisions from the protocol models
 =====================================

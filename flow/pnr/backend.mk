@@ -10,7 +10,7 @@ MARGIN_SETTINGS  = 'PNR_SETUP_MARGIN=$(PNR_SETUP_MARGIN)' 'PNR_HOLD_MARGIN=$(PNR
 # A stage's own settings come as the second argument, so that a routing
 # setting does not send the clock tree round again.
 define backend_stage
-	@$(STAMP) $@.stamp $(filter-out pnr-force,$^) $(PNR_DIR)/$(1) $(BACKEND_COMMON) -- \
+	@$(STAMP) $@.stamp $(filter-out pnr-force,$^) $(PNR_SDC) $(PNR_DIR)/$(1) $(BACKEND_COMMON) -- \
 	  env $(PNR_SETTINGS) $(2) $(PNR_DIR)/run_stage.sh $@ $(PNR_DIR)/$(1)
 endef
 

@@ -12,9 +12,10 @@ STAMP        ?= flow/common/stamp.sh
 export PNR_DIR PNR_THREADS PLATFORM_DIR OPENROAD
 
 # Each stage reads the previous checkpoint and writes its own, with its log
-# beside it. A stage runs again when the content of its inputs or one of its
-# settings changes, whatever the file dates say. The settings are repeated on
-# the command so that they enter the stamp's hash.
+# beside it. A stage runs again when the content of its inputs (the flow SDC
+# among them) or one of its settings changes, whatever the file dates say.
+# The settings are repeated on the command so that they enter the stamp's
+# hash.
 PNR_COMMON   := $(PNR_DIR)/setup.tcl $(PNR_DIR)/run_stage.sh
 PNR_SETTINGS  = 'PNR_OUT=$(PNR_OUT)' 'PNR_NETLIST=$(PNR_NETLIST)' 'PNR_SDC=$(PNR_SDC)' \
                 'PNR_FUNC_SDC=$(PNR_FUNC_SDC)' 'PNR_LEVEL=$(PNR_LEVEL)' \
@@ -24,7 +25,7 @@ PNR_SETTINGS  = 'PNR_OUT=$(PNR_OUT)' 'PNR_NETLIST=$(PNR_NETLIST)' 'PNR_SDC=$(PNR
                 'PNR_CHAINS=$(PNR_CHAINS)' 'PNR_SYNC_FIRST=$(PNR_SYNC_FIRST)' 'PNR_IMAGE=$(PNR_IMAGE)'
 
 define pnr_stage
-	@$(STAMP) $@.stamp $(filter-out pnr-force,$^) $(PNR_DIR)/$(1) $(PNR_COMMON) -- \
+	@$(STAMP) $@.stamp $(filter-out pnr-force,$^) $(PNR_SDC) $(PNR_DIR)/$(1) $(PNR_COMMON) -- \
 	  env $(PNR_SETTINGS) $(PNR_DIR)/run_stage.sh $@ $(PNR_DIR)/$(1)
 endef
 
