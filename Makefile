@@ -184,10 +184,10 @@ SHORT_SETTINGS  = TOP_OUT=$(TOP_SHORT_OUT) TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORP
                   TOP_BASE_FLOORPLAN=$(TOP_OUT)/2_1_floorplan.odb \
                   TOP_IMAGE=runs/rxdec_top_short_place.png TOP_ROUTE_IMAGE=runs/rxdec_top_short_route.png
 
-.PHONY: top-short-place top-short signoff-top-short check-pins
+.PHONY: top-short-place top-short-cts top-short-route top-short signoff-top-short check-pins
 
-top-short-place: $(TOP_OUT)/2_1_floorplan.odb
-	$(MAKE) top-place $(SHORT_SETTINGS)
+top-short-place top-short-cts top-short-route: $(TOP_OUT)/2_1_floorplan.odb
+	$(MAKE) $(subst short-,,$@) $(SHORT_SETTINGS)
 
 top-short: $(TOP_OUT)/2_1_floorplan.odb
 	$(MAKE) top-final $(SHORT_SETTINGS)

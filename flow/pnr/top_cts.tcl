@@ -368,11 +368,35 @@ proc nearest_leaf {iterm root_net} {
   return $best
 }
 
+# The memories' clock pins load a leaf heavily, and hung on it directly the
+# number and window memories saw 160 to 200 ps of slew at SS. Each pin gets
+# a buffer of its own beside it, fed from the net ahead of the leaf's
+# buffer, so that it keeps the leaf's depth.
+set sram_buffer [[ord::get_db] findMaster $clock_buffer]
 foreach item $detached {
   lassign $item iterm root_net
   set leaf [nearest_leaf $iterm $root_net]
-  $iterm connect $leaf
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      set leaf [[[$pin getInst] findITerm A] getNet]
+    }
+  }
+  set inst [$iterm getInst]
+  set buffer [odb::dbInst_create $block $sram_buffer [$inst getName]_clock]
+  set driven [odb::dbNet_create $block [$inst getName]_clock_clk]
+  $driven setSigType CLOCK
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    set box [$inst getBBox]
+    set pin_x [$box xMin]
+    set pin_y [$box yMin]
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $driven
+  $iterm connect $driven
+  puts "[$inst getName]/[[$iterm getMTerm] getName] on [$leaf getName] through [$buffer getName]"
 }
 
 # -----------------------------------------------------------------------------
@@ -725,7 +749,7 @@ if {[llength $root_gates]} {
     $driver_input connect $best
 
     # Where no net near the gate arrives as late as the target, buffers are
-    # strung ahead of its driver until it does.
+    # strung ahead of its driver until it does within half a buffer's delay.
     set gate [$clock_pin getInst]
     set gate_name [$gate getName]
     set driver_name [[$driver_input getInst] getName]
@@ -734,7 +758,7 @@ if {[llength $root_gates]} {
     while {$padding < 16} {
       estimate_parasitics -placement
       set now [arrival $driver_name/A]
-      if {$now >= $target - 8.0} break
+      if {$now >= $target - 14.0} break
       set buffer [odb::dbInst_create $block $padding_master ${gate_name}_pad$padding]
       set padded [odb::dbNet_create $block ${gate_name}_pad${padding}_clk]
       $padded setSigType CLOCK
