@@ -109,8 +109,11 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_LANE_SLOW) $(TOP_LANE_FAST) p
 $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb pnr-force
 	$(call backend_stage,global_route.tcl,$(MARGIN_SETTINGS) 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)' 'PNR_REPAIR_PASSES=20')
 
+# The window memories abut, and the router cannot clear M4 spacing between
+# each one's lowest pin and the memory below (three markers). The top keeps
+# them in its checkpoint, and sign-off's DRC judges them.
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb pnr-force
-	$(call backend_stage,detail_route.tcl)
+	$(call backend_stage,detail_route.tcl,'PNR_ROUTE_KEEP_MARKERS=1')
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_2_route.odb pnr-force
 	$(call backend_stage,finish.tcl,'PNR_ROUTE_IMAGE=$(PNR_ROUTE_IMAGE)')

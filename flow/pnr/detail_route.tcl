@@ -32,8 +32,15 @@ puts "detailed route: $violations violations left"
 if {![design_is_routed]} {
   error "detail_route.tcl: nets are left unrouted"
 }
-if {$violations > 0} {
+
+# Markers stop the stage. With PNR_ROUTE_KEEP_MARKERS set, for a level whose
+# markers the router cannot remove, the checkpoint is written with them and
+# sign-off's DRC judges the layout.
+if {$violations > 0 && ![info exists ::env(PNR_ROUTE_KEEP_MARKERS)]} {
   error "detail_route.tcl: $violations violations left, see $reports/route_drc.rpt"
+}
+if {$violations > 0} {
+  puts "detail_route.tcl: $violations violations kept, see $reports/route_drc.rpt"
 }
 
 save_stage 5_2_route
