@@ -98,10 +98,10 @@ lane-views: $(LANE_OUT)/rxdec_lane_SS.lib $(LANE_OUT)/rxdec_lane_TT.lib $(LANE_O
 TOP_LANE_GDS    ?= $(LANE_OUT)/6_final.gds
 TOP_ROUTE_IMAGE ?= runs/rxdec_top_route.png
 
-$(TOP_OUT)/%.odb: export PNR_SETUP_MARGIN   = 5
-$(TOP_OUT)/%.odb: export PNR_HOLD_MARGIN    = 10
-$(TOP_OUT)/%.odb: export PNR_ROUTE_ADJUST   = M2:0.30 M3:0.25 M4:0.20 M5:0.20 M6:0.15 M7:0.15
-$(TOP_OUT)/%.odb: export PNR_ROUTE_IMAGE    = $(TOP_ROUTE_IMAGE)
+$(TOP_OUT)/%.odb: private export PNR_SETUP_MARGIN   = 5
+$(TOP_OUT)/%.odb: private export PNR_HOLD_MARGIN    = 10
+$(TOP_OUT)/%.odb: private export PNR_ROUTE_ADJUST   = M2:0.30 M3:0.25 M4:0.20 M5:0.20 M6:0.15 M7:0.15
+$(TOP_OUT)/%.odb: private export PNR_ROUTE_IMAGE    = $(TOP_ROUTE_IMAGE)
 
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_LANE_SLOW) $(TOP_LANE_FAST) pnr-force
 	$(call backend_stage,top_cts.tcl,$(MARGIN_SETTINGS))

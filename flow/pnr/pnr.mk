@@ -110,24 +110,24 @@ TOP_FLOORPLAN ?= top_floorplan.tcl
 TOP_BASE_FLOORPLAN ?=
 TOP_IMAGE     ?= runs/rxdec_top_place.png
 
-$(TOP_OUT)/%.odb: export PNR_OUT             = $(TOP_OUT)
-$(TOP_OUT)/%.odb: export PNR_NETLIST         = $(TOP_NETLIST)
-$(TOP_OUT)/%.odb: export PNR_SDC             = $(TOP_SDC)
-$(TOP_OUT)/%.odb: export PNR_FUNC_SDC        = $(TOP_FUNC_SDC)
-$(TOP_OUT)/%.odb: export PNR_LEVEL           = rxdec_top
-$(TOP_OUT)/%.odb: export PNR_MACROS          = fakeram7_256x256 fakeram_256x64 fakeram7_128x64
-$(TOP_OUT)/%.odb: export PNR_BLOCK_LEFS      = $(TOP_LANE_LEF)
-$(TOP_OUT)/%.odb: export PNR_BLOCK_SLOW_LIBS = $(TOP_LANE_SLOW)
-$(TOP_OUT)/%.odb: export PNR_BLOCK_FAST_LIBS = $(TOP_LANE_FAST)
-$(TOP_OUT)/%.odb: export PNR_TOP_LAYER       = M7
-$(TOP_OUT)/%.odb: export PNR_SLVT            = 1
-$(TOP_OUT)/%.odb: export PNR_CHAINS          = 8
-$(TOP_OUT)/%.odb: export PNR_SYNC_FIRST      = *sync*
-$(TOP_OUT)/%.odb: export PNR_IMAGE           = $(TOP_IMAGE)
+$(TOP_OUT)/%.odb: private export PNR_OUT             = $(TOP_OUT)
+$(TOP_OUT)/%.odb: private export PNR_NETLIST         = $(TOP_NETLIST)
+$(TOP_OUT)/%.odb: private export PNR_SDC             = $(TOP_SDC)
+$(TOP_OUT)/%.odb: private export PNR_FUNC_SDC        = $(TOP_FUNC_SDC)
+$(TOP_OUT)/%.odb: private export PNR_LEVEL           = rxdec_top
+$(TOP_OUT)/%.odb: private export PNR_MACROS          = fakeram7_256x256 fakeram_256x64 fakeram7_128x64
+$(TOP_OUT)/%.odb: private export PNR_BLOCK_LEFS      = $(TOP_LANE_LEF)
+$(TOP_OUT)/%.odb: private export PNR_BLOCK_SLOW_LIBS = $(TOP_LANE_SLOW)
+$(TOP_OUT)/%.odb: private export PNR_BLOCK_FAST_LIBS = $(TOP_LANE_FAST)
+$(TOP_OUT)/%.odb: private export PNR_TOP_LAYER       = M7
+$(TOP_OUT)/%.odb: private export PNR_SLVT            = 1
+$(TOP_OUT)/%.odb: private export PNR_CHAINS          = 8
+$(TOP_OUT)/%.odb: private export PNR_SYNC_FIRST      = *sync*
+$(TOP_OUT)/%.odb: private export PNR_IMAGE           = $(TOP_IMAGE)
 
 # The shorter revision takes its floorplan from the base one (TOP_FLOORPLAN =
 # top_short.tcl with TOP_BASE_FLOORPLAN), and the rest of the flow unchanged.
-$(TOP_OUT)/%.odb: export PNR_BASE_FLOORPLAN  = $(TOP_BASE_FLOORPLAN)
+$(TOP_OUT)/%.odb: private export PNR_BASE_FLOORPLAN  = $(TOP_BASE_FLOORPLAN)
 
 $(TOP_OUT)/2_1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_BASE_FLOORPLAN) pnr-force
 	$(call pnr_stage,$(TOP_FLOORPLAN))
