@@ -37,8 +37,19 @@ The lane row stands from y = 15.120 um to 213.840 um, under the strip, with
 the lanes at x = 154.656, 223.776, 292.896 and 362.016 um and 11.664 um
 between them.
 
-3. Not done
-===========
+3. Shorter core
+===============
 
-The shorter revision has not been placed or routed, and no pin comparison
-between the revisions has been run.
+The core of the shorter revision in the table above kept the base's margin
+of 2.16 um, so it would end at y = 212.630 um, under the top of the lanes
+(213.840 um). The shorter floorplan (``flow/pnr/top_short.tcl``, made from
+the base floorplan) therefore takes its core up to one row below the north
+edge, to y = 214.380 um after row rounding, and the core is 459.648 x
+212.220 um. The die is as above. Its pins were compared with the base's on
+both floorplans by ``scripts/compare_pins.py``::
+
+    pins compared: 159 east, 107 north, 21 south, 155 west; base 244.080 um high, short 214.790 um
+    compare_pins: PASS
+
+The comparison on the final layouts is part of ``make signoff``
+(``check-pins``); its result is in the top's routing record.

@@ -106,3 +106,112 @@ long-wire buffers on leaves, cuts each leaf that spans more than 50 um with
 its driver into parts of at most 30 um, each behind a buffer at its centre
 (a second cut at 80 and 60 um for the nets above them), and puts a buffer
 beside each lane's clock pin.
+
+The first tree of run 7 then had every register clock pin under 60 ps at
+SS, but the memories' clock pins, hung on the nearest leaf, read up to
+200.5 ps (the window memories). Each memory clock pin now gets a buffer of
+its own beside it, fed from the net ahead of the chosen leaf's buffer, and
+the lane gates' padding stops within half a buffer's delay of its target.
+The tree was built again with both changes.
+
+5. Tree of run 7
+================
+
+The figures of both trees of run 7 and of the run 5 tree are given in the
+next table, on placement parasitics with the flow SDC after the stage's own
+setup and hold repair.
+
+=============================== ============ ============ ============
+Figure                          Run 5 tree   Run 7, first Run 7
+=============================== ============ ============ ============
+setup WNS at SS (ps)            -116.6       -144.2       -70.7
+setup TNS at SS (ns)            -2.9         -1.8         -1.6
+hold WNS at SS (ps)             -7.7         -21.1        -23.1
+hold WNS at FF (ps)             -80.9        -7.5         -15.5
+``clk`` insertion mean, SS      534.1        552.0        553.2
+``ctl_clk`` insertion mean, SS  565.2        548.1        548.1
+``ctl_clk`` insertion mean, FF  470.3        453.8        453.8
+clock pin slew, worst (ps)      220.0        200.5        44.0
+cells                           64,765       66,164       65,453
+hold buffers                    3,451        5,928        5,186
+SLVT cells                      12.2%        7.2%         8.2%
+=============================== ============ ============ ============
+
+The worst path after the tree is ``rst_n`` into ``egress_hold_reg``
+(-61.2 ps), then a clock gate enable from ``u_parse.offset`` (-59.1 ps).
+At FF the ``clk`` registers' mean insertion is 366.8 ps and the ``ctl_clk``
+registers' 453.8 ps. The stage loads both corners in one session, where a
+divided clock's latency mixes them (the tool notes say so), so this figure
+is to be read again on the final layout one corner at a time.
+
+6. Global route of run 7
+========================
+
+A global route with three congestion iterations on this tree, in a session
+of its own, left 45 gcells overflowing, 42 of them at x = 320 to 360 um and
+y below 40 um, where the record buses of lanes 1 and 2 run east along the
+south channel and some cross lane 2 on M6 in gcell rows that its supply
+straps close (``capacity:0``). The full stage removed the overflow in 11 of
+its 50 iterations::
+
+    [INFO GRT-0102] Start extra iteration 11/50
+    Total         10327072       1552971           15.04%             0 /  0 /  0
+    routed guides, slow: setup -139.6 ps, hold -91.6 ps
+    routed guides, fast: setup 97.2 ps, hold -59.5 ps
+    [INFO RSZ-0094] Found 430 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 2272 hold buffers.
+
+After the repair the stage reads -176.3 ps of setup at SS (TNS -2.8 ns),
++6.0 ps of hold at SS and -7.9 ps at FF on the guides, with 70,302 cells,
+9,892 hold buffers in all and 9.4% SLVT cells. The worst paths are clock
+gate enables from ``u_merge.queue_count`` (-176.3, -132.0, -121.2 ps). In
+the worst, the gate's clock pin sees the edge at 428.9 ps and the launching
+register at 615.3 ps, so the enable loses 186 ps of the period to the
+branch below the gate, besides the gate's 54 ps of setup.
+
+7. Detailed route and final layout of run 7
+===========================================
+
+The detailed route stopped at three markers, which it carried from the
+fifth iteration to its end::
+
+    [INFO DRT-0199]   Number of violations = 3.
+    detail_route.tcl: 3 violations kept, see build/rxdec_top/reports/route_drc.rpt
+
+    violation type: Metal Spacing
+        srcs: inst:u_replay.u_win_ram2.u_mem net:u_replay.u_win_ram3.rdata\[0\]
+        bbox = (137.8080, 79.9200) - (137.8320, 79.9680) on Layer M4
+
+The four window memories stand in one column without a gap, and the lowest
+pin of each upper memory (``rdata[0]``, on M4 at its bottom edge) lies
+closer to the obstruction of the memory below than M4 spacing allows. No
+route can remove that. The first attempt of the stage stopped on them
+without a checkpoint, so the route stage may now keep markers for a level
+that sets ``PNR_ROUTE_KEEP_MARKERS`` (the top, with the reason in
+``backend.mk``), and sign-off's DRC judges the layout. The fix is a gap of
+one placement grid step (2.16 um) between the window memories in
+``top_floorplan.tcl``, which the next run of the top takes.
+
+The flow's own timing on the extracted final layout (both corners in one
+session) reads as follows:
+
+=============================== ============
+Figure                          Run 7 final
+=============================== ============
+setup WNS at SS (ps)            -102.0
+setup TNS at SS (ns)            -2.5
+hold WNS at SS (ps)             -1.0
+hold WNS at FF (ps)             -14.5
+hold TNS at FF (ns)             -0.6
+``clk`` insertion mean, SS      493.7
+``ctl_clk`` insertion mean, SS  469.2
+clock pin slew, worst (ps)      50.6
+cells                           70,302
+hold buffers                    9,892
+SLVT cells                      9.4%
+=============================== ============
+
+The worst setup paths are clock gate enables from ``u_merge.verdict_state``
+(-102.0 and -65.5 ps) and ``fm_config_n`` into ``u_parse.seg_left``
+(-73.1 ps). The worst hold paths at FF run from ``hdr_pn`` into
+``u_dispatch.entry_pn`` (-14.5 ps).

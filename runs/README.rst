@@ -42,6 +42,10 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-26 rxdec_top   placement 58,753     -133   -41.8   n/a    n/a      n/a   8,314        2026-12-25-top-place.rst
 2026-12-26 rxdec_top   clock     64,765     -117   -2.9    -81    n/a      n/a   n/a          2026-12-26-top-cts.rst
 2026-12-26 rxdec_top   glb route n/a        n/a    n/a     n/a    122      n/a   n/a          2026-12-26-top-cts.rst
+2026-12-26 rxdec_top   placement 57,626     -253   -229.7  n/a    n/a      n/a   8,209        2026-12-26-top-route.rst
+2026-12-26 rxdec_top   placement 57,676     -44.8  -0.12   n/a    n/a      n/a   8,228        2026-12-26-top-route.rst
+2026-12-26 rxdec_top   clock     65,453     -70.7  -1.6    -15.5  n/a      n/a   n/a          2026-12-26-top-route.rst
+2026-12-26 rxdec_top   glb route 70,302     -176   -2.8    -7.9   0 (11)   n/a   n/a          2026-12-26-top-route.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The third and fourth rows are the lane at ``SBOX_COUNT`` 16 and 32 after the

@@ -66,9 +66,19 @@ sdc  = ["constraints/rxdec_top_shift.sdc"]
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the eight chains stitched after floorplanning"
+reason = "scan flops are swapped in and the eight chains stitched after floorplanning, through each lane's scan inputs"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "the slave answers writes with OKAY or SLVERR only and every read with OKAY, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored, as the interface specification states"
 
 # -----------------------------------------------------------------------------
 # Power

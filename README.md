@@ -17,12 +17,15 @@ The design is **not signed off**. The RTL was frozen at commit 9a3a012;
 later RTL changes need a reason from a report, a review or a failing test.
 The bench, its mutants and its coverage pass at both levels. The lane has
 been placed, clock-tree synthesized, routed, repaired by a scripted ECO
-stage, streamed to GDS and given its LEF and Liberty views, and its full
-`signoff run` passes 25 checks with setup slack and the record open. The top
-has been placed and clock-tree synthesized at 1.125 GHz, but it misses its
-placement timing goal, and its global route still overflows (122 gcells
-after 50 iterations), so it has no detailed route, GDS or `signoff run`
-yet. `tb/pending` lists every open item with its figure.
+stage, streamed to GDS and given its LEF and Liberty views; its full
+`signoff run` (`make signoff-lane LANE_OUT=build/lane2`) passes 26 checks,
+with setup slack and the record open. The top (placement run 7) is placed
+at -44.8 ps, 0.8 ps short of its placement goal, its clock tree is built
+with every clock pin under 60 ps of slew at SS, and its global route ends
+without overflow. The routed top, its GDS and its `signoff run` are
+described below as far as they have run. The shorter revision is placed
+and routed from the base floorplan by the same flow. `tb/pending` lists
+every open item with its figure.
 
 ## Targets and results
 
@@ -46,11 +49,12 @@ parasitics with its clock tree built.
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 27,537 | lane sign-off run, build/lane2 |
 | top cells (synthesis) | 36,000 planned, 54,000 size check | 52,574 | trial synthesis of 9a3a012 |
 | lane placed WNS at SS | at least -44 ps | -10.2 ps | runs/2026-12-26-lane-eco.rst |
-| top placed WNS at SS, func | at least -44 ps | **-133.0 ps** (miss) on the netlist of 31c3e98; -111.4 ps in a trial placement of 9a3a012 | runs/2026-12-25-top-place.rst, runs 5 and 3.4 |
+| top placed WNS at SS, func | at least -44 ps | **-44.8 ps** (miss by 0.8 ps; TNS -0.12 ns), `rst_n` into the east column | placement run 7, runs/2026-12-26-top-route.rst |
 | lane routed setup / hold | 0 / 0 | **-73.9 ps** (miss) / +7.1 ps at FF | runs/2026-12-26-lane-eco.rst |
 | lane utilization, final | 53% within 2 points | 54.4% | `scripts/utilization.tcl` on build/lane2 |
-| SLVT share | at most 25% | lane 24.9% (routed), top 11.5% (after the tree) | lane and top records |
-| top clock tree, setup / hold at SS | 0 / 0 | -107.7 ps / -39.2 ps on placement parasitics | runs/2026-12-26-top-cts.rst |
+| SLVT share | at most 25% | lane 24.9% (routed), top 9.4% (global route, run 7) | lane and top records |
+| top clock tree, setup at SS / hold at FF | 0 / 0 | -70.7 ps / -15.5 ps on placement parasitics; clock pin slew at most 44.0 ps at SS | run 7, runs/2026-12-26-top-route.rst |
+| top global route | no overflow | 0 gcells after 11 iterations; setup -176.3 ps at SS, hold -7.9 ps at FF on the guides | run 7, runs/2026-12-26-top-route.rst |
 | top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-26-outline.rst |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
 | lane static IR drop | 1% (lane share) | 0.16% | lane sign-off run |
@@ -101,6 +105,8 @@ machine (commit 7e4ea22). Other targets:
 | `make synth-lane`, `make synth-top` | synthesis |
 | `make lane-route`, `make lane-final`, `make lane-views` | lane clock tree, routing, ECO stage, fill, GDS and its LEF and Liberty views |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top's stages, with the lane's views |
+| `make top-short-place`, `make top-short-cts`, `make top-short-route`, `make top-short` | the shorter revision's stages, from the base floorplan, in `build/rxdec_top_short` |
+| `make signoff-top-short`, `make check-pins` | `signoff run` on the shorter revision, and the comparison of both revisions' pins on their final layouts |
 | `make signoff` | both levels from a clean checkout to GDS with `signoff run` on each, then the own checks: floorplan, SLVT share, lane utilization, scan shift through every chain, four-state reset, flat timing, idle power and combined IR drop; the last line counts the steps that passed and failed. It has not run to its end yet. |
 | `make check-flat-timing-trial`, `make check-idle-power-trial` | the two scripts on the placed top; they never print PASS |
 
