@@ -196,8 +196,12 @@ module rxdec_axil (
     merge_write = (old_value & ~mask) | (new_value & mask);
   endfunction
 
+  // The response has a reset, unlike the held data, so that no AXI4-Lite
+  // output is unknown after reset.
   always_ff @(posedge ctl_clk) begin
-    if (write_fire) begin
+    if (reset) begin
+      s_axil_bresp <= RESP_OKAY;
+    end else if (write_fire) begin
       s_axil_bresp <= command_refused ? RESP_SLVERR : RESP_OKAY;
     end
   end

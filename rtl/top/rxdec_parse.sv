@@ -366,6 +366,7 @@ module rxdec_parse (
   // byte 16, and a field at byte 15 takes its first byte from hbuf.
   logic [4:0]   length_at;
   logic [4:0]   length_index;
+  logic [4:0]   length_next;
   logic [7:0]   length_high;
   logic [7:0]   length_low;
   logic [15:0]  record_length;
@@ -373,7 +374,8 @@ module rxdec_parse (
   assign length_at     = (cstate == Head1) ? (pkt_align[4:0] - 5'd2) : (align_point[4:0] - 5'd2);
   assign length_index  = {1'b0, offset} + length_at - ((cstate == Head1) ? 5'd16 : 5'd0);
   assign length_high   = ((cstate == Head1) && (length_at == 5'd15)) ? hbuf[127:120] : window[8*length_index +: 8];
-  assign length_low    = window[8*(length_index + 5'd1) +: 8];
+  assign length_next   = length_index + 5'd1;
+  assign length_low    = window[8*length_next +: 8];
   assign record_length = {length_high, length_low};
 
   // ---------------------------------------------------------------------------
@@ -1253,7 +1255,10 @@ module rxdec_parse (
       sample_end   <= {1'b0, pkt_start} + {11'd0, pkt_align} + (cfg_dtls ? 17'd16 : 17'd20);
       sample_start <= {1'b0, pkt_start} + {11'd0, pkt_align} + (cfg_dtls ? 17'd0 : 17'd4);
       start_limit  <= {1'b0, pkt_start} + 17'd2;
-      limit_state  <= start_pending ? Idle : cstate;
+      if (start_pending)
+        limit_state <= Idle;
+      else
+        limit_state <= cstate;
     end
   end
   assign hp_soon    = (hp_left <= 5'd3) & ~job_wait & ~hp_start;
