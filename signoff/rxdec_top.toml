@@ -66,9 +66,9 @@ sdc  = ["constraints/rxdec_top_shift.sdc"]
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the eight chains stitched after floorplanning, through each lane's scan inputs"
+reason = "scan flops are swapped in and the eight chains stitched after floorplanning"
 
 [[allow]]
 what   = "constant_output"

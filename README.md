@@ -114,31 +114,48 @@ machine (commit 7e4ea22). Other targets:
 
 ## Open items
 
-- The top misses its placement goal: -133.0 ps against -44 ps at SS in the
-  functional mode (TNS -41.8 ns) in run 5, with the lanes timed; the frozen
-  RTL placed at -111.4 ps in a trial. The placement's repair spends its
-  passes on `scan_en` paths, which the flow SDC leaves free before the
-  tree. Its clock tree is
-  built (`flow/pnr/top_cts.tcl`) with the lane and divider gates hung by
-  their branches' insertion and the gated groups balanced to the median
-  arrival, but clock gate enables lose the depth of their branch (-483 ps
-  before repair) and 768 register clock pins are over 60 ps of slew at SS.
-- The top has no global route. Its first global route removed its
-  overflow only after 50 iterations, with setup on the guides at -2,142 ps,
-  because logic placed in the channels between the lanes crossed them on M6
-  alone. With the channels made soft placement blockages (run 5), the
-  overflow at the third iteration fell from 802 to 212 gcells, most of them
-  at the west mouth of the south channel beside the window memories, and the
-  stage still ended with 122 after 50 iterations (GRT-0116). The memories'
-  column is to start above the south channel next. The top's detailed
-  route, GDS, views and `signoff run`, the flat-timing, idle-power and
-  combined IR scripts on the final top, and the shorter revision with its
-  pin comparison are not done.
+- The top's sign-off run on its final layout (placement run 7) fails; the
+  checks and their causes are listed in `tb/pending` under `rxdec_top:`
+  and in runs/2026-12-26-top-route.rst. The main ones:
+  - Gate-level simulation of the synthesized and of the final netlist
+    fails three of the bench's random cases (a packet that the RTL passes
+    leaves with status HEADER), so the netlist does not yet do what the
+    RTL does in those cases. The cause is being traced.
+  - LVS finds two shorts where top wires enter the lanes: the lane's LEF
+    abstract leaves a strip of 0.432 um on each side and about 1 um at the
+    top free of its M5 obstruction, and the top's router used it. Routing
+    blockages on M1 to M5 over each whole lane in the top's floorplan, or a
+    fuller abstract, are the fix.
+  - Equivalence fails on the lanes' scan inputs, which the RTL ties to the
+    top's scan ports and the stitching moves behind top flops. Stitching
+    each top chain through its lane first keeps them on the ports.
+  - The router keeps three M4 spacing markers where the window memories
+    abut; one grid step between the memories is the fix.
+  - Setup misses at SS (-102.0 ps in the flow's timing, clock gate enables
+    from `u_merge`), and hold at FF (-14.5 ps).
+- The top misses its placement goal by 0.8 ps (-44.8 ps against -44 ps):
+  `rst_n` enters on the south edge with half a period spent and feeds
+  registers in the east column and in the north-west corner, 360 um apart
+  each way. A register stage at the pin, or an earlier budget for `rst_n`,
+  would remove it; neither is done.
+- Clock gate enables lose the branch depth below their gates (186 ps on the
+  worst), so they lead the routed top's setup misses. Cloning each gate
+  next to its registers would let the tree reach gates and registers at
+  the same depth.
+- The four-state reset check fails: Icarus does not compile
+  `rxdec_parse.sv` (an enum-typed conditional at line 1256 needs a cast),
+  and on the netlist `s_axil_bresp` is unknown after reset, since the
+  AXI4-Lite response registers have had no reset since commit 31c3e98.
+  Both fixes change the netlist, so they wait for the next top run.
 - The routed lane misses setup by 73.9 ps after its ECO stage (51.6 ps
   before it). The ECO stage's timing in the session does not predict the
   routed result, and its setup repair made the lane worse; it should be
   limited to hold repair until that is solved.
-- `make signoff` has not run to its end, since the top has no final layout.
+- `make signoff` has not run as one command to its end. Each of its steps
+  was run on the final layouts (lane of build/lane2, top and shorter
+  revision of run 7), as listed in runs/2026-12-26-top-route.rst.
+- The shorter revision is placed and routed and its pins match the base's,
+  but it carries the base's open items, and its own hold at SS is -41.1 ps.
 - `top_cts.tcl` repeats parts of the lane's `cts.tcl` (SRAM clock pins,
   repair, reports); the lane has not been run with the top's script.
 - The dispatch's round-robin order is not observed by the top-level bench,
