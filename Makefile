@@ -192,9 +192,12 @@ top-short-place top-short-cts top-short-route: $(TOP_OUT)/2_1_floorplan.odb
 top-short: $(TOP_OUT)/2_1_floorplan.odb
 	$(MAKE) top-final $(SHORT_SETTINGS)
 
+# The shorter revision has the base's netlist, which sign-off finds under
+# its own build folder.
 signoff-top-short: synth-top
 	$(MAKE) top-final
 	$(MAKE) top-short
+	ln -sfn $(abspath $(TOP_OUT)/synth) $(TOP_SHORT_OUT)/synth
 	$(SIGNOFF) run signoff/rxdec_top.toml -D top=$(TOP_SHORT_OUT) -D lane=$(LANE_OUT) -j $(THREADS) --out build/signoff/rxdec_top_short
 
 check-pins:

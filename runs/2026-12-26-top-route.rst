@@ -215,3 +215,154 @@ The worst setup paths are clock gate enables from ``u_merge.verdict_state``
 (-102.0 and -65.5 ps) and ``fm_config_n`` into ``u_parse.seg_left``
 (-73.1 ps). The worst hold paths at FF run from ``hdr_pn`` into
 ``u_dispatch.entry_pn`` (-14.5 ps).
+
+8. Sign-off of run 7
+====================
+
+``signoff run signoff/rxdec_top.toml -D top=build/rxdec_top -D lane=build/lane2
+-j 6`` ran on the final layout of run 7 (commit 6aba2a3, netlist of
+9a3a012), with the lane's own run (``make signoff-lane LANE_OUT=build/lane2``,
+26 checks passed, slack and record open) beside it. The results by check
+are given in the next table.
+
+=============== ======= ====================================================================
+Check           Result  Figure or cause
+=============== ======= ====================================================================
+lock, size,     PASS    18 checks in all
+design, bench,
+coverage,
+mutants,
+placement,
+grid, crossings,
+macros, power,
+parasitics,
+corners, drc,
+exceptions,
+constrained,
+sdc
+structure       FAIL    AXI4-Lite response bits and address bits 1:0 unlisted; now listed,
+                        and a rerun of the check passes
+gatesim         FAIL    6 of 24: a length select at bit 256 of a 256-bit window, read as
+                        zero by synthesis and wrapped by the RTL bench (section 9)
+equiv           FAIL    the lanes' scan_in pins, moved behind top flops by the stitching
+rtl             FAIL    36 registers differ, 2,505 without a partner, lanes' scan_in pins
+lvs             FAIL    2 shorts where top M5 enters a lane's unobstructed edge
+electrical      FAIL    slew over 0.32 ns on 16 to 22 pins per corner (worst 0.402 ns)
+slack           FAIL    setup -102.0 ps at SS; hold -14.5 ps at FF in func, -16.0 ps in shift
+clocks          FAIL    port register skew 53.6 ps at SS against 44.4 ps (3 registers)
+ir              FAIL    1.76% on VDD, 1.68% on VSS against the top's 1% share
+routing         FAIL    the three M4 spacing markers of section 7
+levels, record  FAIL    the lane's own run is open; no figures are recorded yet
+=============== ======= ====================================================================
+
+The run ended::
+
+    SIGNOFF FAIL rxdec_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure,
+      routing, ir, lvs, slack, clocks, electrical, levels, record; not applicable: frozen,
+      antenna, rebuilt, faults
+
+The lane's LEF abstract was written from its floorplan, and its M5
+obstruction covers x = 0.432 to 57.024 um and y = 0 to 197.663 um of the
+57.456 x 198.720 um lane. The top's router placed M5 in the strips outside
+it, for example net15702 at x = 154.668 um, 12 nm inside lane 0, where the
+lane's layout has its own metal. The fix is a routing blockage on M1 to M5
+over each whole lane in the top's floorplan.
+
+The own checks ran on the same layouts, each by its make target with
+``LANE_OUT=build/lane2`` and the final checkpoints:
+
+=========================== ======= ============================================================
+Check                       Result  Figure
+=========================== ======= ============================================================
+check-floorplan (lane)      PASS
+check-floorplan-top         PASS    on the placement of run 7
+check-slvt, check-slvt-top  PASS    lane 24.9%, top 9.4% of cells
+check-utilization-lane      PASS    54.39%
+check-scan-shift-top        PASS    8 chains of 2,940 to 2,946 flops through the lanes
+check-four-state            FAIL    Icarus refused rxdec_parse.sv (section 9); PASS after the fix
+check-four-state-netlist    FAIL    s_axil_bresp unknown from core cycle 23 after reset
+check-flat-timing           FAIL    setup -102.0 ps at SS in func; hold -16.5 ps at FF in func
+check-idle-power            PASS    4.19% (estimate, activity from an RTL run of the bench)
+check-ir-combined           PASS    1.92% on VDD, 1.80% on VSS (lane 0.16%, top 1.76%) against 2%
+check-scan-shift (lane)     PASS    2 chains of 1,708 flops, on the lane's final netlist
+check-pins                  PASS    442 pin boxes of both revisions
+=========================== ======= ============================================================
+
+``make signoff`` itself, which runs these steps in
+order with both sign-off runs, was not run as one command, since each of
+its steps had just run and the whole takes about three hours.
+
+9. RTL changes after the freeze
+===============================
+
+Gate-level simulation failed the same six runs on the synthesized and on
+the final netlist, from every start state::
+
+    fail synth/case=mixed_1,...: BENCH FAIL egress beat 1842 (record 110, beat 0):
+      mismatch, expected ... tuser=0ce tlast=0, actual tdata=0000ce31000000000000000000000000 tuser=3ce tlast=1
+
+The packet left with status HEADER. A comparison of the parser's registers
+in an RTL and a netlist simulation of the same case (Verilator, a probe of
+all 2,297 parser flops that survive synthesis) first differed at
+``seg_left`` (cycle 18,975: 0x046 in the RTL, 0 in the netlist). A DTLS
+record with a 17-byte header that starts at byte 0 of its beat reads its
+length's low byte with ``window[8*(length_index + 5'd1) +: 8]``, and with
+``length_index`` = 31 the 32-bit sum selects bit 256 of the 256-bit window.
+Verilator truncates the index and reads byte 0, the byte that was meant,
+while read_slang reads zero and Icarus reads x. The sum now wraps at 5
+bits in a signal of its own. A generic synthesis of the fixed RTL passed
+all 48 gate-level runs in a trial, and the ASAP7 synthesis of it passes
+every run on the synthesized netlist in ``signoff run --only gatesim``
+(``build/topfix8``, the final netlist not built).
+
+The four-state check could not compile the top in Icarus
+(``rxdec_parse.sv:1256: error: This assignment requires an explicit cast``,
+an enum-typed conditional), which is why the select above had not shown as
+x. The assignment is now an if/else, and the check then found
+``s_axil_bresp`` unknown after reset, since the AXI4-Lite response
+register lost its reset with the data registers in 31c3e98; it now resets
+to OKAY. With both changes the RTL check passes. The bench gives the same
+figures (52.86, 39.00 and 31.00), the top's unit benches pass, and CI from
+a fresh clone of commit 4d9a77f passed its 8 steps in 22 minutes.
+
+These changes alter the netlist (a synthesis of the if/else alone already
+differs from the frozen one), so the layout of run 7 keeps the netlist of
+9a3a012 and its gate-level, rtl and four-state netlist failures until the
+top is run again.
+
+10. Shorter revision
+====================
+
+The shorter revision ran in ``build/rxdec_top_short`` with ``make
+top-short-place``, ``top-short-cts``, ``top-short-route`` and ``top-short``
+(4 to 6 threads), from the base floorplan of run 7 by ``top_short.tcl``:
+the die loses its top 12% (463.968 x 214.790 um, 2.16:1), the AXI4-Lite
+pins move down onto the new edge, and the core reaches 214.380 um. It is
+the same netlist and flow as run 7, with the same three router markers.
+Its pins were compared with the base's on both final layouts
+(``make check-pins``)::
+
+    pins compared: 159 east, 107 north, 21 south, 155 west; base 244.080 um high, short 214.790 um
+    compare_pins: PASS
+
+The placement read -199.6 ps, on ``rst_n`` into ``egress_hold_reg`` after
+detailed placement moved a buffer of that net, where repair had reached
++0.3 ps. Its sign-off run (``-D top=build/rxdec_top_short``) gives these
+figures:
+
+=============================== ==================================================
+Figure                          Shorter revision
+=============================== ==================================================
+setup at SS                     -128.4 ps (``out_tready`` into ``u_merge.skid_valid``)
+hold at SS / TT / FF            -8.7 / -14.8 / -28.6 ps (769 endpoints at FF, most
+                                into the flow memories' write data)
+static IR drop                  1.76% VDD, 1.68% VSS
+port register skew at SS        62.2 ps (158 of 771 port registers over 44.4 ps)
+LVS                             4 shorts, at the lanes' edges as in the base
+slew                            29 pins over 0.32 ns at SS
+=============================== ==================================================
+
+Size and equivalence stopped in the first attempt, since the configuration
+looks for the netlist under the revision's own folder; ``make
+signoff-top-short`` now links it there, and a rerun of both found the
+lanes' scan inputs as in the base.

@@ -46,6 +46,7 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-26 rxdec_top   placement 57,676     -44.8  -0.12   n/a    n/a      n/a   8,228        2026-12-26-top-route.rst
 2026-12-26 rxdec_top   clock     65,453     -70.7  -1.6    -15.5  n/a      n/a   n/a          2026-12-26-top-route.rst
 2026-12-26 rxdec_top   glb route 70,302     -176   -2.8    -7.9   0 (11)   n/a   n/a          2026-12-26-top-route.rst
+2026-12-26 rxdec_top   final     70,302     -102   -2.5    -14.5  0        3     9,512        2026-12-26-top-route.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The third and fourth rows are the lane at ``SBOX_COUNT`` 16 and 32 after the
@@ -63,6 +64,9 @@ Rows from the clock tree on are read with propagated clocks, the hold figure
 being the FF corner's. The final rows are on extracted parasitics, and their
 DRC figure counts the router's own markers. The lane's final area of the
 second run is the cell area that its sign-off run reports.
+The top's last rows are placement runs 6 and 7 and the tree, route and
+final layout of run 7; its final row's DRC figure counts the router's
+markers, and its area is the cell area of its sign-off run.
 The top's global route row is the stage that removed its overflow only after
 its 50 iterations, read on the guides before repair, and the stage was
 stopped during the repair. The last global route row ended with 122

@@ -13,19 +13,25 @@ AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit 9a3a012;
-later RTL changes need a reason from a report, a review or a failing test.
-The bench, its mutants and its coverage pass at both levels. The lane has
-been placed, clock-tree synthesized, routed, repaired by a scripted ECO
-stage, streamed to GDS and given its LEF and Liberty views; its full
-`signoff run` (`make signoff-lane LANE_OUT=build/lane2`) passes 26 checks,
-with setup slack and the record open. The top (placement run 7) is placed
-at -44.8 ps, 0.8 ps short of its placement goal, its clock tree is built
-with every clock pin under 60 ps of slew at SS, and its global route ends
-without overflow. The routed top, its GDS and its `signoff run` are
-described below as far as they have run. The shorter revision is placed
-and routed from the base floorplan by the same flow. `tb/pending` lists
-every open item with its figure.
+The design is **not signed off**. The RTL was frozen at commit 9a3a012, and
+commit aa8395a changed the top's RTL after it for three failing checks
+(a length select that synthesis and the RTL bench read differently, an
+expression Icarus refused, and a response register without reset). The
+bench, its mutants and its coverage pass at both levels.
+
+Both levels have now been taken through every stage once. The lane (run 2,
+`build/lane2`) is routed, repaired by a scripted ECO stage, streamed to GDS
+and given its LEF and Liberty views; its `signoff run` passes 26 checks,
+with setup slack and the record open. The top (run 7, netlist of 9a3a012)
+is placed at -44.8 ps, its clock tree keeps every clock pin under 60 ps of
+slew, its global route ends without overflow, and it is routed, filled and
+streamed to GDS with the lanes merged in. Its `signoff run` passes 18
+checks and fails gatesim, equiv, rtl, structure, LVS (2 shorts), electrical,
+slack, clocks, routing (three spacing markers), levels and record; each
+has its cause and fix in `tb/pending`. The
+shorter revision is placed and routed from the base floorplan with the same
+flow, and its pins match the base's. The layout of the top predates the RTL
+fix of aa8395a.
 
 ## Targets and results
 
@@ -58,8 +64,16 @@ parasitics with its clock tree built.
 | top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-26-outline.rst |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
 | lane static IR drop | 1% (lane share) | 0.16% | lane sign-off run |
-| idle power | at most 15% | 1.10%, trial on the placed top from RTL activity (estimate, not a result) | `make check-idle-power-trial` |
-| top routing, DRC, LVS, IR, flat timing | specification | not yet run | |
+| top routed setup at SS / hold at FF | 0 / 0 | **-102.0 ps / -14.5 ps** (miss) | sign-off run of run 7 |
+| top DRC / LVS | clean | DRC passes; **LVS 2 shorts** where top M5 enters the lanes' unobstructed edges; 3 M4 spacing markers at the window memories | sign-off run of run 7 |
+| top static IR drop | 1% (top share) | **1.76%** VDD / 1.68% VSS (miss) | sign-off run of run 7 |
+| combined static IR drop | 2% | 1.92% VDD / 1.80% VSS (lane 0.16%, top 1.76%) | `scripts/ir_combined.py` on both sign-off runs |
+| top clock pin slew at TT | at most 60 ps | passes (50.6 ps at SS in the flow's timing) | sign-off run of run 7 |
+| top port register skew | 5% of the period (44.4 ps) | **53.6 ps** at SS (miss; 3 of 772 port registers, `fm_key[78]_reg` the worst) | sign-off run of run 7 |
+| flat timing, both levels | 0 / 0 | **-102.0 ps** setup at SS, **-16.5 ps** hold at FF | `scripts/flat_timing` on run 7 and build/lane2 |
+| idle power | at most 15% | 4.19% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on run 7 and build/lane2 |
+| scan shift through all chains | no broken or inverted bit | passes, 8 chains through the lanes | `scripts/scan_shift_sim` on run 7 |
+| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | 442 pin boxes match | `make check-pins` on both final layouts |
 
 ## Layout of the repository
 
@@ -94,8 +108,10 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels in the background while it synthesizes both levels, takes the lane
 through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
-A run from a fresh clone with an empty HOME took 14 minutes on this
-machine (commit 7e4ea22). Other targets:
+A run from a fresh clone with an empty HOME passed its 8 steps in 22
+minutes on this machine while two sign-off runs shared it (commit 4d9a77f).
+Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
+from `LANE_OUT=build/lane2`, the lane's second run. Other targets:
 
 | Target | Action |
 |---|---|
@@ -107,7 +123,7 @@ machine (commit 7e4ea22). Other targets:
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top's stages, with the lane's views |
 | `make top-short-place`, `make top-short-cts`, `make top-short-route`, `make top-short` | the shorter revision's stages, from the base floorplan, in `build/rxdec_top_short` |
 | `make signoff-top-short`, `make check-pins` | `signoff run` on the shorter revision, and the comparison of both revisions' pins on their final layouts |
-| `make signoff` | both levels from a clean checkout to GDS with `signoff run` on each, then the own checks: floorplan, SLVT share, lane utilization, scan shift through every chain, four-state reset, flat timing, idle power and combined IR drop; the last line counts the steps that passed and failed. It has not run to its end yet. |
+| `make signoff` | both levels from a clean checkout to GDS with `signoff run` on each, then the own checks: floorplan, SLVT share, lane utilization, scan shift through every chain, four-state reset, flat timing, idle power and combined IR drop; the last line counts the steps that passed and failed. It has not run as one command to its end; its steps were run one by one on the final layouts (runs/2026-12-26-top-route.rst). |
 | `make check-flat-timing-trial`, `make check-idle-power-trial` | the two scripts on the placed top; they never print PASS |
 
 `build/` holds every result and is not committed.
