@@ -172,6 +172,14 @@ from `LANE_OUT=build/lane2`, the lane's second run. Other targets:
   revision of run 7), as listed in runs/2026-12-26-top-route.rst.
 - The shorter revision is placed and routed and its pins match the base's,
   but it carries the base's open items, and its own hold at SS is -41.1 ps.
+- The top's own hand-off views (LEF abstract and Liberty models for chip
+  integration) have no make target yet; its GDS, netlist, SPEF and SDC
+  are built. `views.tcl` reads no block's Liberty, which the top needs.
+- The stage stamps of `build/lane2` were written again three times for
+  edits to shared scripts that do not change what the lane's stages do
+  (block clock procedures, the route stage's marker setting, the flow SDC
+  in the hash); the records say which. The lane has not been rebuilt with
+  the current scripts.
 - `top_cts.tcl` repeats parts of the lane's `cts.tcl` (SRAM clock pins,
   repair, reports); the lane has not been run with the top's script.
 - The dispatch's round-robin order is not observed by the top-level bench,
