@@ -366,3 +366,27 @@ Size and equivalence stopped in the first attempt, since the configuration
 looks for the netlist under the revision's own folder; ``make
 signoff-top-short`` now links it there, and a rerun of both found the
 lanes' scan inputs as in the base.
+
+11. Stamps of the lane's second run
+===================================
+
+``make signoff LANE_OUT=build/lane2`` must find the lane's stages up to
+date, or it would route the lane again under the top. Their stamps were
+written again (``build/lane2/restamp.sh``, which hashes as
+``flow/common/stamp.sh`` does without running the stage) after these
+edits, each read for what it changes in the lane:
+
+* ``setup.tcl``: the block clock procedures of the top, which return at
+  once without block views; ``cts.tcl``: the memory leaf search that
+  follows any buffer (the lane's tree has BUFx12 only) and the test input
+  exceptions, which add ``test_mode`` (no load in the lane);
+  ``global_route.tcl``: a repair setting that only the top sets; the
+  pictures' default paths. The synthesis of the current RTL gave a netlist
+  identical to ``build/lane2/synth/rxdec_lane.v`` (``cmp``).
+* The flow SDC now enters each stage's hash; ``rxdec_lane_flow.sdc`` has
+  not changed since 2026-12-25, before the lane's second run.
+* ``detail_route.tcl``: the marker setting, which the lane does not set
+  (its route had no markers).
+
+The lane has not been rebuilt with the current scripts, so its equality
+with a rebuild is expected from these reads, not shown.
