@@ -272,8 +272,9 @@ flows are valid only after an install.
 ================== ================ ==========================================================
 Reset              Minimum length   Effect
 ================== ================ ==========================================================
-``rst_n``          8 core cycles    every register, the AXI4-Lite slave and its staging
-                                    included; all flows become invalid; counters cleared
+``rst_n``          8 core cycles    every control register, the AXI4-Lite slave and its
+                                    staging included; all flows become invalid; counters
+                                    cleared
 ``s_axil_aresetn`` 2 control cycles the AXI4-Lite slave and its staging; an install or
                                     removal not yet complete is cancelled and its flow left
                                     invalid (STATUS bit 1 set)
@@ -284,7 +285,10 @@ two-stage reset pipeline to the lanes. ``s_axil_aresetn`` needs 2 control
 cycles: the first control edge resets the slave and its staging, and the
 core, which sees the slave's registered reset one core edge later, cancels a
 running install while the slave is still in reset. The divider follows ``ctl_phase`` in
-every reset.
+every reset. Registers that only hold data behind a valid, such as the
+AXI4-Lite slave's held write address and data and its read data, have no
+reset. ``s_axil_bresp`` resets to OKAY, so no response output is unknown
+after a reset.
 
 Every ready and valid output comes from a register, because the port
 budgets leave no time for a path from a reset input to an output. An output
