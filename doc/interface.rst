@@ -25,7 +25,7 @@ external delays that the constraints assume in the functional mode.
 Port                         Dir    Width   Function
 ============================ ====== ======= ========================================================
 ``clk``                      in     1       core clock, 1.125 GHz; scan clock in the shift mode
-``rst_n``                    in     1       core reset, resets every register of the block
+``rst_n``                    in     1       core reset, resets every control register of the block
 ``ctl_phase``                in     1       high in the core cycle before each control clock edge
 ``test_mode``                in     1       selects ``clk`` for the control clock and opens every clock gate
 ``scan_en``                  in     1       scan shift enable
