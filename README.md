@@ -108,8 +108,8 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels in the background while it synthesizes both levels, takes the lane
 through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
-A run from a fresh clone with an empty HOME passed its 8 steps in 22
-minutes on this machine while two sign-off runs shared it (commit 4d9a77f).
+A run from a fresh clone with an empty HOME passed its 8 steps in 17
+minutes on this machine (commit da16410).
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `LANE_OUT=build/lane2`, the lane's second run. Other targets:
 
