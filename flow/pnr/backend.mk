@@ -109,11 +109,25 @@ $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_LANE_SLOW) $(TOP_LANE_FAST) p
 $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb pnr-force
 	$(call backend_stage,global_route.tcl,$(MARGIN_SETTINGS) 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)' 'PNR_REPAIR_PASSES=20')
 
-# The window memories abut, and the router cannot clear M4 spacing between
-# each one's lowest pin and the memory below (three markers). The top keeps
-# them in its checkpoint, and sign-off's DRC judges them.
-$(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb pnr-force
+# Where the router cannot clear a marker (three M4 spacing markers where the
+# window memories abutted), the top keeps it in its checkpoint, and sign-off's
+# DRC judges it. As in the lane, the detailed route writes its checkpoint into
+# a folder of its own, and the ECO on it gives the top's 5_2_route.
+$(TOP_OUT)/%.odb: private export PNR_ECO_SETUP_MARGIN = 5
+$(TOP_OUT)/%.odb: private export PNR_ECO_HOLD_MARGIN  = 8
+
+TOP_ROUTE := $(TOP_OUT)/route
+
+$(TOP_ROUTE)/5_2_route.odb: private export PNR_OUT = $(TOP_ROUTE)
+$(TOP_ROUTE)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb pnr-force
+	@mkdir -p $(TOP_ROUTE)
+	@ln -sfn ../5_1_grt.odb $(TOP_ROUTE)/5_1_grt.odb
 	$(call backend_stage,detail_route.tcl,'PNR_ROUTE_KEEP_MARKERS=1')
+
+$(TOP_OUT)/5_2_route.odb: $(TOP_ROUTE)/5_2_route.odb pnr-force
+	$(call backend_stage,eco.tcl,'PNR_ECO_INPUT=route/5_2_route' \
+	  'PNR_ECO_SETUP_MARGIN=$(PNR_ECO_SETUP_MARGIN)' 'PNR_ECO_HOLD_MARGIN=$(PNR_ECO_HOLD_MARGIN)' \
+	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)' 'PNR_ROUTE_KEEP_MARKERS=1')
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_2_route.odb pnr-force
 	$(call backend_stage,finish.tcl,'PNR_ROUTE_IMAGE=$(PNR_ROUTE_IMAGE)')

@@ -419,8 +419,11 @@ close $summary
 if {![design_is_routed]} {
   error "eco.tcl: nets are left unrouted"
 }
-if {$violations > 0} {
+if {$violations > 0 && ![info exists ::env(PNR_ROUTE_KEEP_MARKERS)]} {
   error "eco.tcl: $violations violations left, see $reports/eco_drc.rpt"
+}
+if {$violations > 0} {
+  puts "eco.tcl: $violations violations kept, see $reports/eco_drc.rpt"
 }
 
 save_stage 5_2_route

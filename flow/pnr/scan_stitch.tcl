@@ -232,17 +232,20 @@ set report     [open $out/reports/scan_chains.rpt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [lindex $orders $chain]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_out [$block findBTerm "scan_out\[$chain\]"]
 
-  # Where the port feeds a block's own chain, this level's flops go ahead of
-  # the block and its scan_out already reaches the port.
-  set block_inputs {}
+  # Where the port feeds a block's own chain, the block goes first and this
+  # level's flops follow its scan_out, so that the block's scan_in stays on
+  # the port as in the RTL and only scan_out moves.
+  set block_first 0
   foreach iterm [$previous getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend block_inputs $iterm
+      set block_first 1
     }
   }
-  foreach iterm $block_inputs {
-    $iterm disconnect
+  if {$block_first} {
+    set previous [$port_out getNet]
+    $port_out disconnect
   }
 
   set length 0
@@ -256,15 +259,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Without a block, scan_out comes from a tie cell in the netlist. The port
   # moves to the last flop, and the tie and its buffers go with their net.
-  if {[llength $block_inputs] > 0} {
-    foreach iterm $block_inputs {
-      $iterm connect $previous
-    }
+  if {$block_first} {
+    $port_out connect $previous
   } else {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set tie_net [$port getNet]
-    $port disconnect
-    $port connect $previous
+    set tie_net [$port_out getNet]
+    $port_out disconnect
+    $port_out connect $previous
     remove_unloaded $tie_net
   }
 

@@ -99,6 +99,32 @@ for {set index 1} {$index < [llength $lanes]} {incr index} {
   $blockage setSoft
 }
 
+# The lane's abstract leaves its outer 0.432 um at each side and its top
+# 1.06 um free of M5 obstruction, where its GDS has M5. Top wires routed
+# there shorted to the lane's supply in LVS (two shorts), so the strips are
+# obstructed on M1 to M5 at the top. No lane pin lies in them.
+set lane_core [list 0.432 [expr {$lane_width - 0.432}] 197.663]
+foreach lane $lanes {
+  set box [$lane getBBox]
+  set left   [um [$box xMin]]
+  set bottom [um [$box yMin]]
+  set right  [um [$box xMax]]
+  set top    [um [$box yMax]]
+  lassign $lane_core inner_left inner_right inner_top
+  set strips [list \
+    [list $left $bottom [expr {$left + $inner_left}] $top] \
+    [list [expr {$left + $inner_right}] $bottom $right $top] \
+    [list $left [expr {$bottom + $inner_top}] $right $top]]
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    foreach strip $strips {
+      lassign $strip x1 y1 x2 y2
+      odb::dbObstruction_create $block $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Flow memories
 # -----------------------------------------------------------------------------
@@ -124,7 +150,10 @@ set flow_end [expr {$x - $channel}]
 # between them and the parser at the ingress pins. Both start level with the
 # lanes, so that the south channel stays open to the west. Standing on the
 # core's south edge, they closed its mouth, and global routing overflowed
-# there (134 of 142 overflowing gcells at the third iteration).
+# there (134 of 142 overflowing gcells at the third iteration). Abutted
+# banks left three M4 spacing markers between each bank's lowest pin and
+# the bank below, so one row of the grid separates them, under a hard
+# blockage.
 set windows [lmap item [instances_of fakeram7_128x64 *u_win_ram*] { lindex $item 1 }]
 set window_width [um [[[lindex $windows 0] getMaster] getWidth]]
 set window_x [expr {floor(($lane_x - $window_width) / $grid_x) * $grid_x}]
@@ -132,6 +161,11 @@ set y $lane_y
 foreach window $windows {
   place_facing $window $window_x $y west $grid_x $grid_y
   set y [expr {$y + [um [[$window getMaster] getHeight]]}]
+  if {$window ne [lindex $windows end]} {
+    odb::dbBlockage_create $block [expr {round($window_x * $dbu)}] [expr {round($y * $dbu)}] \
+      [expr {round(($window_x + $window_width) * $dbu)}] [expr {round(($y + $grid_y) * $dbu)}]
+    set y [expr {$y + $grid_y}]
+  }
 }
 set window_top $y
 

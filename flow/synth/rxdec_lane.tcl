@@ -41,4 +41,5 @@ read_slang --top $top {*}$overrides {*}$sources
 chformal -remove
 hierarchy -check -top $top
 
+set gate_min_registers 8
 source flow/synth/map.tcl
