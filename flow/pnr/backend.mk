@@ -135,7 +135,34 @@ $(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_2_route.odb pnr-force
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_LANE_GDS) pnr-force
 	$(call gds_stage,$(TOP_OUT)/6_final.def,fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeram_256x128 rxdec_lane=$(TOP_LANE_GDS))
 
-.PHONY: top-cts top-route top-final
+# The top's views read the lanes' views of their own corner.
+TOP_VIEWS_SDC ?= constraints/rxdec_top_views.sdc
+
+define top_view_stage
+	@$(STAMP) $@.stamp $(filter-out pnr-force,$^) $(PNR_DIR)/views.tcl $(BACKEND_COMMON) -- \
+	  env $(PNR_SETTINGS) PNR_VIEW_CORNER=$(1) PNR_VIEW_SDC=$(TOP_VIEWS_SDC) PNR_VIEW_BLOCK_LIBS=$(2) \
+	  $(PNR_DIR)/run_stage.sh $@ $(PNR_DIR)/views.tcl
+endef
+
+$(TOP_OUT)/%.lib: private export PNR_OUT             = $(TOP_OUT)
+$(TOP_OUT)/%.lib: private export PNR_NETLIST         = $(TOP_NETLIST)
+$(TOP_OUT)/%.lib: private export PNR_SDC             = $(TOP_SDC)
+$(TOP_OUT)/%.lib: private export PNR_LEVEL           = rxdec_top
+$(TOP_OUT)/%.lib: private export PNR_MACROS          = fakeram7_256x256 fakeram_256x64 fakeram7_128x64
+$(TOP_OUT)/%.lib: private export PNR_BLOCK_LEFS      = $(TOP_LANE_LEF)
+$(TOP_OUT)/%.lib: private export PNR_TOP_LAYER       = M7
+
+$(TOP_OUT)/rxdec_top_SS.lib: $(TOP_OUT)/6_final.odb $(TOP_VIEWS_SDC) $(LANE_OUT)/rxdec_lane_SS.lib pnr-force
+	$(call top_view_stage,SS,$(LANE_OUT)/rxdec_lane_SS.lib)
+
+$(TOP_OUT)/rxdec_top_TT.lib: $(TOP_OUT)/6_final.odb $(TOP_VIEWS_SDC) $(LANE_OUT)/rxdec_lane_TT.lib pnr-force
+	$(call top_view_stage,TT,$(LANE_OUT)/rxdec_lane_TT.lib)
+
+$(TOP_OUT)/rxdec_top_FF.lib: $(TOP_OUT)/6_final.odb $(TOP_VIEWS_SDC) $(LANE_OUT)/rxdec_lane_FF.lib pnr-force
+	$(call top_view_stage,FF,$(LANE_OUT)/rxdec_lane_FF.lib)
+
+.PHONY: top-cts top-route top-final top-views
 top-cts:   $(TOP_OUT)/4_cts.odb
 top-route: $(TOP_OUT)/5_2_route.odb
 top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
+top-views: $(TOP_OUT)/rxdec_top_SS.lib $(TOP_OUT)/rxdec_top_TT.lib $(TOP_OUT)/rxdec_top_FF.lib

@@ -26,7 +26,7 @@ PNR_SETTINGS  = 'PNR_OUT=$(PNR_OUT)' 'PNR_NETLIST=$(PNR_NETLIST)' 'PNR_SDC=$(PNR
 
 define pnr_stage
 	@$(STAMP) $@.stamp $(filter-out pnr-force,$^) $(PNR_SDC) $(PNR_DIR)/$(1) $(PNR_COMMON) -- \
-	  env $(PNR_SETTINGS) $(PNR_DIR)/run_stage.sh $@ $(PNR_DIR)/$(1)
+	  env $(PNR_SETTINGS) $(2) $(PNR_DIR)/run_stage.sh $@ $(PNR_DIR)/$(1)
 endef
 
 .PHONY: pnr-force
@@ -127,10 +127,9 @@ $(TOP_OUT)/%.odb: private export PNR_IMAGE           = $(TOP_IMAGE)
 
 # The shorter revision takes its floorplan from the base one (TOP_FLOORPLAN =
 # top_short.tcl with TOP_BASE_FLOORPLAN), and the rest of the flow unchanged.
-$(TOP_OUT)/%.odb: private export PNR_BASE_FLOORPLAN  = $(TOP_BASE_FLOORPLAN)
-
+# The base's command line does not name it, so its stamp stays as it was.
 $(TOP_OUT)/2_1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_BASE_FLOORPLAN) pnr-force
-	$(call pnr_stage,$(TOP_FLOORPLAN))
+	$(call pnr_stage,$(TOP_FLOORPLAN),$(if $(TOP_BASE_FLOORPLAN),'PNR_BASE_FLOORPLAN=$(TOP_BASE_FLOORPLAN)'))
 
 $(TOP_OUT)/2_2_tapcell.odb: $(TOP_OUT)/2_1_floorplan.odb pnr-force
 	$(call pnr_stage,tapcell.tcl)

@@ -29,6 +29,13 @@ foreach macro $::env(PNR_MACROS) {
   read_liberty $libdir/$macro.lib
 }
 
+# A level with hardened blocks reads their views of the same corner.
+if {[info exists ::env(PNR_VIEW_BLOCK_LIBS)]} {
+  foreach lib $::env(PNR_VIEW_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+
 # The views SDC sets no driving cell, since write_timing_model would count
 # it into every arc of the model.
 set ::clock_tree_built 1
