@@ -98,6 +98,11 @@ proc net_pins {} {
 set cells_before [cell_states]
 set pins_before  [net_pins]
 
+# A level's own edits come first, from the script that PNR_ECO_EXTRA names.
+if {[info exists ::env(PNR_ECO_EXTRA)]} {
+  source $::env(PNR_ECO_EXTRA)
+}
+
 # -----------------------------------------------------------------------------
 # Clock gates ahead of late launches
 # -----------------------------------------------------------------------------
