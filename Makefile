@@ -162,15 +162,19 @@ SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-short check-pins \
 SIGNOFF_CHECK_VARS = LANE_SHIFT_ODB=$(LANE_OUT)/6_final.odb TOP_SHIFT_ODB=$(TOP_OUT)/6_final.odb \
                      LANE_SHARE_ODB=$(LANE_OUT)/6_final.odb TOP_SHARE_ODB=$(TOP_OUT)/6_final.odb
 
+# SIGNOFF_RECORD=--record writes each run's figures into runs/signoff.csv,
+# which is then committed; without it a run compares against that file.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff-lane signoff-top
 
 signoff-lane: synth-lane
 	$(MAKE) lane-final lane-views
-	$(SIGNOFF) run signoff/rxdec_lane.toml -D lane=$(LANE_OUT) -j $(THREADS) --out build/signoff/rxdec_lane
+	$(SIGNOFF) run signoff/rxdec_lane.toml -D lane=$(LANE_OUT) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxdec_lane
 
 signoff-top: synth-top
 	$(MAKE) top-final
-	$(SIGNOFF) run signoff/rxdec_top.toml -D top=$(TOP_OUT) -D lane=$(LANE_OUT) -j $(THREADS) --out build/signoff/rxdec_top
+	$(SIGNOFF) run signoff/rxdec_top.toml -D top=$(TOP_OUT) -D lane=$(LANE_OUT) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxdec_top
 
 # -----------------------------------------------------------------------------
 # Shorter revision
@@ -198,7 +202,8 @@ signoff-top-short: synth-top
 	$(MAKE) top-final
 	$(MAKE) top-short
 	ln -sfn $(abspath $(TOP_OUT)/synth) $(TOP_SHORT_OUT)/synth
-	$(SIGNOFF) run signoff/rxdec_top.toml -D top=$(TOP_SHORT_OUT) -D lane=$(LANE_OUT) -j $(THREADS) --out build/signoff/rxdec_top_short
+	$(SIGNOFF) run signoff/rxdec_top.toml -D top=$(TOP_SHORT_OUT) -D lane=$(LANE_OUT) -D revision=_short \
+	  -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxdec_top_short
 
 check-pins:
 	@mkdir -p $(CHECKS_OUT)

@@ -5,11 +5,14 @@
 include  = "signoff/rxdec_top.limits.toml"
 design   = "designs/rxdec_top.json"
 patience = 3
+name     = "rxdec_top$revision"
 
-# The top's build, and the lane's, whose views and layout the top reads
+# The top's build, and the lane's, whose views and layout the top reads. The
+# shorter revision is run with revision = "_short", under a name of its own.
 [vars]
-top  = "build/rxdec_top"
-lane = "build/rxdec_lane"
+top      = "build/rxdec_top"
+lane     = "build/rxdec_lane"
+revision = ""
 
 # -----------------------------------------------------------------------------
 # Build products
