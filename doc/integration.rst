@@ -56,7 +56,7 @@ subkey H = AES(K, 0) is computed by software.
 
 In scan test ``test_mode`` is held at 1, which opens every clock gate and
 makes the control clock equal to ``clk``. The eight scan chains run from
-``scan_in[k]`` to ``scan_out[k]``. Each holds an eighth of the top's flops and
-one of a lane's two chains. The scan flops (SDFH) have an inverting output,
+``scan_in[k]`` to ``scan_out[k]``. Each passes one of a lane's two chains
+first and then an eighth of the top's flops. The scan flops (SDFH) have an inverting output,
 so a bit can arrive inverted, and the flow writes each chain's order and
 inversion with the netlist.

@@ -203,7 +203,8 @@ shift.
 
 Full scan uses SDFH flops swapped in after synthesis. The top has 8 chains
 (``scan_in[7:0]`` to ``scan_out[7:0]``), and chain k passes lane k/2's chain
-k%2 and an eighth of the top's flops. Every clock gate is an ICG cell whose
+k%2 first and then an eighth of the top's flops, so that the lanes' scan
+inputs stay on the ports as in the RTL. Every clock gate is an ICG cell whose
 test enable is ``scan_en`` (lanes) or ``test_mode`` (control clock). A lane's
 clock gate is enabled by the top's count of packets outstanding in that lane
 (dispatched, record not yet taken): from the grant cycle before the first
@@ -238,7 +239,11 @@ east column                merge, order queue and egress pins
 Macros stand R0 or MY only, since their pins lie on M4 along one long edge,
 and each faces its pins toward the logic that reads it. The number and
 window memories start level with the lanes, so that the south channel stays
-open to the west, where the dispatch bus enters it. Lanes route on M1 to
+open to the west, where the dispatch bus enters it. The window banks stand
+one 2.16 um row apart, because each bank's lowest pin lies too close to its
+edge for M4 spacing to the bank below. The lane's abstract leaves its outer
+0.432 um on each side and its top 1.06 um free of obstruction, where the
+lane's GDS has M5, so the top obstructs those strips on M1 to M5. Lanes route on M1 to
 M5 with supply pins on M5. The top routes to M7 and crosses the lanes on M6
 and M7. Lane core utilization is 53%. The outline is derived from the lane
 size after the first synthesis at about 1.9:1, so that the shorter revision,
