@@ -143,15 +143,11 @@ flops                       DFFHQNx1 (LVT), which has the scan twin SDFHx1
 logic                       LVT and RVT, mapped by ABC for delay against the period less 200 ps
 SLVT                        none in synthesis, left to timing repair (at most 25% of cells)
 adders                      no adder cells, ABC maps all arithmetic
-clock gates                 ICGx1_ASAP7_75t_R for 8 (lane) or 16 (top) or more flops with one enable, SE tied low
+clock gates                 ICGx1_ASAP7_75t_R for 8 or more flops with one enable, SE tied low
 black boxes                 SRAMs at both levels, the lane at the top
 =========================== =====================================================================
 
 A register whose synchronous reset overrides its enable is rewritten with the
 reset folded into the enable before the clock gates are inferred, so that it
 can be gated too. The scan swap after floorplanning joins the gates' SE pins
-to ``scan_en``. A gate sees the clock edge ahead of its registers by its own
-delay and its leaf's, so its enable has that much less of the period. At the
-top, groups of 8 and 9 flops in the merge missed the gating check by up to
-102 ps, so the top gates only groups of 16 or more, and smaller groups keep
-their enables as multiplexers.
+to ``scan_en``.

@@ -205,7 +205,7 @@ Address   Name         Type  Content
 ========= ============ ===== ===================================================================
 
 Write-only registers read as 0. Counters wrap at 2^32 and are cleared by
-``rst_n`` alone.
+``rst_n`` alone. A counter takes an event in the core cycle after it.
 
 7. Flow install
 ===============

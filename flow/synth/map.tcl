@@ -19,7 +19,7 @@ opt_clean -purge
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_SDFF_???_} 01 -cell {$_SDFFCE_???P_} 01
 opt_merge
 opt_clean
-clockgate -pos $kit_icg_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min_registers
+clockgate -pos $kit_icg_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 
 # -----------------------------------------------------------------------------
 # Flip-flops

@@ -41,5 +41,4 @@ read_slang --top $top {*}$overrides {*}$sources
 chformal -remove
 hierarchy -check -top $top
 
-set gate_min_registers 8
 source flow/synth/map.tcl

@@ -50,11 +50,5 @@ read_slang --top $top {*}$sources
 chformal -remove
 hierarchy -check -top $top
 
-# A gate sees the edge ahead of its registers by its own delay and its
-# leaf's, so its enable has that much less of the period. Groups of 8 and 9
-# registers in the merge missed the gating check by up to 102 ps at
-# sign-off, and keep their enables as multiplexers below 16 registers.
-set gate_min_registers 16
-
 set abc_script flow/synth/abc_speed.abc
 source flow/synth/map.tcl
