@@ -124,7 +124,7 @@ $(TOP_ROUTE)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb pnr-force
 	@ln -sfn ../5_1_grt.odb $(TOP_ROUTE)/5_1_grt.odb
 	$(call backend_stage,detail_route.tcl,'PNR_ROUTE_KEEP_MARKERS=1')
 
-$(TOP_OUT)/5_2_route.odb: $(TOP_ROUTE)/5_2_route.odb $(PNR_DIR)/top_eco.tcl pnr-force
+$(TOP_OUT)/5_2_route.odb: $(TOP_ROUTE)/5_2_route.odb $(PNR_DIR)/top_eco.tcl $(PNR_DIR)/reset_star.tcl pnr-force
 	$(call backend_stage,eco.tcl,'PNR_ECO_INPUT=route/5_2_route' \
 	  'PNR_ECO_SETUP_MARGIN=$(PNR_ECO_SETUP_MARGIN)' 'PNR_ECO_HOLD_MARGIN=$(PNR_ECO_HOLD_MARGIN)' \
 	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)' 'PNR_ROUTE_KEEP_MARKERS=1' 'PNR_ECO_EXTRA=$(PNR_DIR)/top_eco.tcl')
