@@ -113,7 +113,13 @@ if {[info exists ::env(PNR_ECO_EXTRA)]} {
 # pin up past one delay buffer, and keeps the move only if worst slack holds
 # and total slack gains. Hold at its registers is repaired below.
 proc gate_of {register} {
-  set net [[$register findITerm CLK] getNet]
+  # A path from an input port names the port's first cell, which has no
+  # clock pin.
+  set clock_pin [$register findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return {}
+  }
+  set net [$clock_pin getNet]
   while {$net ne "NULL"} {
     set driver {}
     foreach iterm [$net getITerms] {
