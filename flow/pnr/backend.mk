@@ -111,23 +111,10 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb pnr-force
 
 # Where the router cannot clear a marker (three M4 spacing markers where the
 # window memories abutted), the top keeps it in its checkpoint, and sign-off's
-# DRC judges it. As in the lane, the detailed route writes its checkpoint into
-# a folder of its own, and the ECO on it gives the top's 5_2_route.
-$(TOP_OUT)/%.odb: private export PNR_ECO_SETUP_MARGIN = 5
-$(TOP_OUT)/%.odb: private export PNR_ECO_HOLD_MARGIN  = 8
-
-TOP_ROUTE := $(TOP_OUT)/route
-
-$(TOP_ROUTE)/5_2_route.odb: private export PNR_OUT = $(TOP_ROUTE)
-$(TOP_ROUTE)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb pnr-force
-	@mkdir -p $(TOP_ROUTE)
-	@ln -sfn ../5_1_grt.odb $(TOP_ROUTE)/5_1_grt.odb
+# DRC judges it. The lane's ECO stage is not run at the top: in run 8 it left
+# every net of its 936 new cells without a route (ODB-0232).
+$(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb pnr-force
 	$(call backend_stage,detail_route.tcl,'PNR_ROUTE_KEEP_MARKERS=1')
-
-$(TOP_OUT)/5_2_route.odb: $(TOP_ROUTE)/5_2_route.odb $(PNR_DIR)/top_eco.tcl $(PNR_DIR)/reset_star.tcl pnr-force
-	$(call backend_stage,eco.tcl,'PNR_ECO_INPUT=route/5_2_route' \
-	  'PNR_ECO_SETUP_MARGIN=$(PNR_ECO_SETUP_MARGIN)' 'PNR_ECO_HOLD_MARGIN=$(PNR_ECO_HOLD_MARGIN)' \
-	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)' 'PNR_ROUTE_KEEP_MARKERS=1' 'PNR_ECO_EXTRA=$(PNR_DIR)/top_eco.tcl')
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_2_route.odb pnr-force
 	$(call backend_stage,finish.tcl,'PNR_ROUTE_IMAGE=$(PNR_ROUTE_IMAGE)')

@@ -98,11 +98,6 @@ proc net_pins {} {
 set cells_before [cell_states]
 set pins_before  [net_pins]
 
-# A level's own edits come first, from the script that PNR_ECO_EXTRA names.
-if {[info exists ::env(PNR_ECO_EXTRA)]} {
-  source $::env(PNR_ECO_EXTRA)
-}
-
 # -----------------------------------------------------------------------------
 # Clock gates ahead of late launches
 # -----------------------------------------------------------------------------
@@ -427,14 +422,11 @@ set summary [open $reports/eco.rpt]
 puts [read $summary]
 close $summary
 
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "eco.tcl: nets are left unrouted"
 }
-if {$violations > 0 && ![info exists ::env(PNR_ROUTE_KEEP_MARKERS)]} {
-  error "eco.tcl: $violations violations left, see $reports/eco_drc.rpt"
-}
 if {$violations > 0} {
-  puts "eco.tcl: $violations violations kept, see $reports/eco_drc.rpt"
+  error "eco.tcl: $violations violations left, see $reports/eco_drc.rpt"
 }
 
 save_stage 5_2_route
