@@ -243,9 +243,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set block_first 1
     }
   }
+  # The block's scan_out net keeps the port's name after the port leaves it,
+  # and the written netlist then joined it to the port again, so that the
+  # chain split there. The net is renamed for its block.
   if {$block_first} {
     set previous [$port_out getNet]
     $port_out disconnect
+    $previous rename "scan_through_$chain"
   }
 
   set length 0
