@@ -47,6 +47,12 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-26 rxdec_top   clock     65,453     -70.7  -1.6    -15.5  n/a      n/a   n/a          2026-12-26-top-route.rst
 2026-12-26 rxdec_top   glb route 70,302     -176   -2.8    -7.9   0 (11)   n/a   n/a          2026-12-26-top-route.rst
 2026-12-26 rxdec_top   final     70,302     -102   -2.5    -14.5  0        3     9,512        2026-12-26-top-route.rst
+2026-12-26 rxdec_top   placement 57,899     -3.6   -0.01   n/a    n/a      n/a   8,218        2026-12-26-top-run8.rst
+2026-12-26 rxdec_top   clock     63,885     -16.3  -0.1    -264.7 n/a      n/a   n/a          2026-12-26-top-run8.rst
+2026-12-26 rxdec_top   glb route 65,873     -50.6  -0.7    -124.3 0 (6)    n/a   n/a          2026-12-26-top-run8.rst
+2026-12-26 rxdec_top   final     65,873     -70.2  -0.3    -128.9 0        1     n/a          2026-12-26-top-run8.rst
+2026-12-26 top short   placement 55,451     -181.6 -0.55   n/a    n/a      n/a   7,937        2026-12-26-top-run8.rst
+2026-12-26 top short   clock     64,172     -287.2 -7.2    -49.0  n/a      n/a   n/a          2026-12-26-top-run8.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The third and fourth rows are the lane at ``SBOX_COUNT`` 16 and 32 after the
@@ -71,3 +77,8 @@ The top's global route row is the stage that removed its overflow only after
 its 50 iterations, read on the guides before repair, and the stage was
 stopped during the repair. The last global route row ended with 122
 overflowing gcells after 50 iterations and wrote no checkpoint.
+The rows of 2026-12-26 from the second placement at -3.6 ps on are run 8
+on the RTL of 250a69c. Its final row is the detailed route without an ECO
+stage, read by the flow's final report; the sign-off run of that layout is
+in the run record. The two ``top short`` rows are the shorter revision of
+run 8, which was stopped in its global route's hold repair.
