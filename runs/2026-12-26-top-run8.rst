@@ -268,11 +268,11 @@ rtl          2,541 registers differ                passes
 structure    passes (after its [[allow]] entries)  8 nets with two drivers (scan_out)
 lvs          2 shorts at the lanes' edges          passes
 drc          passes                                passes
-routing      3 M4 spacing markers                  RESULT_ROUTING
+routing      3 M4 spacing markers                  1 M4 spacing marker
 slack        setup -102.0 ps, hold -14.5 ps at FF  setup -71.9 ps, hold -27.1 ps at FF
 electrical   22 pins over 0.32 ns at SS            1 pin at SS, 7 at FF (the part buffer)
 clocks       port skew 53.6 ps (3 registers)       port skew 61.8 ps (171 registers)
-ir           1.76% VDD, 1.68% VSS                  RESULT_IR
+ir           1.76% VDD, 1.68% VSS                  1.76% VDD, 1.68% VSS
 ============ ===================================== =====================================
 
 The worst setup path runs from ``out_tready``, with half the period spent
@@ -280,9 +280,15 @@ outside, into ``merge_out_tvalid_reg``. The hold misses run from ``rst_n``
 into the AXI4-Lite readies (``rst_n to s_axil_bvalid_reg/D``, -27.1 ps at
 FF), the control clock's late branch of section 9.
 
+The top's run passes 18 checks, and its 19 figures are now in
+``runs/signoff.csv``. It also reported gatesim, equiv, rtl, lvs and record
+as failed only because their rows were still on the pending list, where
+nothing failed; the rows were removed.
+
 The own checks on the final layouts read as follows. Four-state reset (RTL
 and synthesized netlist), the top's floorplan checks, the SLVT share (top
-8.4% of cells), idle power (4.37%, an estimate from an RTL run of the bench)
+8.4% of cells), idle power (4.37%, an estimate from an RTL run of the
+bench), the combined static drop (1.92% on VDD, lane 0.16% and top 1.76%)
 and the pin comparison pass. The pin comparison set the base of run 8
 against the shorter revision of run 7. Flat timing fails (setup -73.9 ps,
 the lane's own path; hold -33.7 ps at FF in func and -135.3 ps at SS in

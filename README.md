@@ -64,8 +64,8 @@ parasitics with its clock tree built.
 | lane static IR drop | 1% (lane share) | 0.16% | lane sign-off run |
 | top routed setup at SS / hold at FF | 0 / 0 | **-71.9 ps / -27.1 ps** (miss; `out_tready` into the egress valid, `rst_n` into the AXI4-Lite readies) | sign-off run of run 8 |
 | top DRC / LVS | clean | DRC and LVS pass; 1 M4 spacing marker at the window memories in the routing check | sign-off run of run 8 |
-| top static IR drop | 1% (top share) | **1.76%** VDD / 1.68% VSS (miss) | sign-off run of run 7 |
-| combined static IR drop | 2% | 1.92% VDD / 1.80% VSS (lane 0.16%, top 1.76%) | `scripts/ir_combined.py` on both sign-off runs |
+| top static IR drop | 1% (top share) | **1.76%** VDD / 1.68% VSS (miss) | sign-off run of run 8 |
+| combined static IR drop | 2% | 1.92% VDD / 1.80% VSS (lane 0.16%, top 1.76%) | `scripts/ir_combined.py` on the sign-off runs of build/lane2 and run 8 |
 | top clock pin slew at TT | at most 60 ps | passes (59.5 ps worst in the flow's final report) | sign-off run of run 8 |
 | top port register skew | 5% of the period (44.4 ps) | **61.8 ps** at SS (miss; 171 of 772 port registers) | sign-off run of run 8 |
 | flat timing, both levels | 0 / 0 | **-73.9 ps** setup at SS (the lane's path), **-33.7 ps** hold at FF in func, **-135.3 ps** in shift | `scripts/flat_timing` on run 8 and build/lane2 |
@@ -109,7 +109,7 @@ levels in the background while it synthesizes both levels, takes the lane
 through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
 A run from a fresh clone with an empty HOME passed its 8 steps in 13
-minutes on this machine (commit 5dfa050).
+minutes on this machine (commit 6d3ffb0).
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `LANE_OUT=build/lane2`, the lane's second run. Other targets:
 
