@@ -186,7 +186,7 @@ Endpoint                        tree         branches
 ``s_axil_rvalid_reg`` (ctl_clk) -22.8 ps     +57.3 ps or more
 =============================== ============ ============
 
-With groups of 100 um the west loads shared one branch and
+With groups of 100 um the west loads took one branch and
 ``ingress_hold_reg`` kept -13.6 ps. The step runs in the top's ECO hook, so
 the placed figures above predate it.
 

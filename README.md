@@ -162,7 +162,7 @@ Each item below is also listed, with its figure, in `tb/pending`.
 - `make signoff` has not run as one command to its end. Its steps were run
   one by one on the final layouts of run 8 and build/lane2 (run record,
   section 10).
-- The stage stamps of `build/lane2` were written again for edits to shared
+- The stage stamps of `build/lane2` were written again for edits to common
   scripts that do not change what the lane's stages do; the run records
   list each, with the check that backs it.
 - `top_cts.tcl` repeats parts of the lane's `cts.tcl` (SRAM clock pins,
