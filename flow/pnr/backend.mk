@@ -111,10 +111,28 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_OUT)/4_cts.odb pnr-force
 
 # Where the router cannot clear a marker (three M4 spacing markers where the
 # window memories abutted), the top keeps it in its checkpoint, and sign-off's
-# DRC judges it. The lane's ECO stage is not run at the top: in run 8 it left
-# every net of its 936 new cells without a route (ODB-0232).
-$(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb pnr-force
+# DRC judges it. The detailed route writes into a folder of its own, and the
+# ECO repairs timing on its extracted wires in two sessions: the repair,
+# which saves the edited block (5_2_1_eco), and the route of the changed
+# nets (5_2_route). In one session, as at the lane, every net of the
+# repair's 936 new cells was left without a route in run 8 (ODB-0232).
+# PNR_ECO_HOLD_PADS pads the endpoints that the hold repair leaves short at
+# the slow corner (eco.tcl says why the fast corner is not used there).
+TOP_ROUTE := $(TOP_OUT)/route
+
+$(TOP_ROUTE)/5_2_route.odb: private export PNR_OUT = $(TOP_ROUTE)
+$(TOP_ROUTE)/5_2_route.odb: $(TOP_OUT)/5_1_grt.odb pnr-force
+	@mkdir -p $(TOP_ROUTE)
+	@ln -sfn ../5_1_grt.odb $(TOP_ROUTE)/5_1_grt.odb
 	$(call backend_stage,detail_route.tcl,'PNR_ROUTE_KEEP_MARKERS=1')
+
+$(TOP_OUT)/5_2_1_eco.odb: $(TOP_ROUTE)/5_2_route.odb $(PNR_DIR)/hold_judge.tcl pnr-force
+	$(call backend_stage,eco.tcl,'PNR_ECO_INPUT=route/5_2_route' 'PNR_ECO_EDITED=5_2_1_eco' 'PNR_ECO_HOLD_PADS=1' \
+	  'PNR_ECO_SETUP_MARGIN=5' 'PNR_ECO_HOLD_MARGIN=10' 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
+
+$(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_2_1_eco.odb pnr-force
+	$(call backend_stage,eco_route.tcl,'PNR_ECO_EDITED=5_2_1_eco' 'PNR_ROUTE_KEEP_MARKERS=1' \
+	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_2_route.odb pnr-force
 	$(call backend_stage,finish.tcl,'PNR_ROUTE_IMAGE=$(PNR_ROUTE_IMAGE)')

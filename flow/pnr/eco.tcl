@@ -300,6 +300,117 @@ puts $summary [format "SLVT recovery: %d of %d candidates to LVT, SLVT cells %.1
 puts $summary [slack_summary recovered]
 
 # -----------------------------------------------------------------------------
+# Hold pads where the repair gave up
+# -----------------------------------------------------------------------------
+
+# With PNR_ECO_HOLD_PADS set (the top): the repair leaves endpoints that it
+# cannot mend (RSZ-0064), at the top the AXI4-Lite registers behind rst_n
+# and s_axil_aresetn, 22 to 27 ps short in sign-off at every corner. The
+# control clock is generated at a divider, and with both corners loaded the
+# timer mixes their latencies up to the divider, so hold on it is judged
+# here as sign-off judges it: the edited block is written, and a session for
+# each corner (hold_judge.tcl) lists the endpoints under the margin. Each
+# gets a chain of buffers at its pin long enough at both corners.
+proc read_listing {listing} {
+  if {![file exists $listing]} {
+    error "eco.tcl: the hold judge wrote no $listing, see its log beside it"
+  }
+  set slacks [dict create]
+  set file [open $listing]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} continue
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco.tcl: unparsed line in $listing: $line"
+    }
+    dict set slacks [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  return $slacks
+}
+
+# One corner's session; with pins, it also gives their setup slack.
+proc judge_hold {corner {pins {}}} {
+  global out spef hold_margin
+  set listing $out/logs/eco_hold_$corner.txt
+  set setup_listing $out/logs/eco_setup_$corner.txt
+  file delete $listing $setup_listing
+  set extra {}
+  if {[llength $pins]} {
+    set file [open $out/logs/eco_hold_pins.txt w]
+    puts $file [join $pins "\n"]
+    close $file
+    set extra [list PNR_JUDGE_PINS=$out/logs/eco_hold_pins.txt PNR_JUDGE_SETUP_OUT=$setup_listing]
+  }
+  exec env PNR_JUDGE_DB=$out/logs/eco_hold_input.odb PNR_JUDGE_SPEF=$spef PNR_JUDGE_CORNER=$corner \
+    PNR_JUDGE_MARGIN=$hold_margin PNR_JUDGE_OUT=$listing {*}$extra \
+    $::env(OPENROAD) -no_init -no_splash -threads $::env(PNR_THREADS) -exit $::env(PNR_DIR)/hold_judge.tcl \
+    > $out/logs/eco_hold_$corner.log 2>@1
+  set hold [read_listing $listing]
+  if {[llength $pins]} {
+    return [list $hold [read_listing $setup_listing]]
+  }
+  return $hold
+}
+
+if {[info exists ::env(PNR_ECO_HOLD_PADS)]} {
+  set pad_cell BUFx2_ASAP7_75t_R
+  # A BUFx2 driving the next one: about 28 ps at SS and 15 ps at FF. The
+  # chain's length is set from the lower figures and its setup cost from
+  # the higher one.
+  set pad_delays {SS 25.0 FF 13.0}
+  set pad_setup_cost 28.0
+  write_db $out/logs/eco_hold_input.odb
+  set needed [dict create]
+  dict for {pin slack} [judge_hold FF] {
+    dict set needed $pin [expr {int(ceil(($hold_margin - $slack) / [dict get $pad_delays FF]))}]
+  }
+  lassign [judge_hold SS [dict keys $needed]] hold_slow setup_slow
+  dict for {pin slack} $hold_slow {
+    set count [expr {int(ceil(($hold_margin - $slack) / [dict get $pad_delays SS]))}]
+    if {![dict exists $needed $pin] || [dict get $needed $pin] < $count} {
+      dict set needed $pin $count
+    }
+  }
+  file delete $out/logs/eco_hold_input.odb
+
+  # A chain stops where it would take the endpoint's setup slack at SS under
+  # the setup margin; such endpoints are counted as short.
+  set pads 0
+  set ports 0
+  set short 0
+  dict for {pin count} $needed {
+    # An output port's hold is the budget's, with no cell of the block to pad.
+    if {[llength [get_ports -quiet $pin]]} {
+      incr ports
+      continue
+    }
+    if {[dict exists $setup_slow $pin]} {
+      set room [expr {int(floor(([dict get $setup_slow $pin] - $setup_margin) / $pad_setup_cost))}]
+      if {$room < $count} {
+        incr short
+        set count [expr {max(0, $room)}]
+      }
+    }
+    set load [get_pins -quiet $pin]
+    if {![llength $load]} {
+      set load [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {[llength $load] != 1} {
+      error "eco.tcl: the hold judge's endpoint $pin matches [llength $load] pins"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $pad_cell -load_pins $load \
+        -buffer_name eco_hold_pad_${pads} -net_name eco_hold_pad_${pads}_net
+      incr pads
+    }
+  }
+  read_parasitics
+  puts $summary [format "hold pads judged at SS and FF alone: %d endpoints, %d buffers, %d short of setup room, %d output ports left unpadded" \
+    [dict size $needed] $pads $short $ports]
+  puts $summary [slack_summary padded]
+}
+
+# -----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # -----------------------------------------------------------------------------
 
@@ -383,6 +494,17 @@ dict for {name state} $cells_before {
 puts $summary [format "cells added %d, resized %d, removed %d, moved or changed %d" \
   $added $resized $removed [llength $changed_cells]]
 puts $summary [format "nets touched %d, wires destroyed %d" [dict size $touched] $destroyed]
+
+# With PNR_ECO_EDITED set, the edited block is saved here and eco_route.tcl
+# routes it in a session of its own. At the top, the global router of this
+# session had loaded its nets before the repair, and the nets that the repair
+# created got no guides: every net of 936 new cells was left unrouted
+# (ODB-0232). A new session's router loads them with the rest.
+if {[info exists ::env(PNR_ECO_EDITED)]} {
+  close $summary
+  save_stage $::env(PNR_ECO_EDITED)
+  exit
+}
 
 # -----------------------------------------------------------------------------
 # Route

@@ -305,6 +305,18 @@ foreach net [lsort -unique $leaf_nets] {
 }
 puts "long-wire buffers on leaves removed: $dissolved"
 
+# The tree builder moved the control clock divider's gate from beside its
+# enable register to the middle of its loads, 250 um away, and left the
+# gate's driver behind: the wire between them was then split as a wide leaf,
+# and its part buffer set 218 ps at FF and 433 ps of slew at the gate in the
+# eighth run. Each branch gate's driver is put back beside its gate.
+foreach item $root_gates driver_input $gate_drivers {
+  set box [[[lindex $item 0] getInst] getBBox]
+  set driver [$driver_input getInst]
+  $driver setLocation [$box xMin] [$box yMin]
+  $driver setPlacementStatus PLACED
+}
+
 set parents [split_wide_nets [register_clock_nets] 50 30 part 1]
 split_wide_nets $parents 80 60 group 2
 
@@ -659,6 +671,63 @@ proc balance_gated_groups {} {
   return $padded
 }
 
+# The control clock is generated at the divider's gate, and with both corners
+# loaded the timer gives it the slow corner's latency up to the gate at the
+# fast one too: in the eighth run the flow read hold into the control
+# registers 100 ps worse than sign-off, repaired paths that sign-off did
+# not see, and left real misses. The gate is hung on the nearest tree net
+# that arrives early, so that little delay lies ahead of it, and the rest of
+# its branch's share is made up by buffers behind it, which the timer sees
+# at each corner's own delay.
+proc hang_divider {clock_pin driver_input target register_mean tree_drivers} {
+  global block dbu padding_master
+  set gate [$clock_pin getInst]
+  set gate_name [$gate getName]
+  set driver_name [[$driver_input getInst] getName]
+  set gate_box [$gate getBBox]
+  set best ""
+  set best_distance 1e30
+  foreach driver $tree_drivers {
+    lassign $driver net driver_arrival inst
+    if {$driver_arrival > $target} continue
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best [lindex [lsort -real -index 1 $tree_drivers] 0 0]
+  }
+  $driver_input disconnect
+  $driver_input connect $best
+
+  set gated [[$gate findITerm GCLK] getNet]
+  set padding 0
+  while {$padding < 16} {
+    estimate_parasitics -placement
+    if {[branch_mean $gate] >= $register_mean - 14.0} break
+    set buffer [odb::dbInst_create $block $padding_master ${gate_name}_below$padding]
+    set padded [odb::dbNet_create $block ${gate_name}_below${padding}_clk]
+    $padded setSigType CLOCK
+    $buffer setLocation [$gate_box xMin] [$gate_box yMax]
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $padded
+      }
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $padded
+    incr padding
+  }
+  puts [format "%s on %s, %.1f um away, and %d buffers behind the gate: driver input at %.1f ps, branch mean %.1f ps, register mean %.1f ps" \
+    $driver_name [$best getName] [expr {$best_distance / double($dbu)}] $padding [arrival $driver_name/A] \
+    [branch_mean $gate] $register_mean]
+}
+
 # Each gate is first joined at the root to measure the branch below it, and
 # then moved to the tree net, within reach, whose driver output arrives
 # latest before the top's mean register arrival less that branch.
@@ -716,6 +785,10 @@ if {[llength $root_gates]} {
     lassign $item clock_pin root_net
     set gate_box [[$clock_pin getInst] getBBox]
     set target [expr {$register_mean - $branch}]
+    if {[block_clock_pin [$clock_pin getInst]] eq ""} {
+      hang_divider $clock_pin $driver_input $target $register_mean $tree_drivers
+      continue
+    }
     # The wire from a distant net adds to its arrival, so the nets within
     # reach are tried from the latest that arrives before the target, and the
     # first whose arrival at the gate's driver meets the target is kept.
@@ -774,6 +847,81 @@ if {[llength $root_gates]} {
     puts [format "%s on %s and %d buffers: branch %.1f ps, target %.1f ps, arrival %.1f ps" \
       $driver_name [$best getName] $padding $branch $target [arrival $driver_name/A]]
   }
+}
+
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the mean arrival at the registers, and the
+# specification holds the registers on port paths within 5% of the period
+# of that mean (44 ps on clk). In the eighth run 171 of 772 were further,
+# up to 62 ps. Their spread is reported here. Moving single registers to
+# other leaves or behind buffers was tried on that run's tree and left 168
+# over: most of the late ones sit behind clock gates, whose own branch has
+# no earlier net to move to. Test ports are left out, since sign-off's func
+# mode holds them.
+proc port_register_names {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk scan_en test_mode} || [string match scan_in* $name]} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[string match scan_out* [get_full_name $port]]} continue
+    lappend outputs $port
+  }
+  set names {}
+  foreach inst [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+    lappend names [get_full_name $inst]
+  }
+  foreach inst [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
+    lappend names [get_full_name $inst]
+  }
+  return [lsort -unique $names]
+}
+
+# Arrival (ps) at the slow corner of each register of a clock, by instance,
+# as sign-off measures it, and their mean
+proc register_arrivals {clock} {
+  set arrivals [dict create]
+  set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $registers $clock]} {
+    return [list $arrivals 0.0]
+  }
+  set total 0.0
+  dict for {pin corners} [dict get $registers $clock] {
+    if {![dict exists $corners slow]} continue
+    set time [expr {[dict get $corners slow] * 1e12}]
+    dict set arrivals [get_full_name [$pin instance]] $time
+    set total [expr {$total + $time}]
+  }
+  return [list $arrivals [expr {[dict size $arrivals] ? $total / [dict size $arrivals] : 0.0}]]
+}
+
+if {[llength [get_clocks -quiet clk]]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign [register_arrivals clk] arrivals mean
+  set counted 0
+  set early 0
+  set late 0
+  set worst 0.0
+  foreach name [port_register_names] {
+    if {![dict exists $arrivals $name]} continue
+    incr counted
+    set off [expr {[dict get $arrivals $name] - $mean}]
+    set worst [expr {max($worst, abs($off))}]
+    if {$off < -44.4} {
+      incr early
+    } elseif {$off > 44.4} {
+      incr late
+    }
+  }
+  puts [format "port registers of clk at slow: %d, mean of all registers %.1f ps, worst %.1f ps off, %d early and %d late by over 44.4 ps" \
+    $counted $mean $worst $early $late]
 }
 
 save_stage 4_1_tree

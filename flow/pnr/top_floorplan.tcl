@@ -159,7 +159,9 @@ set window_width [um [[[lindex $windows 0] getMaster] getWidth]]
 set window_x [expr {floor(($lane_x - $window_width) / $grid_x) * $grid_x}]
 set y $lane_y
 foreach window $windows {
-  place_facing $window $window_x $y west $grid_x $grid_y
+  # Half a row on top, since place_facing rounds down to the grid, and the
+  # sum in floating point had taken the eighth run's gap back to zero.
+  place_facing $window $window_x [expr {$y + $grid_y / 2}] west $grid_x $grid_y
   set y [expr {$y + [um [[$window getMaster] getHeight]]}]
   if {$window ne [lindex $windows end]} {
     odb::dbBlockage_create $block [expr {round($window_x * $dbu)}] [expr {round($y * $dbu)}] \
