@@ -44,6 +44,19 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
 
+# A tree whose routed wires lost hundreds of picoseconds is not repaired
+# here: the shorter revision's run 9 read hold at -416 ps on its guides,
+# with its root net routed over 982 um in the channel south of the lanes
+# (323 ps of wire to one branch), and its hold repair on 5,013 endpoints
+# had not ended after half an hour. The stage stops instead.
+set hold_floor -250.0
+foreach corner {slow fast} {
+  if {[worst_slack -corner $corner -min] < $hold_floor} {
+    error [format "global_route.tcl: hold %.1f ps at %s on the routed guides, under %.0f ps; the clock tree's routes need a fix first" \
+      [worst_slack -corner $corner -min] $corner $hold_floor]
+  }
+}
+
 # The top repairs only its worst paths here, in a bounded number of passes,
 # since a full pass over 2,800 failing endpoints did not end in 25 minutes.
 set repair_effort {-repair_tns 100}

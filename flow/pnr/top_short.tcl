@@ -33,6 +33,19 @@ set die_width   [um [$base_die xMax]]
 set base_height [um [$base_die yMax]]
 set die_height  [expr {round((1.0 - $north_strip) * $base_height * $dbu) / double($dbu)}]
 
+# The base's placement blockages are taken off while the rows are made
+# again, and put back after. Left in place, the soft channel blockages cut
+# the new rows, and the tap stage's halo took the rest: run 9's shorter
+# revision had no row in the channels between the lanes, its clock root
+# buffers went to the channel south of the lanes, and the root net was
+# routed over 982 um (323 ps of wire to one branch).
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
+  odb::dbBlockage_destroy $blockage
+}
+
 # The lanes reach 0.95 um short of the new north edge, above the base's core
 # margin, so the core runs up to one row below that edge.
 set row_height 0.27
@@ -40,6 +53,14 @@ initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $row_height}]] \
   -site asap7sc7p5t
+
+foreach item $blockages {
+  lassign $item x_low y_low x_high y_high soft
+  set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+  if {$soft} {
+    $blockage setSoft
+  }
+}
 
 source $platform/openRoad/make_tracks.tcl
 
