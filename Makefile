@@ -150,13 +150,15 @@ ci:
 # -----------------------------------------------------------------------------
 
 # The top's levels check reads the lane's own run, so the lane goes first.
-# Every step runs even after one has failed, so that a single run lists every
-# open item, and the last line counts them.
-SIGNOFF_STEPS := signoff-lane signoff-top signoff-top-short check-pins \
+# The shorter revision and its pin comparison come last, since its layout
+# takes the longest to build. Every step runs even after one has failed, so
+# that a single run lists every open item, and the last line counts them.
+SIGNOFF_STEPS := signoff-lane signoff-top \
                  check-floorplan check-floorplan-top check-slvt check-slvt-top \
                  check-utilization-lane check-scan-shift check-scan-shift-top \
                  check-four-state check-four-state-netlist \
-                 check-flat-timing check-idle-power check-ir-combined
+                 check-flat-timing check-idle-power check-ir-combined \
+                 signoff-top-short check-pins
 
 # The own checks read the final layouts here, not the placed ones.
 SIGNOFF_CHECK_VARS = LANE_SHIFT_ODB=$(LANE_OUT)/6_final.odb TOP_SHIFT_ODB=$(TOP_OUT)/6_final.odb \
