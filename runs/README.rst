@@ -53,6 +53,13 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-26 rxdec_top   final     65,873     -70.2  -0.3    -128.9 0        1     n/a          2026-12-26-top-run8.rst
 2026-12-26 top short   placement 55,451     -181.6 -0.55   n/a    n/a      n/a   7,937        2026-12-26-top-run8.rst
 2026-12-26 top short   clock     64,172     -287.2 -7.2    -49.0  n/a      n/a   n/a          2026-12-26-top-run8.rst
+2026-12-26 rxdec_top   placement 57,798     -9.9   -0.02   n/a    n/a      n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 rxdec_top   clock     67,857     -86.3  -0.5    -6.4   n/a      n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 rxdec_top   glb route 69,540     -45.3  -0.6    -1.4   0 (5)    n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 rxdec_top   final     69,809     -18.8  -0.2    -3.4   0        0     9,413        2026-12-26-top-run9.rst
+2026-12-26 top short   placement 55,754     -2.1   -0.00   n/a    n/a      n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 top short   clock     63,910     -24.6  -0.3    -18.7  n/a      n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 top short   glb route n/a        -1,675 n/a     -600   0        n/a   n/a          2026-12-26-top-run9.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The third and fourth rows are the lane at ``SBOX_COUNT`` 16 and 32 after the
@@ -82,3 +89,10 @@ on the RTL of 250a69c. Its final row is the detailed route without an ECO
 stage, read by the flow's final report; the sign-off run of that layout is
 in the run record. The two ``top short`` rows are the shorter revision of
 run 8, which was stopped in its global route's hold repair.
+The rows from the placement at -9.9 ps on are run 9, on the same netlist as
+run 8. Its clock row's setup figure is the control clock's mixed corner
+latency (run record, section 3). Its final row is the layout after the ECO
+stage and is read by sign-off: setup in func at SS, hold the worst of both
+modes and all corners (-3.4 ps at FF in shift; func hold passes), area the
+cell area of the sign-off run. The shorter revision's global route row is
+read on the guides at SS (hold at SS too), where the stage stopped.
