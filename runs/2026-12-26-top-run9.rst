@@ -157,7 +157,8 @@ floorplan has the base's 786 rows in full. The second attempt placed at
 -2.1 ps in func (run 8: -181.6 ps), and its clock tree left -24.6 ps of
 setup at SS and -18.7 ps of hold at FF (run 8: -287.2 ps of setup).
 
-Its global route again ended without overflow, but its guides read
+Its global route ended without overflow after 40 extra iterations (the
+base needed 5), but its guides read
 -1,675.2 ps of setup and -600.4 ps of hold at SS. ``global_route.tcl`` now
 stops when hold on the guides is under -250 ps, in place of a repair that
 does not end, and the stage stopped there. A session that routed the tree's
