@@ -187,10 +187,13 @@ signoff-top: synth-top
 # floorplan, with the same netlist and lanes, and with a grid of its own that
 # leaves more of M6 free over the lanes. Its pins are compared with the
 # base's on both final layouts.
+# The revision runs on 6 threads, so that it can run beside the base on
+# this machine's 15 cores and still repeat exactly.
 TOP_SHORT_OUT  ?= $(BUILD)/rxdec_top_short
 SHORT_SETTINGS  = TOP_OUT=$(TOP_SHORT_OUT) TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORPLAN=top_short.tcl \
                   TOP_BASE_FLOORPLAN=$(TOP_OUT)/2_1_floorplan.odb TOP_PDN=top_short_pdn.tcl \
-                  TOP_IMAGE=runs/rxdec_top_short_place.png TOP_ROUTE_IMAGE=runs/rxdec_top_short_route.png
+                  TOP_IMAGE=runs/rxdec_top_short_place.png TOP_ROUTE_IMAGE=runs/rxdec_top_short_route.png \
+                  PNR_THREADS=6
 
 .PHONY: top-short-place top-short-cts top-short-route top-short signoff-top-short check-pins
 
@@ -200,13 +203,12 @@ top-short-place top-short-cts top-short-route: $(TOP_OUT)/2_1_floorplan.odb
 top-short: $(TOP_OUT)/2_1_floorplan.odb
 	$(MAKE) top-final $(SHORT_SETTINGS)
 
-# The shorter revision has the base's netlist, which sign-off finds under
-# its own build folder.
+# The shorter revision has its own configuration, which reads the base's
+# netlist and final layout as its start.
 signoff-top-short: synth-top
 	$(MAKE) top-final
 	$(MAKE) top-short
-	ln -sfn $(abspath $(TOP_OUT)/synth) $(TOP_SHORT_OUT)/synth
-	$(SIGNOFF) run signoff/rxdec_top.toml -D top=$(TOP_SHORT_OUT) -D lane=$(LANE_OUT) -D revision=_short \
+	$(SIGNOFF) run signoff/rxdec_top_short.toml -D top=$(TOP_SHORT_OUT) -D base=$(TOP_OUT) -D lane=$(LANE_OUT) \
 	  -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/rxdec_top_short
 
 check-pins:

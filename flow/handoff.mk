@@ -135,8 +135,8 @@ $(DEST)/$(LEVEL)_%.spef: handoff-force
 	    echo "handoff: $@ differs from $(SOURCE)/6_final.spef that the timing models read"; rm -f $@; exit 1; }; })
 
 $(DEST)/rxdec_top_func.sdc: handoff-force
-	$(call handoff_step,signoff/rxdec_top.toml scripts/handoff_sdc.py $(wildcard constraints/rxdec_top_*.sdc), \
-	  $(HANDOFF_PYTHON) scripts/handoff_sdc.py signoff/rxdec_top.toml $(DEST),$(DEST)/rxdec_top_shift.sdc)
+	$(call handoff_step,signoff/rxdec_top.common.toml scripts/handoff_sdc.py $(wildcard constraints/rxdec_top_*.sdc), \
+	  $(HANDOFF_PYTHON) scripts/handoff_sdc.py signoff/rxdec_top.common.toml $(DEST),$(DEST)/rxdec_top_shift.sdc)
 
 $(DEST)/rxdec_top_shift.sdc: $(DEST)/rxdec_top_func.sdc
 
