@@ -158,8 +158,21 @@ $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_2_1_eco.odb pnr-force
 	$(call backend_stage,eco_route.tcl,'PNR_ECO_EDITED=5_2_1_eco' 'PNR_ROUTE_KEEP_MARKERS=1' \
 	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
 
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_2_route.odb pnr-force
-	$(call backend_stage,finish.tcl,'PNR_ROUTE_IMAGE=$(PNR_ROUTE_IMAGE)')
+# A second pass, as at the lane, resizes on the extracted wires of the
+# first. Run 11's first pass judged the lanes' inputs with the fourth lane's
+# views and left hold at -15.0 ps, and its second pass closed hold at every
+# corner in both modes (build/top_r11b).
+$(TOP_OUT)/5_3_1_eco.odb: $(TOP_OUT)/5_2_route.odb $(PNR_DIR)/hold_judge.tcl $(TOP_SHIFT_SDC) pnr-force
+	$(call backend_stage,eco.tcl,'PNR_ECO_INPUT=5_2_route' 'PNR_ECO_EDITED=5_3_1_eco' 'PNR_ECO_SIZE_ONLY=1' \
+	  'PNR_ECO_HOLD_PADS=1' 'PNR_ECO_HOLD_SDCS=$(TOP_SDC) $(TOP_SHIFT_SDC)' \
+	  'PNR_ECO_SETUP_MARGIN=5' 'PNR_ECO_HOLD_MARGIN=10' 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
+
+$(TOP_OUT)/5_3_route.odb: $(TOP_OUT)/5_3_1_eco.odb pnr-force
+	$(call backend_stage,eco_route.tcl,'PNR_ECO_EDITED=5_3_1_eco' 'PNR_ECO_ROUTED=5_3_route' \
+	  'PNR_ROUTE_KEEP_MARKERS=1' 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_3_route.odb pnr-force
+	$(call backend_stage,finish.tcl,'PNR_FINAL_INPUT=5_3_route' 'PNR_ROUTE_IMAGE=$(PNR_ROUTE_IMAGE)')
 
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_LANE_GDS) pnr-force
 	$(call gds_stage,$(TOP_OUT)/6_final.def,fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeram_256x128 rxdec_lane=$(TOP_LANE_GDS))

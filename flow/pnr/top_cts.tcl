@@ -619,20 +619,18 @@ proc balance_gated_groups {} {
   return $padded
 }
 
-# Registers on port paths, by instance. Test ports are left out, since
-# sign-off's func mode holds them.
+# Registers on port paths, by instance. Only the ports that sign-off's func
+# mode holds constant are left out. The chains' last registers drive
+# scan_out and count as port registers there: in run 11 the worst of them
+# stood 90 ps after the mean on the final layout, in a gated group that the
+# tree had not counted.
 proc port_register_names {} {
   set inputs {}
   foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in {clk scan_en test_mode} || [string match scan_in* $name]} continue
+    if {[get_full_name $port] in {clk scan_en test_mode}} continue
     lappend inputs $port
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {[string match scan_out* [get_full_name $port]]} continue
-    lappend outputs $port
-  }
+  set outputs [all_outputs]
   set names {}
   foreach inst [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
     lappend names [get_full_name $inst]
@@ -675,6 +673,32 @@ proc mean_of {items} {
   return [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / [llength $items]}]
 }
 
+# The ingress inputs arrive at the mean with a minimum delay of 0, so a
+# register that captures them late needs hold buffers, and in run 11 about
+# 300 of them crowded the 20 um beside the ingress pins. Leaves that hold
+# such registers are lifted to 20 ps short of the others' target, inside the
+# 44 ps that the port registers may stand from the mean.
+set ingress_early 20.0
+
+proc ingress_registers {} {
+  set names [dict create]
+  set inputs [get_ports in_* -filter "direction==input"]
+  foreach inst [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+    dict set names [string map {\\ {}} [get_full_name $inst]] 1
+  }
+  return $names
+}
+
+proc leaf_target {items target ingress} {
+  global ingress_early
+  foreach item $items {
+    if {[dict exists $ingress [string map {\\ {}} [[[lindex $item 0] getInst] getName]]]} {
+      return [expr {$target - $ingress_early}]
+    }
+  }
+  return $target
+}
+
 proc lift_early_groups {} {
   global block root_gates
   set branch_gates [lmap item $root_gates { [[lindex $item 0] getInst] getName }]
@@ -693,19 +717,20 @@ proc lift_early_groups {} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "lift: %d registers of clk, mean %.1f ps, 85th percentile %.1f ps" [llength $times] $mean $target]
 
-  # Gates by their latest leaf
-  set latest [dict create]
+  # Gates by the leaf that lacks least
+  set ingress [ingress_registers]
+  set least [dict create]
   dict for {key items} $leaves {
     set head [lindex $key 0]
     if {$head eq "port"} continue
-    set leaf_mean [mean_of $items]
-    if {![dict exists $latest $head] || [dict get $latest $head] < $leaf_mean} {
-      dict set latest $head $leaf_mean
+    set lack [expr {[leaf_target $items $target $ingress] - [mean_of $items]}]
+    if {![dict exists $least $head] || [dict get $least $head] > $lack} {
+      dict set least $head $lack
     }
   }
-  dict for {head leaf_mean} $latest {
-    set buffers [expr {int(floor(($target - $leaf_mean) / $per_buffer + 0.25))}]
-    if {$target - $leaf_mean <= 15.0 || $buffers <= 0} continue
+  dict for {head lack} $least {
+    set buffers [expr {int(floor($lack / $per_buffer + 0.25))}]
+    if {$lack <= 15.0 || $buffers <= 0} continue
     set gate [$block findInst $head]
     pad_ahead [$gate findITerm CLK] $buffers ${head}_lift
     incr gate_pads $buffers
@@ -717,9 +742,9 @@ proc lift_early_groups {} {
     set changed 0
     dict for {key items} [leaves_of_clk $branch_gates] {
       set net_name [lindex $key 1]
-      set leaf_mean [mean_of $items]
-      set buffers [expr {int(round(($target - $leaf_mean) / $per_buffer))}]
-      if {$target - $leaf_mean <= 15.0 || $buffers <= 0} continue
+      set lack [expr {[leaf_target $items $target $ingress] - [mean_of $items]}]
+      set buffers [expr {int(round($lack / $per_buffer))}]
+      if {$lack <= 15.0 || $buffers <= 0} continue
       set pins [lmap item $items { lindex $item 0 }]
       set net [$block findNet $net_name]
       set driver ""
@@ -900,7 +925,6 @@ if {[llength $root_gates]} {
   balance_gated_groups
   lift_early_groups
   estimate_parasitics -placement
-  lassign [clock_spread clk slow] low register_mean high
 
   set branches {}
   foreach item $root_gates driver_input $gate_drivers {
@@ -916,24 +940,69 @@ if {[llength $root_gates]} {
     lappend branches $branch
   }
 
-  set reach [expr {400 * $dbu}]
+  # The registers' mean is taken with the branch gates' drivers off the
+  # root. On it, their inputs and wires to the south channel and the divider
+  # slowed every register: run 11's tree set the lanes by a mean of 620 ps,
+  # read 533 ps once they hung elsewhere, and the routed lanes' registers
+  # stood about 130 ps after the top's, which took hold buffers on every
+  # path into the lanes.
+  foreach driver_input $gate_drivers {
+    $driver_input disconnect
+  }
+  estimate_parasitics -placement
+  lassign [clock_spread clk slow] low register_mean high
+  puts [format "register mean without the branch gates: %.1f ps" $register_mean]
+
   set padding_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set lanes {}
   foreach item $root_gates branch $branches driver_input $gate_drivers {
     lassign $item clock_pin root_net
-    set gate_box [[$clock_pin getInst] getBBox]
     set target [expr {$register_mean - $branch}]
     if {[block_clock_pin [$clock_pin getInst]] eq ""} {
       hang_divider $clock_pin $driver_input $target $register_mean $tree_drivers
-      continue
+    } else {
+      lappend lanes [list $clock_pin $driver_input $target]
     }
-    # The wire from a distant net adds to its arrival, so the nets within
-    # reach are tried from the latest that arrives before the target, and the
-    # first whose arrival at the gate's driver meets the target is kept.
+  }
+
+  # The lanes' gates stand in the south channel, and in run 11 their drivers
+  # hung directly on a tree net whose buffer stood 107 um north, so that the
+  # routed net gave them 0.41 ns of slew. One feed buffer at the gates'
+  # centre now drives the four drivers along the channel, and only its input
+  # reaches up to the tree, on a net within 150 um.
+  if {[llength $lanes]} {
+    set sum_x 0
+    set sum_y 0
+    foreach lane $lanes {
+      set box [[[lindex $lane 1] getInst] getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+    set feed_x [expr {$sum_x / [llength $lanes]}]
+    set feed_y [expr {$sum_y / [llength $lanes]}]
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] lane_clock_feed]
+    set feed_net [odb::dbNet_create $block lane_clock_feed_clk]
+    $feed_net setSigType CLOCK
+    $feed setLocation $feed_x $feed_y
+    $feed setPlacementStatus PLACED
+    [$feed findITerm Y] connect $feed_net
+    foreach lane $lanes {
+      set driver_input [lindex $lane 1]
+      $driver_input disconnect
+      $driver_input connect $feed_net
+    }
+    set feed_input [$feed findITerm A]
+    set target [expr {[tcl::mathop::+ {*}[lmap lane $lanes { lindex $lane 2 }]] / [llength $lanes]}]
+
+    # The nets within reach are tried from the latest that arrives before
+    # the target, and the first whose arrival at the drivers meets the
+    # target within 15 ps is kept.
+    set reach [expr {150 * $dbu}]
     set tries {}
     foreach driver $tree_drivers {
       lassign $driver net driver_arrival inst
       set box [$inst getBBox]
-      set distance [expr {abs([$box xMin] - [$gate_box xMin]) + abs([$box yMin] - [$gate_box yMin])}]
+      set distance [expr {abs([$box xMin] - $feed_x) + abs([$box yMin] - $feed_y)}]
       if {$distance > $reach || $driver_arrival > $target} continue
       lappend tries [list $net $driver_arrival]
     }
@@ -945,44 +1014,59 @@ if {[llength $root_gates]} {
     set best_arrival 1e30
     foreach try [lrange $tries 0 5] {
       set net [lindex $try 0]
-      $driver_input disconnect
-      $driver_input connect $net
+      $feed_input disconnect
+      $feed_input connect $net
       estimate_parasitics -placement
-      set now [arrival [[$driver_input getInst] getName]/A]
+      set now [expr {[tcl::mathop::+ {*}[lmap lane $lanes { arrival [[[lindex $lane 1] getInst] getName]/A }]] / [llength $lanes]}]
       if {abs($now - $target) < abs($best_arrival - $target)} {
         set best $net
         set best_arrival $now
       }
       if {$now <= $target + 15.0} break
     }
-    $driver_input disconnect
-    $driver_input connect $best
+    $feed_input disconnect
+    $feed_input connect $best
+    estimate_parasitics -placement
+    puts [format "lane clock feed at (%.1f, %.1f) um on %s: driver inputs at %.1f ps, target %.1f ps, feed input slew %.1f ps" \
+      [expr {$feed_x / double($dbu)}] [expr {$feed_y / double($dbu)}] [$best getName] $best_arrival $target \
+      [get_property [get_pins lane_clock_feed/A] slew_max]]
 
-    # Where no net near the gate arrives as late as the target, buffers are
-    # strung ahead of its driver until it does within half a buffer's delay.
-    set gate [$clock_pin getInst]
-    set gate_name [$gate getName]
-    set driver_name [[$driver_input getInst] getName]
-    set gate_box [$gate getBBox]
-    set padding 0
-    while {$padding < 16} {
-      estimate_parasitics -placement
-      set now [arrival $driver_name/A]
-      if {$now >= $target - 14.0} break
-      set buffer [odb::dbInst_create $block $padding_master ${gate_name}_pad$padding]
-      set padded [odb::dbNet_create $block ${gate_name}_pad${padding}_clk]
-      $padded setSigType CLOCK
-      $buffer setLocation [$gate_box xMin] [$gate_box yMin]
-      $buffer setPlacementStatus PLACED
-      set source [$driver_input getNet]
-      $driver_input disconnect
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $padded
-      $driver_input connect $padded
-      incr padding
+    # Each lane is then brought to its own target by buffers ahead of its
+    # driver, to within half a buffer's delay.
+    foreach lane $lanes {
+      lassign $lane clock_pin driver_input target
+      set gate [$clock_pin getInst]
+      set gate_name [$gate getName]
+      set driver_name [[$driver_input getInst] getName]
+      set gate_box [$gate getBBox]
+      set padding 0
+      while {$padding < 16} {
+        estimate_parasitics -placement
+        set now [arrival $driver_name/A]
+        if {$now >= $target - 14.0} break
+        set buffer [odb::dbInst_create $block $padding_master ${gate_name}_pad$padding]
+        set padded [odb::dbNet_create $block ${gate_name}_pad${padding}_clk]
+        $padded setSigType CLOCK
+        $buffer setLocation [$gate_box xMin] [$gate_box yMin]
+        $buffer setPlacementStatus PLACED
+        set source [$driver_input getNet]
+        $driver_input disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $padded
+        $driver_input connect $padded
+        incr padding
+      }
+      puts [format "%s behind the feed and %d buffers: target %.1f ps, arrival %.1f ps, slew %.1f ps" \
+        $driver_name $padding $target [arrival $driver_name/A] [get_property [get_pins $driver_name/A] slew_max]]
     }
-    puts [format "%s on %s and %d buffers: branch %.1f ps, target %.1f ps, arrival %.1f ps" \
-      $driver_name [$best getName] $padding $branch $target [arrival $driver_name/A]]
+  }
+
+  estimate_parasitics -placement
+  lassign [clock_spread clk slow] low register_mean high
+  foreach item $root_gates branch $branches driver_input $gate_drivers {
+    set driver_name [[$driver_input getInst] getName]
+    puts [format "%s: input at %.1f ps for a target of %.1f ps on the final mean of %.1f ps" \
+      $driver_name [arrival $driver_name/A] [expr {$register_mean - $branch}] $register_mean]
   }
 }
 
@@ -996,8 +1080,7 @@ if {[llength $root_gates]} {
 # up to 62 ps. Their spread is reported here. Moving single registers to
 # other leaves or behind buffers was tried on that run's tree and left 168
 # over: most of the late ones sit behind clock gates, whose own branch has
-# no earlier net to move to. Test ports are left out, since sign-off's func
-# mode holds them.
+# no earlier net to move to.
 
 # Arrival (ps) at the slow corner of each register of a clock, by instance,
 # as sign-off measures it, and their mean
