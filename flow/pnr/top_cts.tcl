@@ -869,8 +869,12 @@ proc hang_divider {clock_pin driver_input target register_mean tree_drivers} {
   while {$padding < 16} {
     estimate_parasitics -placement
     if {[branch_mean $gate] >= $register_mean - 14.0} break
-    set buffer [odb::dbInst_create $block $padding_master ${gate_name}_below$padding]
-    set padded [odb::dbNet_create $block ${gate_name}_below${padding}_clk]
+    set index $padding
+    while {[$block findInst ${gate_name}_below$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $padding_master ${gate_name}_below$index]
+    set padded [odb::dbNet_create $block ${gate_name}_below${index}_clk]
     $padded setSigType CLOCK
     $buffer setLocation [$gate_box xMin] [$gate_box yMax]
     $buffer setPlacementStatus PLACED
@@ -953,17 +957,35 @@ if {[llength $root_gates]} {
   lassign [clock_spread clk slow] low register_mean high
   puts [format "register mean without the branch gates: %.1f ps" $register_mean]
 
+  # The divider hangs first, and the lanes are set by the mean taken again
+  # with its wire on the tree: on the shorter revision's run 12 that wire
+  # moved the mean by 35 ps, and the lanes set before it stood that much
+  # early. Hung a second time on that mean, the divider moved to a later
+  # net and stood 48 ps late, so it hangs once.
   set padding_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set lanes {}
+  set dividers {}
   foreach item $root_gates branch $branches driver_input $gate_drivers {
     lassign $item clock_pin root_net
-    set target [expr {$register_mean - $branch}]
     if {[block_clock_pin [$clock_pin getInst]] eq ""} {
-      hang_divider $clock_pin $driver_input $target $register_mean $tree_drivers
+      lappend dividers [list $clock_pin $driver_input $branch]
     } else {
-      lappend lanes [list $clock_pin $driver_input $target]
+      lappend lanes [list $clock_pin $driver_input $branch]
     }
   }
+  foreach divider $dividers {
+    lassign $divider clock_pin driver_input branch
+    hang_divider $clock_pin $driver_input [expr {$register_mean - $branch}] $register_mean $tree_drivers
+  }
+  if {[llength $dividers]} {
+    estimate_parasitics -placement
+    lassign [clock_spread clk slow] low register_mean high
+    puts [format "register mean with the divider hung: %.1f ps" $register_mean]
+  }
+  set lanes [lmap lane $lanes {
+    lassign $lane clock_pin driver_input branch
+    list $clock_pin $driver_input [expr {$register_mean - $branch}]
+  }]
 
   # The lanes' gates stand in the south channel, and in run 11 their drivers
   # hung directly on a tree net whose buffer stood 107 um north, so that the
@@ -1023,6 +1045,24 @@ if {[llength $root_gates]} {
         set best_arrival $now
       }
       if {$now <= $target + 15.0} break
+    }
+
+    # The clock pin stands in the south edge beside the feed. Where no tree
+    # net within reach is early enough, the feed takes the port's own net:
+    # in the shorter revision's run 12 the nearest nets left the lanes 54 ps
+    # after their target.
+    set port_net [[$block findBTerm clk] getNet]
+    set port_box [[$block findBTerm clk] getBBox]
+    if {$best_arrival > $target + 15.0 &&
+        abs([$port_box xMin] - $feed_x) + abs([$port_box yMin] - $feed_y) <= $reach} {
+      $feed_input disconnect
+      $feed_input connect $port_net
+      estimate_parasitics -placement
+      set now [expr {[tcl::mathop::+ {*}[lmap lane $lanes { arrival [[[lindex $lane 1] getInst] getName]/A }]] / [llength $lanes]}]
+      if {$now <= $target + 15.0 || abs($now - $target) < abs($best_arrival - $target)} {
+        set best $port_net
+        set best_arrival $now
+      }
     }
     $feed_input disconnect
     $feed_input connect $best
@@ -1100,6 +1140,167 @@ proc register_arrivals {clock} {
   return [list $arrivals [expr {[dict size $arrivals] ? $total / [dict size $arrivals] : 0.0}]]
 }
 
+# -----------------------------------------------------------------------------
+# Late port registers
+# -----------------------------------------------------------------------------
+
+# Registers below a gate, through buffers, by their leaf net
+proc gate_leaves {gate} {
+  set leaves [dict create]
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [[$sink findITerm Y] getNet]
+      } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+        dict lappend leaves [$net getName] $iterm
+      }
+    }
+  }
+  return $leaves
+}
+
+# The port registers that still stand over 25 ps after their target on the
+# final mean (the mean, or ingress_early before it for the ingress
+# registers) sit in gated groups whose own tree spreads over 50 ps. Each
+# such gate moves to an earlier tree net by its latest port register's
+# lateness, and the group's leaves that then stand early are padded back to
+# the mean.
+proc settle_port_registers {} {
+  global block ingress_early
+  set dbu [$block getDbUnitsPerMicron]
+  set ingress [ingress_registers]
+  set reach [expr {300 * $dbu}]
+  estimate_parasitics -placement
+  lassign [register_arrivals clk] arrivals mean
+
+  # Latest port register of each gate against its target
+  set worst [dict create]
+  foreach name [port_register_names] {
+    set key [string map {\\ {}} $name]
+    if {![dict exists $arrivals $name]} continue
+    set target $mean
+    if {[dict exists $ingress $key]} {
+      set target [expr {$mean - $ingress_early}]
+    }
+    set off [expr {[dict get $arrivals $name] - $target}]
+    if {$off <= 25.0} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} continue
+    set head [branch_head [$inst findITerm CLK]]
+    if {$head eq "port"} {
+      puts [format "late free port register %s: %.1f ps after its target" $name $off]
+      continue
+    }
+    if {![dict exists $worst $head] || [dict get $worst $head] < $off} {
+      dict set worst $head $off
+    }
+  }
+
+  # Gates up the tree
+  set tree [tree_nets [[$block findBTerm clk] getNet]]
+  set moved {}
+  dict for {head off} $worst {
+    set gate [$block findInst $head]
+    if {[branch_head [$gate findITerm CLK]] ne "port"} {
+      puts [format "late gated group %s: %.1f ps, its gate is below another gate" $head $off]
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set start [arrival $head/CLK]
+    set wanted [expr {$start - $off + 10.0}]
+    set box [$gate getBBox]
+    set tries {}
+    foreach candidate $tree {
+      lassign $candidate net net_arrival driver
+      if {$net_arrival > $wanted || $net eq [$clock_pin getNet]} continue
+      set driver_box [$driver getBBox]
+      if {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin]) > $reach} continue
+      lappend tries [list $net $net_arrival]
+    }
+    set best [$clock_pin getNet]
+    set best_off $off
+    foreach try [lrange [lsort -real -decreasing -index 1 $tries] 0 2] {
+      $clock_pin disconnect
+      $clock_pin connect [lindex $try 0]
+      estimate_parasitics -placement
+      set try_off [expr {$off + [arrival $head/CLK] - $start}]
+      if {abs($try_off) < abs($best_off)} {
+        set best [lindex $try 0]
+        set best_off $try_off
+      }
+      if {abs($try_off) < 15.0} break
+    }
+    if {[$clock_pin getNet] ne $best} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+    }
+    if {$best_off < $off} {
+      lappend moved $gate
+    }
+    puts [format "late gated group %s: latest port register %.1f ps after its target, now %.1f ps on %s" \
+      $head $off $best_off [$best getName]]
+  }
+
+  # Early leaves of the moved groups back to the mean
+  estimate_parasitics -placement
+  lassign [register_arrivals clk] arrivals mean
+  set per_buffer 28.0
+  set pads 0
+  foreach gate $moved {
+    dict for {net_name pins} [gate_leaves $gate] {
+      set total 0.0
+      set count 0
+      set target $mean
+      foreach pin $pins {
+        set name [[$pin getInst] getName]
+        set key [string map {\\ {}} $name]
+        if {[dict exists $ingress $key]} {
+          set target [expr {$mean - $ingress_early}]
+        }
+        foreach candidate [list $name $key] {
+          if {[dict exists $arrivals $candidate]} {
+            set total [expr {$total + [dict get $arrivals $candidate]}]
+            incr count
+            break
+          }
+        }
+      }
+      if {!$count} continue
+      set lack [expr {$target - $total / $count}]
+      set buffers [expr {int(round($lack / $per_buffer))}]
+      if {$lack <= 15.0 || $buffers <= 0} continue
+      set net [$block findNet $net_name]
+      set driver ""
+      set others 0
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        } elseif {[lsearch -exact $pins $pin] < 0} {
+          incr others
+        }
+      }
+      if {$driver ne "" && !$others && [string match BUF* [[$driver getMaster] getName]]} {
+        pad_ahead [$driver findITerm A] $buffers [$driver getName]_settle
+      } else {
+        pad_sinks $net $pins $buffers ${net_name}_settle
+      }
+      incr pads $buffers
+    }
+  }
+  puts "early leaves of moved groups: $pads pads"
+}
+
+settle_port_registers
+
 if {[llength [get_clocks -quiet clk]]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -1117,6 +1318,9 @@ if {[llength [get_clocks -quiet clk]]} {
       incr early
     } elseif {$off > 44.4} {
       incr late
+    }
+    if {abs($off) > 44.4} {
+      puts [format "port register %s: %.1f ps from the mean" $name $off]
     }
   }
   puts [format "port registers of clk at slow: %d, mean of all registers %.1f ps, worst %.1f ps off, %d early and %d late by over 44.4 ps" \
