@@ -193,7 +193,7 @@ TOP_SHORT_OUT  ?= $(BUILD)/rxdec_top_short
 SHORT_SETTINGS  = TOP_OUT=$(TOP_SHORT_OUT) TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORPLAN=top_short.tcl \
                   TOP_BASE_FLOORPLAN=$(TOP_OUT)/2_1_floorplan.odb TOP_PDN=top_short_pdn.tcl \
                   TOP_IMAGE=runs/rxdec_top_short_place.png TOP_ROUTE_IMAGE=runs/rxdec_top_short_route.png \
-                  PNR_THREADS=6
+                  PNR_THREADS=6 'TOP_ROUTE_ADJUST=M2:0.30 M3:0.25 M4:0.20 M5:0.20 M6:0.00 M7:0.00'
 
 .PHONY: top-short-place top-short-cts top-short-route top-short signoff-top-short check-pins
 

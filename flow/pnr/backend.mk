@@ -120,7 +120,13 @@ TOP_ROUTE_IMAGE ?= runs/rxdec_top_route.png
 
 $(TOP_OUT)/%.odb: private export PNR_SETUP_MARGIN   = 5
 $(TOP_OUT)/%.odb: private export PNR_HOLD_MARGIN    = 10
-$(TOP_OUT)/%.odb: private export PNR_ROUTE_ADJUST   = M2:0.30 M3:0.25 M4:0.20 M5:0.20 M6:0.15 M7:0.15
+# The shorter revision leaves M6 and M7 whole (TOP_ROUTE_ADJUST in its
+# settings): over the lanes the router already halves M6 for the wide VIA67
+# enclosure, and with 15% off as well its run 12 detoured the tree's wires
+# across the lane row (hold -398.5 ps at SS on the guides, -51.8 ps without).
+TOP_ROUTE_ADJUST ?= M2:0.30 M3:0.25 M4:0.20 M5:0.20 M6:0.15 M7:0.15
+
+$(TOP_OUT)/%.odb: private export PNR_ROUTE_ADJUST   = $(TOP_ROUTE_ADJUST)
 $(TOP_OUT)/%.odb: private export PNR_ROUTE_IMAGE    = $(TOP_ROUTE_IMAGE)
 
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/3_place.odb $(TOP_LANE_SLOW) $(TOP_LANE_FAST) $(PNR_DIR)/tree.tcl pnr-force
