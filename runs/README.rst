@@ -76,6 +76,13 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-27 rxdec_lane  final     n/a        -10.8   -0.02   8.2    0        0     n/a          2026-12-27-lane5-top11.rst
 2026-12-27 rxdec_lane  final     35,208     +5.7    0.0     8.2    0        0     4,530        2026-12-27-lane5-top11.rst
 2026-12-27 rxdec_top   final     69,380     -19.7   -0.03   -15.0  0        0     9,406        2026-12-27-lane5-top11.rst
+2026-12-27 rxdec_top   placement n/a        -5.3    -0.01   n/a    n/a      n/a   n/a          2026-12-27-top12.rst
+2026-12-27 rxdec_top   clock     68,101     -121.5  -1.1    0.6    n/a      n/a   n/a          2026-12-27-top12.rst
+2026-12-27 rxdec_top   glb route n/a        -267.9  -54.9   -5.5   0        n/a   n/a          2026-12-27-top12.rst
+2026-12-27 rxdec_top   final     69,825     -146.1  -8.73   9.4    0        0     9,479        2026-12-27-top12.rst
+2026-12-27 top short   glb route n/a        -856.5  n/a     -418.4 0        n/a   n/a          2026-12-27-top12.rst
+2026-12-27 top short   glb route n/a        -132.2  -2.3    -32.8  0        n/a   n/a          2026-12-27-top12.rst
+2026-12-27 top short   routed    n/a        -103.1  -0.78   -43.2  0        0     n/a          2026-12-27-top12.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The last three rows are sign-off runs: the lane's fifth run after its first
@@ -127,3 +134,12 @@ Run 11's routed row is read at the start of its ECO stage on the flow's
 extraction (two corners loaded), with the router's own marker count; the
 run was stopped in its ECO, and no top run of this flow has a final
 layout.
+
+The last rows of 2026-12-27 are run 12 of the top, made by make from an
+empty folder with the fifth lane (placement, clock, global route after its
+repair, final layout as sign-off reads it, area the cell area of the
+sign-off run), and run 12 of the shorter revision: its global route with
+M6 and M7 at the base's adjustment (on the guides before repair, hold at FF,
+where the stage stopped), its global route with M6 and M7 whole (after the
+stage's repair, hold at FF), and its detailed route as its ECO stage reads
+it (two corners loaded, hold at FF, the router's own marker count).
