@@ -367,12 +367,11 @@ proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-# Mean arrival (ps) at the registers below a gate, through buffers and
-# further gates.
-proc branch_mean {inst {with_count 0}} {
-  set total 0.0
-  set count 0
-  set queue [list [[$inst findITerm GCLK] getNet]]
+# Register clock pins below a gate, through buffers and, with
+# through_gates, further gates, by their leaf net
+proc gate_leaves {gate {through_gates 0}} {
+  set leaves [dict create]
+  set queue [list [[$gate findITerm GCLK] getNet]]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -382,12 +381,25 @@ proc branch_mean {inst {with_count 0}} {
       set master [[$sink getMaster] getName]
       if {[string match BUF* $master]} {
         lappend queue [[$sink findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend queue [[$sink findITerm GCLK] getNet]
       } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
-        set total [expr {$total + [arrival [$sink getName]/CLK]}]
-        incr count
+        dict lappend leaves [$net getName] $iterm
       }
+    }
+  }
+  return $leaves
+}
+
+# Mean arrival (ps) at the registers below a gate, through buffers and
+# further gates.
+proc branch_mean {inst {with_count 0}} {
+  set total 0.0
+  set count 0
+  dict for {net_name pins} [gate_leaves $inst 1] {
+    foreach pin $pins {
+      set total [expr {$total + [arrival [[$pin getInst] getName]/CLK]}]
+      incr count
     }
   }
   set mean [expr {$count ? $total / $count : 0.0}]
@@ -502,6 +514,66 @@ proc pad_sinks {net pins count prefix} {
   }
 }
 
+# Pads the given register clock pins of a leaf: ahead of the leaf's buffer
+# where it drives only them, else behind a chain of their own.
+proc pad_leaf {net_name pins count suffix} {
+  global block
+  set net [$block findNet $net_name]
+  set driver ""
+  set others 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    } elseif {[lsearch -exact $pins $pin] < 0} {
+      incr others
+    }
+  }
+  if {$driver ne "" && !$others && [string match BUF* [[$driver getMaster] getName]]} {
+    pad_ahead [$driver findITerm A] $count [$driver getName]$suffix
+  } else {
+    pad_sinks $net $pins $count ${net_name}$suffix
+  }
+}
+
+# Tree nets within reach of a gate that arrive by the wanted time, latest
+# first
+proc earlier_nets {tree clock_pin wanted reach} {
+  set box [[$clock_pin getInst] getBBox]
+  set tries {}
+  foreach candidate $tree {
+    lassign $candidate net net_arrival driver
+    if {$net_arrival > $wanted || $net eq [$clock_pin getNet]} continue
+    set driver_box [$driver getBBox]
+    if {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin]) > $reach} continue
+    lappend tries [list $net $net_arrival]
+  }
+  return [lsort -real -decreasing -index 1 $tries]
+}
+
+# Moves a gate's clock pin to each tried net in turn and keeps the one whose
+# offset, measured by a script run in the caller's scope, is smallest; the
+# offset before the move is given. Returns the net and its offset.
+proc move_gate {clock_pin tries off measure} {
+  set best [$clock_pin getNet]
+  set best_off $off
+  foreach try $tries {
+    $clock_pin disconnect
+    $clock_pin connect [lindex $try 0]
+    estimate_parasitics -placement
+    set try_off [uplevel 1 $measure]
+    if {abs($try_off) < abs($best_off)} {
+      set best [lindex $try 0]
+      set best_off $try_off
+    }
+    if {abs($try_off) < 15.0} break
+  }
+  if {[$clock_pin getNet] ne $best} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+  }
+  return [list $best $best_off]
+}
+
 proc balance_gated_groups {} {
   global block root_gates dbu
   set branch_gates [lmap item $root_gates { [[lindex $item 0] getInst] getName }]
@@ -595,21 +667,7 @@ proc balance_gated_groups {} {
       set mean [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / [llength $items]}]
       set buffers [expr {int(round(($target - $mean) / $per_buffer))}]
       if {$buffers <= 0} continue
-      set net [$block findNet $net_name]
-      set driver ""
-      set others 0
-      foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-          set driver [$pin getInst]
-        } elseif {[lsearch -exact $pins $pin] < 0} {
-          incr others
-        }
-      }
-      if {$driver ne "" && !$others && [string match BUF* [[$driver getMaster] getName]]} {
-        pad_ahead [$driver findITerm A] $buffers [$driver getName]
-      } else {
-        pad_sinks $net $pins $buffers $net_name
-      }
+      pad_leaf $net_name $pins $buffers {}
       incr leaf_pads $buffers
     }
     puts [format "groups under %s: %d, target %.1f ps, %d gate pads, %d gates moved up, %d leaf pads" \
@@ -746,21 +804,7 @@ proc lift_early_groups {} {
       set buffers [expr {int(round($lack / $per_buffer))}]
       if {$lack <= 15.0 || $buffers <= 0} continue
       set pins [lmap item $items { lindex $item 0 }]
-      set net [$block findNet $net_name]
-      set driver ""
-      set others 0
-      foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-          set driver [$pin getInst]
-        } elseif {[lsearch -exact $pins $pin] < 0} {
-          incr others
-        }
-      }
-      if {$driver ne "" && !$others && [string match BUF* [[$driver getMaster] getName]]} {
-        pad_ahead [$driver findITerm A] $buffers [$driver getName]_lift$pass
-      } else {
-        pad_sinks $net $pins $buffers ${net_name}_lift$pass
-      }
+      pad_leaf $net_name $pins $buffers _lift$pass
       incr leaf_pads $buffers
       incr changed
     }
@@ -801,32 +845,8 @@ proc lift_early_groups {} {
     set off [expr {$branch - $target}]
     if {$count == 0 || $off <= 35.0} continue
     set wanted [expr {[arrival [$inst getName]/CLK] - $off}]
-    set box [$inst getBBox]
-    set tries {}
-    foreach candidate $tree {
-      lassign $candidate net net_arrival driver
-      if {$net_arrival > $wanted || $net eq [$clock_pin getNet]} continue
-      set driver_box [$driver getBBox]
-      if {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin]) > $reach} continue
-      lappend tries [list $net $net_arrival]
-    }
-    set best [$clock_pin getNet]
-    set best_off $off
-    foreach try [lrange [lsort -real -decreasing -index 1 $tries] 0 1] {
-      $clock_pin disconnect
-      $clock_pin connect [lindex $try 0]
-      estimate_parasitics -placement
-      set try_off [expr {[branch_mean $inst] - $target}]
-      if {abs($try_off) < abs($best_off)} {
-        set best [lindex $try 0]
-        set best_off $try_off
-      }
-      if {abs($try_off) < 15.0} break
-    }
-    if {[$clock_pin getNet] ne $best} {
-      $clock_pin disconnect
-      $clock_pin connect $best
-    }
+    set tries [lrange [earlier_nets $tree $clock_pin $wanted $reach] 0 1]
+    lassign [move_gate $clock_pin $tries $off {expr {[branch_mean $inst] - $target}}] best best_off
     puts [format "late gate %s: %d registers %.1f ps after the target, now %.1f ps on %s" \
       [$inst getName] $count $off $best_off [$best getName]]
   }
@@ -1078,22 +1098,12 @@ if {[llength $root_gates]} {
       set gate [$clock_pin getInst]
       set gate_name [$gate getName]
       set driver_name [[$driver_input getInst] getName]
-      set gate_box [$gate getBBox]
       set padding 0
       while {$padding < 16} {
         estimate_parasitics -placement
         set now [arrival $driver_name/A]
         if {$now >= $target - 14.0} break
-        set buffer [odb::dbInst_create $block $padding_master ${gate_name}_pad$padding]
-        set padded [odb::dbNet_create $block ${gate_name}_pad${padding}_clk]
-        $padded setSigType CLOCK
-        $buffer setLocation [$gate_box xMin] [$gate_box yMin]
-        $buffer setPlacementStatus PLACED
-        set source [$driver_input getNet]
-        $driver_input disconnect
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $padded
-        $driver_input connect $padded
+        pad_ahead $driver_input 1 ${gate_name}_feed$padding
         incr padding
       }
       puts [format "%s behind the feed and %d buffers: target %.1f ps, arrival %.1f ps, slew %.1f ps" \
@@ -1143,27 +1153,6 @@ proc register_arrivals {clock} {
 # -----------------------------------------------------------------------------
 # Late port registers
 # -----------------------------------------------------------------------------
-
-# Registers below a gate, through buffers, by their leaf net
-proc gate_leaves {gate} {
-  set leaves [dict create]
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set sink [$iterm getInst]
-      set master [[$sink getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend queue [[$sink findITerm Y] getNet]
-      } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
-        dict lappend leaves [$net getName] $iterm
-      }
-    }
-  }
-  return $leaves
-}
 
 # The port registers that still stand over 25 ps after their target on the
 # final mean (the mean, or ingress_early before it for the ingress
@@ -1217,32 +1206,8 @@ proc settle_port_registers {} {
     set clock_pin [$gate findITerm CLK]
     set start [arrival $head/CLK]
     set wanted [expr {$start - $off + 10.0}]
-    set box [$gate getBBox]
-    set tries {}
-    foreach candidate $tree {
-      lassign $candidate net net_arrival driver
-      if {$net_arrival > $wanted || $net eq [$clock_pin getNet]} continue
-      set driver_box [$driver getBBox]
-      if {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin]) > $reach} continue
-      lappend tries [list $net $net_arrival]
-    }
-    set best [$clock_pin getNet]
-    set best_off $off
-    foreach try [lrange [lsort -real -decreasing -index 1 $tries] 0 2] {
-      $clock_pin disconnect
-      $clock_pin connect [lindex $try 0]
-      estimate_parasitics -placement
-      set try_off [expr {$off + [arrival $head/CLK] - $start}]
-      if {abs($try_off) < abs($best_off)} {
-        set best [lindex $try 0]
-        set best_off $try_off
-      }
-      if {abs($try_off) < 15.0} break
-    }
-    if {[$clock_pin getNet] ne $best} {
-      $clock_pin disconnect
-      $clock_pin connect $best
-    }
+    set tries [lrange [earlier_nets $tree $clock_pin $wanted $reach] 0 2]
+    lassign [move_gate $clock_pin $tries $off {expr {$off + [arrival $head/CLK] - $start}}] best best_off
     if {$best_off < $off} {
       lappend moved $gate
     }
@@ -1278,21 +1243,7 @@ proc settle_port_registers {} {
       set lack [expr {$target - $total / $count}]
       set buffers [expr {int(round($lack / $per_buffer))}]
       if {$lack <= 15.0 || $buffers <= 0} continue
-      set net [$block findNet $net_name]
-      set driver ""
-      set others 0
-      foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-          set driver [$pin getInst]
-        } elseif {[lsearch -exact $pins $pin] < 0} {
-          incr others
-        }
-      }
-      if {$driver ne "" && !$others && [string match BUF* [[$driver getMaster] getName]]} {
-        pad_ahead [$driver findITerm A] $buffers [$driver getName]_settle
-      } else {
-        pad_sinks $net $pins $buffers ${net_name}_settle
-      }
+      pad_leaf $net_name $pins $buffers _settle
       incr pads $buffers
     }
   }
