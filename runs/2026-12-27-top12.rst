@@ -275,3 +275,34 @@ The base's tree of commit 99524d2 (settling, divider first, lane feed on the
 port's net) has not been taken through a route of the base; its figures
 come from trials of the tree stage alone. No base run of this landing is a
 SIGNOFF PASS. The handoff views of run 12 were not built.
+
+10. Shorter revision: final layout and pin comparison
+=====================================================
+
+The shorter revision's run 12 continued by hand from its tree (global route
+with M6 and M7 whole, detailed route, one ECO pass and its route, the final
+stage from that route, the GDS merge with the fifth lane); the second,
+size-only ECO pass was left out for time. The figures, at SS from the flow's
+own stages:
+
+=============================== =========================================
+Stage                           Figure
+=============================== =========================================
+global route, after repair      setup -132.2 ps (TNS -2.3 ns), hold -32.8 ps at FF, no overflow
+detailed route                  0 violations
+ECO pass, routed input          setup -103.1 ps (TNS -0.78 ns), hold -43.2 ps at FF
+ECO pass, repaired              setup -102.7 ps, hold +11.0 / +9.7 ps; 12 hold pads
+final layout                    setup -103.7 ps (TNS -0.7 ns), hold +11.0 / +7.5 ps,
+                                7,606 hold buffers, clock pin slew 143.3 ps (worst, flow's)
+=============================== =========================================
+
+The pin comparison of both final layouts passes::
+
+    make check-pins TOP_OUT=build/top12 TOP_SHORT_OUT=build/short12 CHECKS_OUT=build/checks_r12
+    pins compared: 159 east, 107 north, 21 south, 155 west; base 244.080 um high, short 214.790 um
+    compare_pins: PASS
+
+The shorter revision's layout is not a build of one commit (its tree came
+from the tree script between 6c2f0f6 and 99524d2, its later stages ran by
+hand), so it stands as a trial of the route settings and the pin
+comparison, not as the revision's release layout.

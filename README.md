@@ -47,9 +47,12 @@ The shorter revision has its own sign-off configuration
 (`signoff/rxdec_top_short.toml`, with the base's final database as its
 frozen start and its die goal of 99,656 um2). Its run 12 (`build/short12`)
 routes with M6 and M7 unadjusted, which took its global route from hold
--398.5 ps to -51.8 ps on the guides; it was taken on by hand to a detailed
-route without violations and one ECO pass (setup -102.7 ps at SS in the
-ECO's session); it has no sign-off run (run record, sections 6 and 10).
+-398.5 ps to -51.8 ps on the guides; it was taken on by hand to a final
+layout (detailed route without violations, one ECO pass, setup -103.7 ps at
+SS in the flow's final figures), and the pin comparison of both revisions'
+final layouts passes (`make check-pins`). Its stages ran by hand from a tree
+of no single commit, so it is a trial, not the revision's release layout
+(run record, sections 6 and 10).
 
 ## Targets and results
 
@@ -97,7 +100,7 @@ parasitics with its clock tree built.
 | scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,947 or 2,948 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on run 12 and build/lane5 |
 | four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c) | `scripts/four_state_sim` |
 | top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 11 and 12 | sign-off runs of runs 11 and 12 |
-| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | **not judged** in run 9: the shorter revision has no final layout (442 pin boxes matched between run 8's base and run 7's shorter revision) | `make check-pins` |
+| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on build/top12 and build/short12 (a trial layout, stages by hand) |
 
 ## Layout of the repository
 
@@ -181,11 +184,10 @@ Each item below is also listed, with its figure, in `tb/pending`.
   an ingress register.
 - `make signoff`'s record check fails on run 12, whose figures were not
   recorded, since run 11 has the better setup.
-- The shorter revision has no final layout or sign-off run. Its run 12
-  routed without violations after M6 and M7 were left whole in the global
-  route, and its first ECO pass read -102.7 ps of setup at SS; the pin
-  comparison waits for its final layout unless the run record says
-  otherwise.
+- The shorter revision has no layout of a clean build and no whole sign-off
+  run. Its run 12, taken by hand to a final layout after M6 and M7 were
+  left whole in the global route, reads setup -103.7 ps at SS in the flow's
+  figures, and the pin comparison passes on it.
 - Run 11 and the shorter revision's run 12 are not clean builds (stages run
   by hand with make's commands).
 - The hand-off's timing models carry no arc for the AXI4-Lite ports, whose
