@@ -306,3 +306,28 @@ The shorter revision's layout is not a build of one commit (its tree came
 from the tree script between 6c2f0f6 and 99524d2, its later stages ran by
 hand), so it stands as a trial of the route settings and the pin
 comparison, not as the revision's release layout.
+
+A partial sign-off run on the trial layout read the following::
+
+    signoff run signoff/rxdec_top_short.toml -D top=build/short12 -D base=build/top12 -D lane=build/lane5 \
+      --only parasitics,slack,clocks,electrical,frozen,placement,goals -j 8 --out build/signoff/short12
+
+=============================== =================================================
+Item                            Figure
+=============================== =================================================
+frozen (ports, pin order)       pass, 0 changes against build/top12
+placement, parasitics           pass
+electrical                      pass (13 of 13)
+setup, SS func                  -72.1 ps, 4 endpoints (``core_rst_n_reg`` into
+                                the enable of clock gate ``_93954_``)
+hold, every corner and mode     passes
+port register skew              57.8 ps at SS (103 of 772 over), 45.2 ps at TT,
+                                47.2 ps at FF
+clock pin slew at TT            142.0 ps on 73 pins (``commit_pn[23]_reg``)
+die area                        99,655.7 um2 (goal at most 99,656)
+=============================== =================================================
+
+The run's goals check failed only because ``--only`` left out the bench,
+whose throughput figures the locked goals read. The clock pin slew comes
+from this trial's tree; the tree of d2764d2 has not been routed on the
+shorter revision.

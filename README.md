@@ -50,7 +50,10 @@ routes with M6 and M7 unadjusted, which took its global route from hold
 -398.5 ps to -51.8 ps on the guides; it was taken on by hand to a final
 layout (detailed route without violations, one ECO pass, setup -103.7 ps at
 SS in the flow's final figures), and the pin comparison of both revisions'
-final layouts passes (`make check-pins`). Its stages ran by hand from a tree
+final layouts passes (`make check-pins`). A partial sign-off run on it
+passed frozen (ports and pin order unchanged), placement and electrical,
+and read setup -72.1 ps at SS, port register skew 57.8 ps and clock pin
+slew 142.0 ps at TT (build/signoff/short12). Its stages ran by hand from a tree
 of no single commit, so it is a trial, not the revision's release layout
 (run record, sections 6 and 10).
 
