@@ -139,7 +139,7 @@ levels in the background while it synthesizes both levels, takes the lane
 through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
 A run from a fresh clone with an empty HOME passed its 8 steps in 16
-minutes on this machine (commit 99524d2).
+minutes on this machine (commits 99524d2 and 0782671).
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `LANE_OUT=build/lane5`, the lane's fifth run, and the top of
 `build/top12` (run 12), with run 11 (`build/rxdec_top`) where named. Other targets:
