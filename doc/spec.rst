@@ -67,7 +67,9 @@ each is a table lookup that maps to 441 cells on its own. The top is three
 times its estimate. Its 9,904 flops alone exceed half of the 18,000, chiefly
 the parser's ingress buffer, payload queue and header copies (1,660) and the
 merge's eight 128-bit queue entries (1,024). The 12 S-boxes of
-``rxdec_hp_aes`` take about 5,300 cells.
+``rxdec_hp_aes`` take about 5,300 cells. The table predates the merge's
+register stage for the metadata beat, which adds 98 flops and brings the
+top's flat netlist to 53,560 cells.
 
 The final layouts of the lane's second routed run and the top's run 9 are
 counted by instance name in the next table, where the placed cells are the

@@ -216,6 +216,9 @@ module rxdec_merge #(
   logic [DEPTH_BITS:0]   credits_out;
   logic [DEPTH_BITS:0]   queue_count;
   logic                  queue_room;
+  logic                  meta_push;
+  logic [127:0]          meta_data;
+  logic                  meta_last;
   logic                  credit_issue;
   logic                  lane_beat;
   logic                  beat_push;
@@ -249,7 +252,7 @@ module rxdec_merge #(
     tx_data_q <= tx_data[stream_lane];
   end
 
-  assign queue_room   = 32'(queue_count) + 32'(credits_out) < BEAT_DEPTH;
+  assign queue_room   = 32'(queue_count) + 32'(credits_out) + 32'(meta_push) < BEAT_DEPTH;
   assign handoff_take = verdict_state == VERDICT_READY && !stream_active && queue_room;
   assign lane_beat    = stream_active && tx_valid_q[stream_lane];
   assign credit_issue = stream_active && credits_left != 7'd0 && queue_room;
@@ -304,6 +307,29 @@ module rxdec_merge #(
   end
 
   // -----------------------------------------------------------------------------
+  // Metadata beat
+  // -----------------------------------------------------------------------------
+
+  // The metadata beat enters the queue a cycle after the handoff, from its
+  // own registers beside the queue, so the verdict state and the queue room
+  // do not steer the queue's 128-bit write data in the same cycle. The lane's
+  // first beat arrives at least three cycles after the handoff (credit,
+  // lane register, tx register), so the two pushes never meet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_push <= 1'b0;
+    end else begin
+      meta_push <= handoff_take;
+    end
+  end
+
+  // Qualified by meta_push, so no reset.
+  always_ff @(posedge clk) begin
+    meta_data <= metadata;
+    meta_last <= record_beats == 7'd0;
+  end
+
+  // -----------------------------------------------------------------------------
   // Beat queue
   // -----------------------------------------------------------------------------
 
@@ -317,11 +343,11 @@ module rxdec_merge #(
   logic [DEPTH_BITS-1:0] queue_read;
   logic [127:0]          push_mask;
 
-  assign beat_push  = handoff_take || lane_beat;
-  assign push_data  = handoff_take ? metadata : tx_data_q;
-  assign push_count = handoff_take ? 5'd16 : tx_count_q;
-  assign push_first = handoff_take;
-  assign push_last  = handoff_take ? record_beats == 7'd0 : beats_left == 7'd1;
+  assign beat_push  = meta_push || lane_beat;
+  assign push_data  = meta_push ? meta_data : tx_data_q;
+  assign push_count = meta_push ? 5'd16 : tx_count_q;
+  assign push_first = meta_push;
+  assign push_last  = meta_push ? meta_last : beats_left == 7'd1;
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
@@ -585,7 +611,7 @@ module rxdec_merge #(
       end
       if (beat_push) begin
         beat_queue_not_full : assert (32'(queue_count) < BEAT_DEPTH);
-        one_push_a_cycle : assert (!(handoff_take && lane_beat));
+        one_push_a_cycle : assert (!(meta_push && lane_beat));
       end
       if (handoff_take && packet_full) begin
         plain_bytes_settled : assert (packet_plain_bytes == packet_payload_bytes - 11'(packet_cipher_offset) - 11'd16);
