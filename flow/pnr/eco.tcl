@@ -219,15 +219,48 @@ puts $summary "clock gates advanced: $advanced"
 set setup_margin $::env(PNR_ECO_SETUP_MARGIN)
 set hold_margin  $::env(PNR_ECO_HOLD_MARGIN)
 
-proc repair_setup_rounds {label args} {
-  global setup_margin summary
+# A round that only resizes keeps every cell and net, so it is taken back
+# by restoring the masters when it loses worst slack. Run 12's second pass
+# went from -111.5 to -130.9 ps in its second round and kept it.
+proc cell_masters {} {
+  global block
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc repair_setup_rounds {label resize_only args} {
+  global setup_margin summary block
   for {set round 0} {$round < 3} {incr round} {
     set before [worst_slack -corner slow -max]
+    set total_before [total_negative_slack -corner slow -max]
     if {$before >= $setup_margin} break
+    if {$resize_only} {
+      set masters [cell_masters]
+    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal {*}$args
     read_parasitics
     set after [worst_slack -corner slow -max]
     puts $summary [format "%s setup round %d: worst slack %.1f to %.1f ps" $label $round $before $after]
+    if {$resize_only && $after < $before} {
+      if {[llength [$block getInsts]] != [dict size $masters]} {
+        error "eco.tcl: a resize-only round changed the cell count"
+      }
+      set restored 0
+      dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] ne $master} {
+          replace_cell [get_cells $name] $master
+          incr restored
+        }
+      }
+      read_parasitics
+      puts $summary [format "%s setup round %d taken back: %d cells restored, worst slack %.1f ps (TNS %.1f to %.1f ps)" \
+        $label $round $restored [worst_slack -corner slow -max] $total_before [total_negative_slack -corner slow -max]]
+      break
+    }
     if {$after - $before < 1.0} break
   }
 }
@@ -308,9 +341,64 @@ for {set round 0} {$round < 3} {incr round} {
   incr upsized $changed
   read_parasitics
 }
+
+# A pin still over the limit sits at the end of a wire too long for any
+# driver: run 12 read 0.416 ns at loads 140 um from a BUFx24. Its net gets
+# a repeater halfway between the driver and the centre of the loads that
+# stand over 30 um from it. Clock nets are left to the step below.
+set repeater_cell BUFx12f_ASAP7_75t_SL
+set repeaters 0
+set buffered [dict create]
+set far_limit [expr {30.0 * [$block getDbUnitsPerMicron]}]
+foreach name [slew_violators $reports/eco_electrical_sized.rpt] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "eco.tcl: slew violator $name matches [llength $pin] pins"
+  }
+  if {[llength [get_property $pin clocks]]} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[dict exists $buffered [$net getName]]} continue
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} continue
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] -> x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $far_limit} continue
+    lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {![llength $far]} continue
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $micron}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $micron}]
+  insert_buffer -buffer_cell $repeater_cell -load_pins $far \
+    -location [list $x $y] -buffer_name eco_slew_repeater_$repeaters -net_name eco_slew_repeater_${repeaters}_net
+  dict set buffered [$net getName] 1
+  puts $summary [format "slew repeater %d on %s at (%.1f, %.1f) um for %d loads" $repeaters [$net getName] $x $y [llength $far]]
+  incr repeaters
+}
+if {$repeaters} {
+  read_parasitics
+}
+
 set slew_after [llength [slew_violators $reports/eco_electrical_after.rpt]]
-puts $summary [format "slew: %d pins over the limit, %d drivers sized up, %d pins left" \
-  $slew_before $upsized $slew_after]
+puts $summary [format "slew: %d pins over the limit, %d drivers sized up, %d repeaters, %d pins left" \
+  $slew_before $upsized $repeaters $slew_after]
 
 # Sign-off holds the registers' clock pin slew to 60 ps at TT, a corner
 # that the flow does not load. The lane's fourth run read 63.3 ps at TT on
@@ -360,19 +448,19 @@ set hold_buffers [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */H
 # Without buffering it swapped the inputs of five cells, whose nets the SPEF
 # then no longer matched (STA-1651), and read +5.7 ps against -13.2 ps.
 if {[info exists ::env(PNR_ECO_SIZE_ONLY)]} {
-  repair_setup_rounds first -skip_buffering -skip_gate_cloning -skip_pin_swap
+  repair_setup_rounds first 1 -skip_buffering -skip_gate_cloning -skip_pin_swap
 } else {
-  repair_setup_rounds first
+  repair_setup_rounds first 0
 }
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use $hold_buffers
 read_parasitics
-# The second rounds only resize and swap. In the lane's second routed run
-# a second round with buffering read 21 ps worse on the SPEF read again (a
-# split net keeps its old RC tree on the driver), and a round cannot be
-# undone; a resized cell keeps its nets and their extracted wires.
-repair_setup_rounds second -skip_buffering -skip_gate_cloning
+# The second rounds only resize. In the lane's second routed run a second
+# round with buffering read 21 ps worse on the SPEF read again (a split net
+# keeps its old RC tree on the driver). A resized cell keeps its nets and
+# their extracted wires, where a pin swap leaves the SPEF unmatched.
+repair_setup_rounds second 1 -skip_buffering -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 read_parasitics
 

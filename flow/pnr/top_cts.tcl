@@ -1248,6 +1248,40 @@ proc settle_port_registers {} {
     }
   }
   puts "early leaves of moved groups: $pads pads"
+
+  # Early port registers behind a chain of their own. Run 12's egress
+  # registers stood 35 ps before the mean on placement parasitics and 60 ps
+  # on the routed clock, where sign-off allows 44.4 ps.
+  estimate_parasitics -placement
+  lassign [register_arrivals clk] arrivals mean
+  set early [dict create]
+  foreach name [port_register_names] {
+    if {![dict exists $arrivals $name]} continue
+    set key [string map {\\ {}} $name]
+    set target $mean
+    if {[dict exists $ingress $key]} {
+      set target [expr {$mean - $ingress_early}]
+    }
+    set off [expr {[dict get $arrivals $name] - $target}]
+    if {$off >= -20.0} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} continue
+    set clock_pin [$inst findITerm CLK]
+    set net_name [[$clock_pin getNet] getName]
+    dict lappend early $net_name [list $clock_pin [expr {-$off}]]
+  }
+  set early_pads 0
+  dict for {net_name items} $early {
+    set lack [mean_of $items]
+    set buffers [expr {int(round($lack / $per_buffer))}]
+    if {$buffers <= 0} continue
+    pad_leaf $net_name [lmap item $items { lindex $item 0 }] $buffers _early
+    incr early_pads $buffers
+  }
+  puts [format "early port registers: %d leaves, %d pads" [dict size $early] $early_pads]
 }
 
 settle_port_registers
