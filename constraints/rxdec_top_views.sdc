@@ -16,13 +16,12 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # Control clock
 # -----------------------------------------------------------------------------
 
-# ctl_clk is created on the output of the divider's clock gate. The gate passes
-# every second pulse of clk, so the clock is high for half a core cycle
-# (edges 1, 2 and 5 of clk) and not for half its own period.
-create_generated_clock -name ctl_clk -source [get_ports clk] -edges {1 2 5} \
-    [get_pins u_ctl_div.u_icg/GCLK]
-set_clock_uncertainty -setup 50 [get_clocks ctl_clk]
-set_clock_uncertainty -hold  8  [get_clocks ctl_clk]
+# The views create no ctl_clk. A model's arcs can only refer to a clock pin
+# of the cell, and with the generated clock at the divider's gate the model
+# held no arc for the AXI4-Lite ports. Without it, clk propagates through
+# the gate, and those ports get setup, hold and clock-to-output arcs on clk.
+# ctl_clk rises with every second rising edge of clk, so the chip times them
+# as two-cycle paths of clk (Kariba-RXDEC integration notes, section 9).
 
 # -----------------------------------------------------------------------------
 # Mode
@@ -63,8 +62,7 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set core_clock    [at_mean_arrival clk]
-set control_clock [at_mean_arrival ctl_clk]
+set core_clock [at_mean_arrival clk]
 
 # Ingress stream, west edge
 set ingress [get_ports {in_tvalid in_tdata* in_tkeep* in_tlast in_tuser*}]
@@ -76,15 +74,9 @@ set egress [get_ports {out_tvalid out_tdata* out_tkeep* out_tlast out_tuser*}]
 set_output_delay {*}$core_clock -max 400 $egress
 set_output_delay {*}$core_clock -min 0   $egress
 
-# AXI4-Lite, north edge
-set axil_inputs [get_ports {s_axil_aresetn s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata*
-                            s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
-set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready
-                             s_axil_rvalid s_axil_rdata* s_axil_rresp*}]
-set_input_delay  {*}$control_clock -max 890 $axil_inputs
-set_input_delay  {*}$control_clock -min 0   $axil_inputs
-set_output_delay {*}$control_clock -max 890 $axil_outputs
-set_output_delay {*}$control_clock -min 0   $axil_outputs
+# AXI4-Lite, north edge: no budget here, since it is set against ctl_clk,
+# which the views do not create, and the model's arcs do not read port
+# delays.
 
 # Reset, phase, handshakes and test, half a core period
 set half_period [expr {$clk_period / 2.0}]
