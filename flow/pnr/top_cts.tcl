@@ -259,13 +259,6 @@ proc split_wide_nets {nets wide part tag fewest} {
       lassign [split_box $part_points] low_x high_x low_y high_y
       set buffer_x [expr {($low_x + $high_x) / 2}]
       set buffer_y [expr {($low_y + $high_y) / 2}]
-      # A part over 60 um from the driver gets its buffer halfway, so that
-      # the wire is cut in two. In run 10 a group buffer stood 218 um from
-      # its driver, and the 377 um route to it took 210 ps at FF.
-      if {$driver_x ne "" && abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y) > 60 * $dbu} {
-        set buffer_x [expr {($buffer_x + $driver_x) / 2}]
-        set buffer_y [expr {($buffer_y + $driver_y) / 2}]
-      }
       $buffer setLocation $buffer_x $buffer_y
       $buffer setPlacementStatus PLACED
       foreach point $part_points {
@@ -273,7 +266,34 @@ proc split_wide_nets {nets wide part tag fewest} {
         $iterm disconnect
         $iterm connect $driven
       }
-      [$buffer findITerm A] connect $net
+
+      # A part over 60 um from the driver is fed through a buffer every
+      # 100 um on the way. In run 10 a group buffer stood 218 um from its
+      # driver, and the 377 um route to it took 210 ps at FF. Halfway
+      # buffers alone left the shorter revision's commit_pn registers in
+      # the south channel at 121 ps of slew behind a part buffer that
+      # drove 120 um of wire.
+      set source $net
+      if {$driver_x ne ""} {
+        set distance [expr {abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)}]
+        if {$distance > 60 * $dbu} {
+          set feeds [expr {max(1, int($distance / (100.0 * $dbu)))}]
+          for {set step 1} {$step <= $feeds} {incr step} {
+            set fraction [expr {double($step) / ($feeds + 1)}]
+            set feed [odb::dbInst_create $block $master ${name}_feed$step]
+            set feed_net [odb::dbNet_create $block ${name}_feed${step}_clk]
+            $feed_net setSigType CLOCK
+            $feed setLocation [expr {int($driver_x + $fraction * ($buffer_x - $driver_x))}] \
+              [expr {int($driver_y + $fraction * ($buffer_y - $driver_y))}]
+            $feed setPlacementStatus PLACED
+            [$feed findITerm A] connect $source
+            [$feed findITerm Y] connect $feed_net
+            set source $feed_net
+            incr added
+          }
+        }
+      }
+      [$buffer findITerm A] connect $source
       [$buffer findITerm Y] connect $driven
       incr index
     }
