@@ -347,9 +347,11 @@ for {set round 0} {$round < 3} {incr round} {
 # a repeater halfway between the driver and the centre of the loads that
 # stand over 30 um from it. Clock nets are left to the step below.
 set repeater_cell BUFx12f_ASAP7_75t_SL
+# The nets are listed before the first repeater, so that a net with
+# several pins over the limit gets one repeater and not a chain.
 set repeaters 0
-set buffered [dict create]
 set far_limit [expr {30.0 * [$block getDbUnitsPerMicron]}]
+set slow_nets {}
 foreach name [slew_violators $reports/eco_electrical_sized.rpt] {
   set pin [get_pins -quiet $name]
   if {![llength $pin]} {
@@ -359,8 +361,9 @@ foreach name [slew_violators $reports/eco_electrical_sized.rpt] {
     error "eco.tcl: slew violator $name matches [llength $pin] pins"
   }
   if {[llength [get_property $pin clocks]]} continue
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  if {[dict exists $buffered [$net getName]]} continue
+  lappend slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+}
+foreach net [lsort -unique $slow_nets] {
   set driver {}
   set loads {}
   foreach iterm [$net getITerms] {
@@ -388,7 +391,6 @@ foreach name [slew_violators $reports/eco_electrical_sized.rpt] {
   set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $micron}]
   insert_buffer -buffer_cell $repeater_cell -load_pins $far \
     -location [list $x $y] -buffer_name eco_slew_repeater_$repeaters -net_name eco_slew_repeater_${repeaters}_net
-  dict set buffered [$net getName] 1
   puts $summary [format "slew repeater %d on %s at (%.1f, %.1f) um for %d loads" $repeaters [$net getName] $x $y [llength $far]]
   incr repeaters
 }
