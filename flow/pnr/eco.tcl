@@ -342,65 +342,9 @@ for {set round 0} {$round < 3} {incr round} {
   read_parasitics
 }
 
-# A pin still over the limit sits at the end of a wire too long for any
-# driver: run 12 read 0.416 ns at loads 140 um from a BUFx24. Its net gets
-# a repeater halfway between the driver and the centre of the loads that
-# stand over 30 um from it. Clock nets are left to the step below.
-set repeater_cell BUFx12f_ASAP7_75t_SL
-# The nets are listed before the first repeater, so that a net with
-# several pins over the limit gets one repeater and not a chain.
-set repeaters 0
-set far_limit [expr {30.0 * [$block getDbUnitsPerMicron]}]
-set slow_nets {}
-foreach name [slew_violators $reports/eco_electrical_sized.rpt] {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {[llength $pin] != 1} {
-    error "eco.tcl: slew violator $name matches [llength $pin] pins"
-  }
-  if {[llength [get_property $pin clocks]]} continue
-  lappend slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
-}
-foreach net [lsort -unique $slow_nets] {
-  set driver {}
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength [$net getBTerms]]} continue
-  lassign [$driver getAvgXY] -> driver_x driver_y
-  set far {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] -> x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < $far_limit} continue
-    lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  if {![llength $far]} continue
-  set micron [$block getDbUnitsPerMicron]
-  set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $micron}]
-  set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $micron}]
-  insert_buffer -buffer_cell $repeater_cell -load_pins $far \
-    -location [list $x $y] -buffer_name eco_slew_repeater_$repeaters -net_name eco_slew_repeater_${repeaters}_net
-  puts $summary [format "slew repeater %d on %s at (%.1f, %.1f) um for %d loads" $repeaters [$net getName] $x $y [llength $far]]
-  incr repeaters
-}
-if {$repeaters} {
-  read_parasitics
-}
-
-set slew_after [llength [slew_violators $reports/eco_electrical_after.rpt]]
-puts $summary [format "slew: %d pins over the limit, %d drivers sized up, %d repeaters, %d pins left" \
-  $slew_before $upsized $repeaters $slew_after]
+set slew_after [llength [slew_violators $reports/eco_electrical_sized.rpt]]
+puts $summary [format "slew: %d pins over the limit, %d drivers sized up, %d pins left" \
+  $slew_before $upsized $slew_after]
 
 # Sign-off holds the registers' clock pin slew to 60 ps at TT, a corner
 # that the flow does not load. The lane's fourth run read 63.3 ps at TT on
@@ -465,6 +409,72 @@ read_parasitics
 repair_setup_rounds second 1 -skip_buffering -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 read_parasitics
+
+# -----------------------------------------------------------------------------
+# Repeaters on long nets
+# -----------------------------------------------------------------------------
+
+# A pin still over the slew limit after sizing sits at the end of a wire too
+# long for any driver: run 12 read 0.416 ns at loads 140 um from a BUFx24.
+# Its net gets a repeater halfway between the driver and the centre of the
+# loads that stand over 30 um from it. Clock nets are left out. The step
+# comes after the repairs: run 13 inserted them before, the repairs then ran
+# without parasitics for the new nets (EST-0027), and the saved block's new
+# nets had no guides, so the route of the edits found none (have_routes).
+set repeater_cell BUFx12f_ASAP7_75t_SL
+# The nets are listed before the first repeater, so that a net with
+# several pins over the limit gets one repeater and not a chain.
+set repeaters 0
+set far_limit [expr {30.0 * [$block getDbUnitsPerMicron]}]
+set slow_nets {}
+foreach name [slew_violators $reports/eco_electrical_sized.rpt] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "eco.tcl: slew violator $name matches [llength $pin] pins"
+  }
+  if {[llength [get_property $pin clocks]]} continue
+  lappend slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+}
+foreach net [lsort -unique $slow_nets] {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} continue
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] -> x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $far_limit} continue
+    lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {![llength $far]} continue
+  set micron [$block getDbUnitsPerMicron]
+  set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $micron}]
+  set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $micron}]
+  insert_buffer -buffer_cell $repeater_cell -load_pins $far \
+    -location [list $x $y] -buffer_name eco_slew_repeater_$repeaters -net_name eco_slew_repeater_${repeaters}_net
+  puts $summary [format "slew repeater %d on %s at (%.1f, %.1f) um for %d loads" $repeaters [$net getName] $x $y [llength $far]]
+  incr repeaters
+}
+if {$repeaters} {
+  read_parasitics
+}
+puts $summary [format "slew: %d repeaters, %d pins left" $repeaters \
+  [llength [slew_violators $reports/eco_electrical_after.rpt]]]
+
 
 puts $summary [slack_summary repaired]
 
