@@ -25,15 +25,15 @@ rxdec_top,bench_idle_start_ns,32885.4
 rxdec_top,bench_load_end_ns,30893.2
 rxdec_top,bench_load_start_ns,7508.05
 rxdec_top,bench_packet_cycles,31
-rxdec_top,cell_area_um2,9412.72
+rxdec_top,cell_area_um2,9647.18
 rxdec_top,core_area_um2,110205
 rxdec_top,die_area_um2,113245
 rxdec_top,excepted_endpoints,0
 rxdec_top,exceptions,3
-rxdec_top,hold_slack_ns,-0.0034
+rxdec_top,hold_slack_ns,0.008181
 rxdec_top,period_ns,0.8889
-rxdec_top,power_mw,141.984
-rxdec_top,setup_slack_ns,-0.018761
-rxdec_top,synth_cells,53304
-rxdec_top,timed_endpoints,54131
-rxdec_top,wire_length_um,867323
+rxdec_top,power_mw,53.9726
+rxdec_top,setup_slack_ns,0.005572
+rxdec_top,synth_cells,53548
+rxdec_top,timed_endpoints,54621
+rxdec_top,wire_length_um,912054
