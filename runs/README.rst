@@ -83,11 +83,28 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-27 top short   glb route n/a        -856.5  n/a     -418.4 0        n/a   n/a          2026-12-27-top12.rst
 2026-12-27 top short   glb route n/a        -132.2  -2.3    -32.8  0        n/a   n/a          2026-12-27-top12.rst
 2026-12-27 top short   routed    n/a        -103.1  -0.78   -43.2  0        0     n/a          2026-12-27-top12.rst
+2026-12-27 rxdec_top   placement 58,388     -64.7   -0.12   n/a    n/a      n/a   n/a          2026-12-27-top13.rst
+2026-12-27 rxdec_top   clock     70,009     -191.4  -1.3    -8.9   n/a      n/a   n/a          2026-12-27-top13.rst
+2026-12-27 rxdec_top   glb route n/a        -129.4  -1.0    -2.4   0        n/a   n/a          2026-12-27-top13.rst
+2026-12-27 rxdec_top   final     71,451     +5.6    0.0     8.2    0        0     9,647        2026-12-27-top13.rst
+2026-12-27 top short   placement 56,850     -11.8   -0.02   n/a    n/a      n/a   n/a          2026-12-27-top13.rst
+2026-12-27 top short   clock     67,663     -138.2  -1.0    -6.7   n/a      n/a   n/a          2026-12-27-top13.rst
+2026-12-27 top short   glb route n/a        -122.0  -2.4    -21.1  0        n/a   n/a          2026-12-27-top13.rst
+2026-12-27 top short   final     69,613     -14.5   -0.01   10.0   0        0     9,394        2026-12-27-top13.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
-The last three rows are sign-off runs: the lane's fifth run after its first
-ECO pass and after its second, size-only pass (SIGNOFF PASS), and the top's
-run 11 with that lane. Their hold figure is the worst at FF.
+The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
+the lane's fifth run after its first ECO pass and after its second,
+size-only pass (SIGNOFF PASS), and the top's run 11 with that lane. Their
+hold figure is the worst at FF.
+
+The rows of 2026-12-27 marked 2026-12-27-top13.rst are run 13 of the top and
+run 14 of the shorter revision (placement, clock and global route after the
+stages' repairs, hold at FF, the flow's own figures with both corners
+loaded, in which the worst setup of the clock and global route rows is a
+``ctl_clk`` path; cells as the flow's reports count them), and their final
+layouts as sign-off reads them (worst setup at SS, worst hold at FF, area
+the cell area of the sign-off run).
 
 The third and fourth rows are the lane at ``SBOX_COUNT`` 16 and 32 after the
 second round unit and the new S-box form were added. Area is standard-cell area without

@@ -9,53 +9,68 @@ arrival order on a 128-bit AXI4-Stream, and flows are installed over
 AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Top of run 12 after placement: flow memories under the north strip, number and window memories in the west third, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
+![Top of run 13 after placement: flow memories under the north strip, number and window memories in the west third, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
 
-![Top of run 12 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
+![Top of run 13 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
 
 ## Status
 
 The design is **not signed off** at the top. The RTL was frozen at commit
-9a3a012. Four commits changed the RTL after it, each for a failing check:
+9a3a012. Five commits changed the RTL after it, each for a failing check:
 aa8395a and 250a69c (top, earlier), 9e7e908 (the lane's round unit registers
-its selects, for the lane's setup miss of 73.9 ps) and 69ae2d5 (the parser's
-beat checks take their inputs as arguments); e049328 keeps the round unit's
-decode assertions off until the first reset.
+its selects, for the lane's setup miss of 73.9 ps), 69ae2d5 (the parser's
+beat checks take their inputs as arguments) and 78ebe37 (the merge pushes
+its metadata beat from registers of its own, for run 12's setup miss of
+146.1 ps); e049328 keeps the round unit's decode assertions off until the
+first reset.
 
 The lane is **signed off**: its fifth run (`build/lane5`, made by make from
 an empty folder with the flow of commit 8749f5a) gave SIGNOFF PASS in
 `signoff run signoff/rxdec_lane.toml -D lane=build/lane5 --record`, with
 setup +5.7 ps at SS, hold +8.2 ps at FF and clock pin slew 44.1 ps at TT
-(runs/2026-12-27-lane5-top11.rst, section 3).
+(runs/2026-12-27-lane5-top11.rst, section 3). The same GDS was signed again
+on commit 47f3920 (`build/signoff/lane5b`): SIGNOFF PASS, 30 checks.
 
-The top is not signed off. Its run 12 (`build/top12`) was made by make from
-an empty folder with the fifth lane's views and the flow of commit 6c2f0f6,
-and signed (`signoff run signoff/rxdec_top.toml -D top=build/top12 -D
-lane=build/lane5`): 27 checks pass, among them DRC, LVS, routing, the grid,
-gate-level simulation, equivalence and the static drop (0.76% VDD, 0.73%
-VSS). Hold passes at every corner in both modes, since the tree now sets the
-lanes' clock by the registers' true mean (run 11's lanes were clocked about
-130 ps late). Open in run 12: setup -146.1 ps at SS (243 endpoints, the
-merge's front end in the south channel against its egress queue in the east
-column), port register skew 59.8 ps at SS (egress registers early), slew
-0.416 ns on 3 signal pins; the record check fails, since run 12's figures
-were not recorded (runs/2026-12-27-top12.rst, section 8). Run 11 remains the
-database with the best setup (-19.7 ps), but misses hold, slew and port
-skew by more and is not a clean build (runs/2026-12-27-lane5-top11.rst).
+The top is not signed off. Its run 13 (`build/top13`) was made by make from
+an empty folder with the fifth lane's views: the netlist of 78ebe37, the
+stages up to the detailed route of e8f2a2d and the ECO passes and final
+stage of 47f3920 (runs/2026-12-27-top13.rst, section 1). Its sign-off
+(`signoff run signoff/rxdec_top.toml -D top=build/top13 -D lane=build/lane5
+--record`) reads setup +5.6 ps at SS and hold +8.2 ps at FF in both modes,
+slew 0.319 ns and port register skew 40.0 ps, all passing (run 12: -146.1 ps,
+0.416 ns, 59.8 ps), with DRC, LVS, routing, the grid, equivalence and
+gate-level simulation. Two items stay open. The clock pin slew is 76.1 ps at
+TT on 9 of 10,002 pins (limit 60 ps), the `commit_pn` registers behind part
+buffers that the tree of e8f2a2d set halfway to their driver; the tree of
+commit 90a0ade feeds such parts through buffers every 100 um and is not yet
+in a base run. The static drop is 1.30% on VDD and 1.25% on VSS against the
+top's 1% share, at one clock tree buffer on the first site of a row beside
+the third flow memory (runs/2026-12-27-top13.rst, section 6).
+The same layout was signed again with the pending list brought up to date
+(`build/signoff/top13b`): 28 checks pass, clocks and ir stay open, and the
+record check failed on one figure, the workload power, which the first run
+read as 53.97 mW and the second as 141.85 mW on the same layout (run 12:
+141.98 mW, run 14: 141.56 mW). In the first run the lane's own passing run was missing from the build
+folder (the same cause failed its levels check), so the four lanes counted
+with no power; in the second each counts with the 21.97 mW of its own run,
+and 4 x 21.97 mW is the 87.9 mW between the figures. The power figure was
+recorded again from a run of that check alone (`--only power --record`,
+`build/signoff/top13p`: PASS, 141.85 mW).
 
-The shorter revision has its own sign-off configuration
-(`signoff/rxdec_top_short.toml`, with the base's final database as its
-frozen start and its die goal of 99,656 um2). Its run 12 (`build/short12`)
-routes with M6 and M7 unadjusted, which took its global route from hold
--398.5 ps to -51.8 ps on the guides; it was taken on by hand to a final
-layout (detailed route without violations, one ECO pass, setup -103.7 ps at
-SS in the flow's final figures), and the pin comparison of both revisions'
-final layouts passes (`make check-pins`). A partial sign-off run on it
-passed frozen (ports and pin order unchanged), placement and electrical,
-and read setup -72.1 ps at SS, port register skew 57.8 ps and clock pin
-slew 142.0 ps at TT (build/signoff/short12). Its stages ran by hand from a tree
-of no single commit, so it is a trial, not the revision's release layout
-(run record, sections 6 and 10).
+The shorter revision's run 14 (`build/short14`) is the first made wholly
+by make: run 13's base floorplan and netlist, the tree of 90a0ade and the
+ECO of 47f3920. Its sign-off (`signoff run signoff/rxdec_top_short.toml
+-D top=build/short14 -D base=build/top13 -D lane=build/lane5 --record`)
+passed 28 checks, among them frozen (ports and pin order unchanged against
+run 13), the die goal (99,655.7 um2), DRC, LVS, routing, equivalence, hold
+(+10.0 ps at FF), clock pin slew (48.9 ps at TT) and the static drop
+(0.71% / 0.76%). It misses setup by 14.5 ps at SS on one clock gate's
+enable from `in_tvalid`, and the port register skew by 50.2 ps at SS
+against 44.4 ps (63 port registers over, the worst an ingress register
+50 ps before the mean); the second was not yet in
+the pending list when the run checked it, so the verdict reads SIGNOFF
+FAIL (runs/2026-12-27-top13.rst, section 8). `make check-pins` passes on
+runs 13 and 14.
 
 ## Targets and results
 
@@ -72,38 +87,44 @@ parasitics with its clock tree built.
 | `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, 9a3a012 |
 | `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, 9a3a012 |
 | header verdict | 33 / 41 cycles | assertion silent in every run (worst case L+30 / L+38 by design) | every bench run |
-| mutants, top (all / control) | 85% / 70% | 86.7% / 90% | `make ci` from a fresh clone of commit 394a7d3 |
+| mutants, top (all / control) | 85% / 70% | 86.7% / 90% (26 of 30, 18 of 20) | `make ci-top-function` on commit 78ebe37; `make ci` from a fresh clone of 90a0ade |
 | mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make ci` from a fresh clone of commit 394a7d3 |
 | coverage, top (lines / branches) | 90% / 90% | 99.15% / 98.58% | `make ci` from a fresh clone of commit 394a7d3 |
 | coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make ci` from a fresh clone of commit 394a7d3 |
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
-| top cells (synthesis) | 36,000 planned, 54,000 size check | 53,376 | synthesis of 69ae2d5 (runs 10 and 11) |
+| top cells (synthesis) | 36,000 planned, 54,000 size check | 53,560 (53,548 in sign-off's count) | synthesis of 78ebe37 (run 13) |
 | lane placed WNS at SS | at least -44 ps | -2.5 ps | lane run 4, runs/2026-12-27-closure.rst |
-| top placed WNS at SS, func | at least -44 ps | -5.3 ps (TNS -0.01 ns) | placement of run 12, runs/2026-12-27-top12.rst |
+| top placed WNS at SS, func | at least -44 ps | **-64.7 ps** (TNS -0.12 ns; `rst_n` into `egress_hold_reg`, half a period of input budget); run 12: -5.3 ps | placement of run 13, runs/2026-12-27-top13.rst, section 5 |
 | lane routed setup / hold | 0 / 0 | +5.7 ps at SS / +8.2 ps at FF, in func and shift | sign-off run of lane run 5 (build/lane5, SIGNOFF PASS), runs/2026-12-27-lane5-top11.rst |
 | lane utilization, final | 53% within 2 points | 53.88% | `scripts/utilization.tcl` on build/lane5 |
 | lane clock pin slew at TT | at most 60 ps | 44.1 ps | sign-off run of lane run 5 |
-| SLVT share | at most 25% | lane 17.4%, top 5.4% (flow's count) | `scripts/slvt_share.tcl` on build/lane5; run 11's final report |
-| top clock tree, setup at SS / hold at FF | 0 / 0 | -121.5 ps / +0.6 ps on placement parasitics, after the stage's repairs | run 12, runs/2026-12-27-top12.rst |
-| top port registers after the tree | within 44.4 ps | 8 of 772 over, 64.7 ps worst (placement parasitics); 0 over, 35.3 ps worst in a trial of the tree of 99524d2 on the shorter revision's placement | run 12's tree; runs/2026-12-27-top12.rst, section 4 |
-| top global route | no overflow | 0 gcells; guides before repair -251.4 ps setup at SS, -36.6 ps hold at FF; after repair -267.9 ps (TNS -54.9 ns) / -5.5 ps; run 11: -74.8 ps / -53.0 ps after repair | run 12, runs/2026-12-27-top12.rst |
+| SLVT share | at most 25% | lane 17.4%, top 3.3% | `scripts/slvt_share.tcl` on build/lane5 and build/top13 |
+| top clock tree, setup at SS / hold at FF | 0 / 0 | -134.2 ps on `clk` paths (`rst_n` into `egress_hold_reg`) / -8.9 ps, on placement parasitics after the stage's repairs | run 13, runs/2026-12-27-top13.rst, section 5 |
+| top port registers after the tree | within 44.4 ps | 0 of 772 over, 27.9 ps worst (placement parasitics); shorter revision: 0 of 771 over, 39.4 ps worst | trees of runs 13 and 14, runs/2026-12-27-top13.rst, sections 3 and 8 |
+| top global route | no overflow | 0 gcells; guides before repair -143.8 ps setup at SS, -13.6 ps hold at FF; after repair -38.7 ps on `clk` paths, -2.4 ps hold at FF; run 12: -267.9 ps after repair | run 13, runs/2026-12-27-top13.rst, section 5 |
 | top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-26-outline.rst |
 | lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off run of lane run 5 |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
 | lane static IR drop | 1% (lane share) | 0.14% VDD / 0.16% VSS | sign-off run of lane run 5 |
-| top routed setup at SS / hold | 0 / 0 | **-146.1 ps** in func (miss; 243 endpoints, `u_merge.verdict_state[1]` into `u_merge.front_data[7]`) / passes at every corner in both modes (+9.4 ps at FF); run 11: **-19.7 ps** / **-15.0 ps** at FF | sign-off run of run 12 with lane run 5 (build/signoff/top12); run 11's (build/signoff/top_r11) |
-| top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 11 and 12 |
-| top static IR drop | 1% (top share) | 0.76% VDD / 0.73% VSS (run 11: 0.78% / 0.83%) | sign-off run of run 12 |
-| combined static IR drop | 2% | 0.90% VDD / 0.89% VSS (lane 0.14% / 0.16%, top 0.76% / 0.73%) | `scripts/ir_combined.py` on the sign-off runs of lane run 5 and run 12 |
-| top clock pin slew at TT | at most 60 ps | 49.1 ps | sign-off run of run 12 |
-| top slew | at most 0.32 ns | **0.416 ns** on 3 signal pins at SS (miss; `_77841_/B`, `_78520_/B`, which the ECO's slew step left); the lane gate drivers' inputs, 0.413 ns in run 11, now pass behind their feed buffer | sign-off run of run 12 |
-| top port register skew | 5% of the period (44.4 ps) | **59.8 ps** at SS, 55.0 ps at TT, 51.9 ps at FF (miss; 164 of 772 at SS, egress registers such as `out_tkeep[10]_reg` 60 ps before the mean); run 11: 90.3 ps, late | sign-off run of run 12 |
-| flat timing, both levels | 0 / 0 | **-146.1 ps** setup at SS in func (the top's own path); hold **-0.6 ps** at FF in func and **-0.7 ps** in shift (`u_parse.buf_flow[0][1]_reg`); every net annotated; run 11's `scan_in` miss (-98.3 ps) is gone | `scripts/flat_timing` on run 12 and build/lane5 |
-| idle power | at most 15% | 4.64% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on run 12 and build/lane5 |
-| scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,947 or 2,948 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on run 12 and build/lane5 |
-| four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c) | `scripts/four_state_sim` |
-| top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 11 and 12 | sign-off runs of runs 11 and 12 |
-| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on build/top12 and build/short12 (a trial layout, stages by hand) |
+| top routed setup at SS / hold | 0 / 0 | +5.6 ps in func / passes at every corner in both modes (+8.2 ps at FF); run 12: -146.1 ps | sign-off run of run 13 with lane run 5 (build/signoff/top13) |
+| top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 12 and 13 |
+| top static IR drop | 1% (top share) | **1.30% VDD / 1.25% VSS** (miss; at clock buffer `wire19305` beside the third flow memory); run 12: 0.76% / 0.73% | sign-off run of run 13 |
+| combined static IR drop | 2% | 1.44% VDD / 1.42% VSS (lane 0.14% / 0.16%, top 1.30% / 1.25%) | `scripts/ir_combined.py` on build/signoff/lane5b and build/signoff/top13 |
+| top clock pin slew at TT | at most 60 ps | **76.1 ps** on 9 of 10,002 pins (miss; `commit_pn` registers behind halfway part buffers); run 12: 49.1 ps | sign-off run of run 13 |
+| top slew | at most 0.32 ns | 0.319 ns at SS (`place15570/Y`); run 12: 0.416 ns | sign-off run of run 13 |
+| top port register skew | 5% of the period (44.4 ps) | 40.0 ps at SS, 35.4 ps at TT, 32.4 ps at FF, none of 772 over; run 12: 59.8 ps | sign-off run of run 13 |
+| flat timing, both levels | 0 / 0 | setup **-8.3 ps** at SS in func at `scan_out[3]` (+5.9 ps in the block's own sign-off); hold **-3.2 ps** at FF in shift at `u_merge.packet_payload_bytes[9]_reg/SE`; every net annotated | `scripts/flat_timing` on run 13 and build/lane5 |
+| idle power | at most 15% | 4.90% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on run 13 and build/lane5 |
+| scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on run 13 and build/lane5 |
+| four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c), and on run 13's top netlist (78ebe37) | `scripts/four_state_sim` |
+| top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 12 and 13 | sign-off runs of runs 12 and 13 |
+| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on build/top13 and build/short14 |
+| shorter revision setup at SS / hold | 0 / 0 | **-14.5 ps** in func (miss; 1 endpoint, `in_tvalid` into clock gate `_94099_`) / passes at every corner in both modes (+10.0 ps at FF) | sign-off run of run 14 (build/signoff/short14b) |
+| shorter revision port register skew | 44.4 ps | **50.2 ps** at SS (miss; 63 of 771, the worst an ingress register 50 ps early), 42.6 ps at TT, 40.9 ps at FF | sign-off run of run 14 |
+| shorter revision clock pin slew at TT | at most 60 ps | 48.9 ps | sign-off run of run 14 |
+| shorter revision static IR drop | 1% (top share), 2% combined | 0.71% VDD / 0.76% VSS; combined with the lane 0.85% / 0.92% | sign-off run of run 14; `scripts/ir_combined.py` |
+| shorter revision die area | at most 99,656 um2 | 99,655.7 um2 (463.968 x 214.790 um) | sign-off run of run 14 |
+| shorter revision scan shift | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops, 128 bits each | `scripts/scan_shift_sim` on run 14 and build/lane5 |
 
 ## Layout of the repository
 
@@ -139,10 +160,12 @@ levels in the background while it synthesizes both levels, takes the lane
 through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
 A run from a fresh clone with an empty HOME passed its 8 steps in 16
-minutes on this machine (commits 99524d2 and 0782671).
+minutes on this machine (commits 99524d2 and 0782671), and in 15 minutes on
+commit 90a0ade.
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
-from `LANE_OUT=build/lane5`, the lane's fifth run, and the top of
-`build/top12` (run 12), with run 11 (`build/rxdec_top`) where named. Other targets:
+from `LANE_OUT=build/lane5`, the lane's fifth run, the top of
+`build/top13` (run 13) and the shorter revision of `build/short14` (run 14),
+with run 12 (`build/top12`) where named. Other targets:
 
 | Target | Action |
 |---|---|
@@ -162,44 +185,50 @@ from `LANE_OUT=build/lane5`, the lane's fifth run, and the top of
 
 ## Open items
 
-Each item below is also listed, with its figure, in `tb/pending`.
+Each miss below is also listed, with its figure, in `tb/pending`.
 
-- The top's setup misses by 146.1 ps at SS in run 12 (243 endpoints). The
-  placer put the merge's front end (`verdict_state`, `metadata`) in the
-  south channel beside lane 0, and its paths to `front_data` in the east
-  column run over 260 um with long wires; run 11's placement, with the
-  fourth lane's views, kept the merge together and missed by 19.7 ps. A
-  trial that kept the merge's registers in the east column started its
-  repair at -633.7 ps and was stopped. A register stage between the merge's
-  front end and its egress queue, with the routed report as its reason, is
-  the next step.
-- Port register skew is 59.8 ps at SS in run 12: the egress registers stood
-  35 ps before the mean on the tree's placement parasitics and 60 ps before
-  it on the final layout. The tree's settling of late port registers
-  (commit 99524d2) met 35.3 ps on the shorter revision's placement but has
-  not been routed; a balance on routed or global-route clock wires is still
-  missing.
-- Three signal pins of run 12 read 0.416 ns of slew (limit 0.32 ns), which
-  the ECO's slew step left after sizing their drivers.
-- The ECO's second setup round can make the worst slack worse (run 12's
-  second pass: -111.5 to -130.9 ps), since a round cannot be undone.
-- Flat timing fails on the top's setup path and by 0.7 ps of hold at FF at
-  an ingress register.
-- `make signoff`'s record check fails on run 12, whose figures were not
-  recorded, since run 11 has the better setup.
-- The shorter revision has no layout of a clean build and no whole sign-off
-  run. Its run 12, taken by hand to a final layout after M6 and M7 were
-  left whole in the global route, reads setup -103.7 ps at SS in the flow's
-  figures, and the pin comparison passes on it.
-- Run 11 and the shorter revision's run 12 are not clean builds (stages run
-  by hand with make's commands).
-- The hand-off's timing models carry no arc for the AXI4-Lite ports, whose
-  clock is generated inside, so `make handoff-compare` fails; its figures on
-  run 9 are in doc/integration.rst.
+- The top's clock pin slew is 76.1 ps at TT on 9 of 10,002 pins in run 13
+  (limit 60 ps): the `commit_pn` registers in the south channel hang on
+  part buffers that the tree of e8f2a2d set halfway to their driver. The
+  tree of 90a0ade feeds far parts through buffers every 100 um; on the
+  shorter revision it read 49.1 ps at SS after the tree and 52.6 ps at the
+  final stage (the flow's figures). No base run has that tree yet.
+- The top's static drop is 1.30% on VDD and 1.25% on VSS in run 13, against
+  its 1% share (the combined drop, 1.44%, is inside 2%). It peaks at one
+  BUFx16f of the clock tree placed on the first site of a row against the
+  third flow memory; every node over 7 mV lies within 2 um of it. Keeping
+  the tree's buffers off the rows' ends beside the memories is not tried.
+- The shorter revision misses setup by 14.5 ps at SS on one endpoint in run
+  14, `in_tvalid` into the enable of the parser's clock gate `_94099_`,
+  whose clock arrives 259 ps before the registers' mean.
+- The shorter revision's port register skew is 50.2 ps at SS in run 14
+  (limit 44.4 ps): the worst, an ingress register, stands 50 ps before the
+  mean on the routed clock. The tree lifts the ingress leaves to 20 ps before the mean
+  and pads early port registers only from that target.
+- Flat timing fails on run 13 by 8.3 ps of setup at `scan_out[3]` and 3.2 ps
+  of hold at FF in shift from `scan_en`; both are port paths that the block
+  alone meets, and the flat clock mean counts the lanes' registers.
+- Run 13 is not a build of one commit: its stages up to the detailed route
+  are of e8f2a2d and the ECO passes and final stage of 47f3920 (the first
+  ECO pass of e8f2a2d stopped, runs/2026-12-27-top13.rst, section 4). No
+  `make signoff` has run from a clean checkout since commit 77fd586.
+- Placement reads -64.7 ps at SS on `rst_n` into `egress_hold_reg` and
+  `port_rst_n_reg`: the reset port has half a period of input budget and
+  enters at x = 232 um on the south edge, about 370 um (Manhattan) from
+  both registers at (450, 151) and (433, 166) um. The later
+  repairs meet it (+93.9 ps at TT in sign-off), but it sets the placement
+  figure past the -44 ps target.
+- The start bound of the parser's `push_safe` (its `Start` case) is false
+  for every legal input, as a mutant survivor showed (tb/README.rst,
+  section 7), so that logic serves no function. The RTL is unchanged.
+- The hand-off's timing models now carry AXI4-Lite arcs on `clk`
+  (doc/integration.rst, section 9), tried on run 12's layout at SS only;
+  `make handoff` and `make handoff-compare` have not run on run 13.
 - The flow's two-corner sessions mix the control clock's latencies up to its
   divider (runs/2026-12-26-top-run9.rst, section 3), so the flow's own
-  figures on `ctl_clk` paths are off by up to about 100 ps; the ECO's hold
-  judge and sign-off read them one corner a session.
+  figures on `ctl_clk` paths are off by up to about 100 ps (run 13: -40.7 ps
+  in the flow, where sign-off passes); the ECO's hold judge and sign-off read
+  them one corner a session.
 - A mutant of the dispatch's `last_lane` (its third candidate only)
   survives the top bench, which checks the lane order at the ports; the
   candidate is reached only when every lane is full.
