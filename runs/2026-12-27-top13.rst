@@ -361,6 +361,10 @@ been deleted from the build folder and was run again
 (``build/signoff/lane5b``, SIGNOFF PASS, 30 checks). ``make handoff`` and
 ``make handoff-compare`` did not run on runs 13 and 14, so the timing
 models' AXI4-Lite arcs were tried only on run 12 at SS. On run 14 the scan
-shift simulation passed (8 chains of 2,954 to 2,961 flops, 128 bits each);
-flat timing and idle power did not run on it.
+shift simulation passed (8 chains of 2,954 to 2,961 flops, 128 bits each)
+and idle power passed at 4.99% (estimate). Flat timing of run 14 with the
+fifth lane fails: setup -4.2 ps at SS in func inside lane 2
+(``u_lane2/u_ctl.enc_j0[1][87]_reg/D``) and hold -5.0 ps at FF in shift at
+the ingress register ``u_parse.buf_data[0][33]_reg/D``. The four-state
+check did not run on it.
 

@@ -125,6 +125,7 @@ parasitics with its clock tree built.
 | shorter revision static IR drop | 1% (top share), 2% combined | 0.71% VDD / 0.76% VSS; combined with the lane 0.85% / 0.92% | sign-off run of run 14; `scripts/ir_combined.py` |
 | shorter revision die area | at most 99,656 um2 | 99,655.7 um2 (463.968 x 214.790 um) | sign-off run of run 14 |
 | shorter revision scan shift | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops, 128 bits each | `scripts/scan_shift_sim` on run 14 and build/lane5 |
+| shorter revision idle power / flat timing | 15% / 0 | 4.99% (estimate) / **-4.2 ps** setup at SS inside lane 2, **-5.0 ps** hold at FF in shift at an ingress register | `scripts/idle_power`, `scripts/flat_timing` on run 14 and build/lane5 |
 
 ## Layout of the repository
 
@@ -207,7 +208,9 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   and pads early port registers only from that target.
 - Flat timing fails on run 13 by 8.3 ps of setup at `scan_out[3]` and 3.2 ps
   of hold at FF in shift from `scan_en`; both are port paths that the block
-  alone meets, and the flat clock mean counts the lanes' registers.
+  alone meets, and the flat clock mean counts the lanes' registers. On run
+  14 it fails by 4.2 ps of setup inside lane 2 and 5.0 ps of hold at an
+  ingress register.
 - Run 13 is not a build of one commit: its stages up to the detailed route
   are of e8f2a2d and the ECO passes and final stage of 47f3920 (the first
   ECO pass of e8f2a2d stopped, runs/2026-12-27-top13.rst, section 4). No
