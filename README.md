@@ -161,8 +161,8 @@ levels in the background while it synthesizes both levels, takes the lane
 through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
 A run from a fresh clone with an empty HOME passed its 8 steps in 16
-minutes on this machine (commits 99524d2 and 0782671), and in 15 minutes on
-commit 90a0ade.
+minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
+commit 90a0ade and in 13 minutes on commit 13b9f19.
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `LANE_OUT=build/lane5`, the lane's fifth run, the top of
 `build/top13` (run 13) and the shorter revision of `build/short14` (run 14),
