@@ -1271,7 +1271,10 @@ proc settle_port_registers {} {
 
   # Early port registers behind a chain of their own. Run 12's egress
   # registers stood 35 ps before the mean on placement parasitics and 60 ps
-  # on the routed clock, where sign-off allows 44.4 ps.
+  # on the routed clock, where sign-off allows 44.4 ps. Run 14's ingress
+  # registers stood 39 ps before the mean, inside 20 ps of their own
+  # target, and 50 ps on the routed clock, so a register more than 30 ps
+  # before the mean gets at least one pad whatever its target.
   estimate_parasitics -placement
   lassign [register_arrivals clk] arrivals mean
   set early [dict create]
@@ -1283,7 +1286,8 @@ proc settle_port_registers {} {
       set target [expr {$mean - $ingress_early}]
     }
     set off [expr {[dict get $arrivals $name] - $target}]
-    if {$off >= -20.0} continue
+    set from_mean [expr {[dict get $arrivals $name] - $mean}]
+    if {$off >= -20.0 && $from_mean >= -30.0} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -1296,8 +1300,7 @@ proc settle_port_registers {} {
   set early_pads 0
   dict for {net_name items} $early {
     set lack [mean_of $items]
-    set buffers [expr {int(round($lack / $per_buffer))}]
-    if {$buffers <= 0} continue
+    set buffers [expr {max(1, int(round($lack / $per_buffer)))}]
     pad_leaf $net_name [lmap item $items { lindex $item 0 }] $buffers _early
     incr early_pads $buffers
   }
@@ -1387,6 +1390,60 @@ for {set round 0} {$round < $rounds} {incr round} {
 
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20
+
+# -----------------------------------------------------------------------------
+# Tree buffers off the rows' macro ends
+# -----------------------------------------------------------------------------
+
+# Where a macro cuts a row, the nearest M5 strap can fall in the halo, and
+# the rails then have no via at that end: the first cells draw their
+# current along the thin rails from the next strap, up to 5.4 um away. Run
+# 13's worst static drop (1.30%) sat on a BUFx16f of the tree on the first
+# site of such a row. Tree buffers switch every cycle at the largest loads,
+# so those within one strap pitch of a row end beside a macro move inward
+# by that pitch before the last legalisation.
+proc keep_tree_off_row_ends {pitch} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($pitch * $dbu)}]
+  set core [$block getCoreArea]
+  set rows_at [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set width [expr {[$box xMax] - $x}]
+    if {![dict exists $rows_at [$box yMin]]} continue
+    foreach span [dict get $rows_at [$box yMin]] {
+      lassign $span low high
+      if {$x < $low || $x >= $high} continue
+      if {$high - $low < 2 * $reach + $width} break
+      set new_x $x
+      if {$low > [$core xMin] && $x - $low < $reach} {
+        set new_x [expr {$low + $reach}]
+      } elseif {$high < [$core xMax] && $high - ($x + $width) < $reach} {
+        set new_x [expr {$high - $reach - $width}]
+      }
+      if {$new_x != $x} {
+        $inst setLocation $new_x [$box yMin]
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+      break
+    }
+  }
+  puts "tree buffers moved off row ends beside macros: $moved"
+}
+
+keep_tree_off_row_ends 5.4
 
 detailed_placement
 optimize_mirroring
