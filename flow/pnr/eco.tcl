@@ -208,6 +208,50 @@ for {set round 0} {$round < 4} {incr round} {
 puts $summary "clock gates advanced: $advanced"
 
 # -----------------------------------------------------------------------------
+# Clock gates on late enables
+# -----------------------------------------------------------------------------
+
+# The gates are RVT, whose enable needs about 57 ps of setup at SS, against
+# about 36 ps in SLVT. Run 14's one setup miss (-14.5 ps) was the enable of
+# a parser gate fed from in_tvalid, which arrives 360 ps after the mean
+# while the gate's clock comes 259 ps before it. A gate whose enable misses
+# setup takes its SLVT twin, which needs no new routing, and keeps it only
+# if worst setup slack gains and worst hold at both corners holds.
+# The paths are read before the first swap, since a swap frees them.
+set late_enables {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_property $path endpoint]
+  if {[string match */ENA [get_full_name $endpoint]]} {
+    lappend late_enables $endpoint
+  }
+}
+set gate_swaps 0
+foreach endpoint $late_enables {
+  set cell [get_cells -of_objects $endpoint]
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  if {![regexp {^(ICG[A-Za-z0-9]+)_ASAP7_75t_(R|L)$} $master -> footprint]} continue
+  set worst_before [worst_slack -corner slow -max]
+  set before [get_property $endpoint slack_max]
+  set hold_before [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+  replace_cell $cell ${footprint}_ASAP7_75t_SL
+  read_parasitics
+  set after [get_property $endpoint slack_max]
+  set worst_after [worst_slack -corner slow -max]
+  set hold_after [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+  set kept [expr {$after > $before && $worst_after >= $worst_before
+                  && $hold_after >= min($hold_before, $::env(PNR_ECO_HOLD_MARGIN))}]
+  puts $summary [format "gate %s to SLVT: enable slack %.1f to %.1f ps, worst hold %.1f to %.1f ps, %s" \
+    [get_full_name $cell] $before $after $hold_before $hold_after [expr {$kept ? "kept" : "undone"}]]
+  if {!$kept} {
+    replace_cell $cell $master
+    read_parasitics
+    continue
+  }
+  incr gate_swaps
+}
+puts $summary "clock gates in SLVT: $gate_swaps"
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
