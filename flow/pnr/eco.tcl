@@ -69,7 +69,9 @@ proc slack_summary {label} {
   return $line
 }
 
-set summary [open $reports/eco.rpt w]
+# Each pass keeps a report of its own.
+set summary_file $reports/eco_$::env(PNR_ECO_EDITED).rpt
+set summary [open $summary_file w]
 fconfigure $summary -buffering line
 puts $summary [slack_summary before]
 
@@ -305,7 +307,11 @@ proc repair_setup_rounds {label resize_only args} {
         $label $round $restored [worst_slack -corner slow -max] $total_before [total_negative_slack -corner slow -max]]
       break
     }
-    if {$after - $before < 1.0} break
+    # The worst path can be a control clock path that two corners in one
+    # session misjudge, and that no round moves, so a round that still
+    # gains total slack goes on.
+    set total_after [total_negative_slack -corner slow -max]
+    if {$after - $before < 1.0 && $total_after - $total_before < 5.0} break
   }
 }
 
@@ -551,10 +557,29 @@ set slvt_margin 25.0
 set batch_size  500
 set db [ord::get_db]
 
+# Cells of the clock tree and the clock gates stay as they are. A gate's
+# output is a clock, whose slack says nothing of its enable, and run 15's
+# first pass took the gates that the step above had put in SLVT back to
+# LVT, which left an enable 4 ps short at the final stage.
+proc drives_clock {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_SL $master]} continue
+  if {[drives_clock $inst]} continue
   set twin [string range $master 0 end-2]L
   if {[$db findMaster $twin] eq "NULL"} continue
   set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
@@ -837,7 +862,7 @@ if {[dict size $touched] > 0} {
 puts $summary "detailed route: $violations violations left"
 close $summary
 
-set summary [open $reports/eco.rpt]
+set summary [open $summary_file]
 puts [read $summary]
 close $summary
 
