@@ -177,8 +177,14 @@ $(TOP_OUT)/5_3_route.odb: $(TOP_OUT)/5_3_1_eco.odb pnr-force
 	$(call backend_stage,eco_route.tcl,'PNR_ECO_EDITED=5_3_1_eco' 'PNR_ECO_ROUTED=5_3_route' \
 	  'PNR_ROUTE_KEEP_MARKERS=1' 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
 
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_3_route.odb pnr-force
-	$(call backend_stage,finish.tcl,'PNR_FINAL_INPUT=5_3_route' 'PNR_ROUTE_IMAGE=$(PNR_ROUTE_IMAGE)')
+# Registers that start the last failing paths move up their clock leaf,
+# where the port register skew allows it.
+$(TOP_OUT)/5_4_route.odb: $(TOP_OUT)/5_3_route.odb pnr-force
+	$(call backend_stage,eco_launch.tcl,'PNR_ECO_INPUT=5_3_route' 'PNR_ECO_HOLD_MARGIN=10' \
+	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_4_route.odb pnr-force
+	$(call backend_stage,finish.tcl,'PNR_FINAL_INPUT=5_4_route' 'PNR_ROUTE_IMAGE=$(PNR_ROUTE_IMAGE)')
 
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_LANE_GDS) pnr-force
 	$(call gds_stage,$(TOP_OUT)/6_final.def,fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeram_256x128 rxdec_lane=$(TOP_LANE_GDS))
