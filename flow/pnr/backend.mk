@@ -179,7 +179,7 @@ $(TOP_OUT)/5_3_route.odb: $(TOP_OUT)/5_3_1_eco.odb pnr-force
 
 # Registers that start the last failing paths move up their clock leaf,
 # where the port register skew allows it.
-$(TOP_OUT)/5_4_route.odb: $(TOP_OUT)/5_3_route.odb pnr-force
+$(TOP_OUT)/5_4_route.odb: $(TOP_OUT)/5_3_route.odb $(PNR_DIR)/eco_route.tcl pnr-force
 	$(call backend_stage,eco_launch.tcl,'PNR_ECO_INPUT=5_3_route' 'PNR_ECO_HOLD_MARGIN=10' \
 	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
 

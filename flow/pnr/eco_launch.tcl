@@ -66,9 +66,9 @@ fconfigure $summary -buffering line
 # its clock pin from its leaf buffer's output to that buffer's input, which
 # takes the buffer's delay off its launch. The move is kept only where the
 # worst slack of the failing endpoints gains, total slack does not fall,
-# worst hold at both corners holds, and the register stays within 40 ps of
-# the mean arrival at both corners, inside the 44.4 ps that sign-off allows
-# a port register.
+# and the register stays within 40 ps of the mean arrival at both corners,
+# inside the 44.4 ps that sign-off allows a port register. Its loads then
+# see it about 30 ps earlier, so hold is repaired after the moves.
 proc failing_paths {} {
   set found {}
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
@@ -162,8 +162,7 @@ dict for {name endpoints} $starts {
   set total_after [total_negative_slack -corner slow -max]
   set hold_after  [worst_hold]
   set off [off_mean $name/CLK]
-  set kept [expr {$worst_after > $worst_before && $total_after >= $total_before
-                  && $hold_after >= min($hold_before, $margin) && $off <= 40.0}]
+  set kept [expr {$worst_after > $worst_before && $total_after >= $total_before && $off <= 40.0}]
   puts $summary [format "%s from %s to %s: failing endpoints %.1f to %.1f ps, total %.1f to %.1f ps, hold %.1f to %.1f ps, %.1f ps off the mean, %s" \
     $name [$leaf_net getName] [$upper_net getName] $worst_before $worst_after $total_before $total_after \
     $hold_before $hold_after $off [expr {$kept ? "kept" : "undone"}]]
@@ -178,44 +177,67 @@ dict for {name endpoints} $starts {
 puts $summary "registers moved: $moved"
 
 # -----------------------------------------------------------------------------
+# Hold
+# -----------------------------------------------------------------------------
+
+# Pins of every net before the repair, so that the nets it splits are found
+proc net_pins {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+if {!$moved} {
+  close $summary
+  save_stage 5_4_route
+  exit
+}
+
+set pins_before [net_pins]
+set hold_before [worst_hold]
+if {$hold_before < $margin} {
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 1
+  read_parasitics
+}
+puts $summary [format "hold repair: worst hold %.1f to %.1f ps, setup of the failing endpoints %.1f ps" \
+  $hold_before [worst_hold] [worst_of [concat {*}[dict values $starts]]]]
+
+set pins_after [net_pins]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend touched [$block findNet $name]
+  }
+}
+set destroyed 0
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts $summary "nets touched [llength [lsort -unique $touched]], wires destroyed $destroyed"
+close $summary
+
+# -----------------------------------------------------------------------------
 # Route
 # -----------------------------------------------------------------------------
 
-# No cell is added, so the router's guides cover every net and the touched
-# nets are routed in this session, as in the ECO passes.
-if {$moved} {
-  foreach net [lsort -unique $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  foreach item $::env(PNR_ROUTE_ADJUST) {
-    lassign [split $item :] layer fraction
-    set_global_routing_layer_adjustment $layer $fraction
-  }
-  global_route -start_incremental
-  foreach net [lsort -unique $touched] {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco_launch.rpt
-
-  detailed_route \
-    -output_drc $reports/eco_launch_drc.rpt \
-    -output_maze $out/logs/eco_launch_maze.log \
-    -drc_report_iter_step 5 \
-    -verbose 1
-  set violations [detailed_route_num_drvs]
-  puts $summary "detailed route: $violations violations left"
-  if {![design_is_routed -verbose]} {
-    error "eco_launch.tcl: nets are left unrouted"
-  }
-  if {$violations > 0} {
-    error "eco_launch.tcl: $violations violations left, see $reports/eco_launch_drc.rpt"
-  }
+# The nets that the hold repair creates get no guides from this session's
+# router (ODB-0232 at the top), so the edited block is routed in a session
+# of its own, as in the ECO passes.
+save_stage 5_4_1_eco
+exec env PNR_ECO_EDITED=5_4_1_eco PNR_ECO_ROUTED=5_4_route \
+  $::env(OPENROAD) -no_init -no_splash -threads $::env(PNR_THREADS) -exit $::env(PNR_DIR)/eco_route.tcl \
+  > $out/logs/5_4_route_session.log 2>@1
+if {![file exists $out/5_4_route.odb]} {
+  error "eco_launch.tcl: the route of the edits saved no block, see $out/logs/5_4_route_session.log"
 }
-close $summary
-
-save_stage 5_4_route
