@@ -202,10 +202,30 @@ if {!$moved} {
 }
 
 set pins_before [net_pins]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 set hold_before [worst_hold]
 if {$hold_before < $margin} {
   repair_timing -hold -hold_margin $margin -max_buffer_percent 1
   read_parasitics
+}
+
+# The repair's buffers are legalized with every other cell locked, so that
+# the routing of the rest stays valid. Run 15's first try left three of
+# them off the rows, and the fill stopped on them (DPL-0033).
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 puts $summary [format "hold repair: worst hold %.1f to %.1f ps, setup of the failing endpoints %.1f ps" \
   $hold_before [worst_hold] [worst_of [concat {*}[dict values $starts]]]]
