@@ -91,6 +91,12 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-27 top short   clock     67,663     -138.2  -1.0    -6.7   n/a      n/a   n/a          2026-12-27-top13.rst
 2026-12-27 top short   glb route n/a        -122.0  -2.4    -21.1  0        n/a   n/a          2026-12-27-top13.rst
 2026-12-27 top short   final     69,613     -14.5   -0.01   10.0   0        0     9,394        2026-12-27-top13.rst
+2026-12-28 rxdec_top   placement 58,388     -64.7   -0.12   n/a    n/a      n/a   n/a          2026-12-27-top15.rst
+2026-12-28 rxdec_top   clock     69,264     -162.3  -1.2    -20.6  n/a      n/a   n/a          2026-12-27-top15.rst
+2026-12-28 rxdec_top   glb route 70,319     -94.9   -1.2    -6.7   0        n/a   n/a          2026-12-27-top15.rst
+2026-12-28 top short   placement 56,850     -11.8   -0.02   n/a    n/a      n/a   n/a          2026-12-27-top15.rst
+2026-12-28 top short   clock     67,652     -138.2  -1.0    -26.1  n/a      n/a   n/a          2026-12-27-top15.rst
+2026-12-28 top short   glb route 68,977     -113.6  -2.2    -17.6  0        n/a   n/a          2026-12-27-top15.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:

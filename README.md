@@ -31,46 +31,41 @@ setup +5.7 ps at SS, hold +8.2 ps at FF and clock pin slew 44.1 ps at TT
 (runs/2026-12-27-lane5-top11.rst, section 3). The same GDS was signed again
 on commit 47f3920 (`build/signoff/lane5b`): SIGNOFF PASS, 30 checks.
 
-The top is not signed off. Its run 13 (`build/top13`) was made by make from
-an empty folder with the fifth lane's views: the netlist of 78ebe37, the
-stages up to the detailed route of e8f2a2d and the ECO passes and final
-stage of 47f3920 (runs/2026-12-27-top13.rst, section 1). Its sign-off
-(`signoff run signoff/rxdec_top.toml -D top=build/top13 -D lane=build/lane5
---record`) reads setup +5.6 ps at SS and hold +8.2 ps at FF in both modes,
-slew 0.319 ns and port register skew 40.0 ps, all passing (run 12: -146.1 ps,
-0.416 ns, 59.8 ps), with DRC, LVS, routing, the grid, equivalence and
-gate-level simulation. Two items stay open. The clock pin slew is 76.1 ps at
-TT on 9 of 10,002 pins (limit 60 ps), the `commit_pn` registers behind part
-buffers that the tree of e8f2a2d set halfway to their driver; the tree of
-commit 90a0ade feeds such parts through buffers every 100 um and is not yet
-in a base run. The static drop is 1.30% on VDD and 1.25% on VSS against the
-top's 1% share, at one clock tree buffer on the first site of a row beside
-the third flow memory (runs/2026-12-27-top13.rst, section 6).
-The same layout was signed again with the pending list brought up to date
-(`build/signoff/top13b`): 28 checks pass, clocks and ir stay open, and the
-record check failed on one figure, the workload power, which the first run
-read as 53.97 mW and the second as 141.85 mW on the same layout (run 12:
-141.98 mW, run 14: 141.56 mW). In the first run the lane's own passing run was missing from the build
-folder (the same cause failed its levels check), so the four lanes counted
-with no power; in the second each counts with the 21.97 mW of its own run,
-and 4 x 21.97 mW is the 87.9 mW between the figures. The power figure was
-recorded again from a run of that check alone (`--only power --record`,
-`build/signoff/top13p`: PASS, 141.85 mW).
+The top's run 15 (`build/top15`) was made by make from an empty folder
+with the fifth lane's views: synthesis to the detailed route with the
+scripts of commit bb46261 (6e9a52e, made while they ran, changed only the
+ECO script), the two ECO passes of c231fcb, and the late launch stage and
+the final stage of c68126a (runs/2026-12-27-top15.rst, sections 1 to 6). Its sign-off
+(`signoff run signoff/rxdec_top.toml -D top=build/top15 -D lane=build/lane5
+--record`, `build/signoff/top15`) passed 28 checks, among them setup and
+hold at every corner in both modes, slew, capacitance, the clock pin slew
+(46.2 ps at TT), the port register skew, DRC, LVS, routing, the grid,
+equivalence, gate-level simulation and the levels check, and reads SIGNOFF
+FAIL: the static drop is 1.29% on VDD and 1.24% on VSS against the top's
+1% share, again at the clock tree buffer `wire19305` on the first site of a
+row beside the third flow memory (open, listed), and the clocks check
+failed only on its pending row, which the run found with nothing left to
+fail under it; the row was then removed. The step that should have moved
+that buffer off the row end did not move it in the stage, though it does
+on the saved checkpoint (runs/2026-12-27-top15.rst, section 7).
 
-The shorter revision's run 14 (`build/short14`) is the first made wholly
-by make: run 13's base floorplan and netlist, the tree of 90a0ade and the
-ECO of 47f3920. Its sign-off (`signoff run signoff/rxdec_top_short.toml
--D top=build/short14 -D base=build/top13 -D lane=build/lane5 --record`)
-passed 28 checks, among them frozen (ports and pin order unchanged against
-run 13), the die goal (99,655.7 um2), DRC, LVS, routing, equivalence, hold
-(+10.0 ps at FF), clock pin slew (48.9 ps at TT) and the static drop
-(0.71% / 0.76%). It misses setup by 14.5 ps at SS on one clock gate's
-enable from `in_tvalid`, and the port register skew by 50.2 ps at SS
-against 44.4 ps (63 port registers over, the worst an ingress register
-50 ps before the mean); the second was not yet in
-the pending list when the run checked it, so the verdict reads SIGNOFF
-FAIL (runs/2026-12-27-top13.rst, section 8). `make check-pins` passes on
-runs 13 and 14.
+The shorter revision's run 16 (`build/short15`) was made by make from run
+15's base floorplan and netlist with the same commits up to its ECO
+passes, and its late launch and final stages of d33dc4d; the stage moved
+nothing there, and c68126a changed only the part that follows a move. Its sign-off
+(`signoff run signoff/rxdec_top_short.toml -D top=build/short15
+-D base=build/top15 -D lane=build/lane5 --record`, `build/signoff/short15`)
+reads SIGNOFF OPEN: 28 checks pass, among them frozen, the die goal, DRC,
+LVS, hold, the clock pin slew and the static drop (0.71% / 0.68%), and
+two listed items stay open. Setup misses by 16.7 ps at SS on three clock
+gate enables fed from `in_tvalid`, and the port register skew is 96.6 ps
+at SS against 44.4 ps, at the ingress registers below the parser's gate
+`_94099_` (runs/2026-12-27-top15.rst, section 8).
+
+Runs 13 and 14, the previous base and shorter revision, are described in
+runs/2026-12-27-top13.rst. Run 13 met setup (+5.6 ps) and hold and missed
+the clock pin slew (76.1 ps at TT) and the static drop (1.30%); run 14
+missed setup by 14.5 ps and the port register skew (50.2 ps).
 
 ## Targets and results
 
@@ -175,7 +170,7 @@ with run 12 (`build/top12`) where named. Other targets:
 | `make model` | run the Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis |
 | `make lane-route`, `make lane-final`, `make lane-views` | lane clock tree, routing, ECO stage, fill, GDS and its LEF and Liberty views |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top's stages, with the lane's views; `top-route` routes into `route/`, then runs the ECO on its extracted wires and routes the changed nets in a session of their own |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top's stages, with the lane's views; `top-route` routes into `route/`, then runs the ECO on its extracted wires and routes the changed nets in a session of their own; `top-final` adds a second, size-only ECO pass and the late launch stage (a register that starts the last failing paths moves up its clock leaf where the port register skew allows it) before fill and GDS |
 | `make top-views` | the top's Liberty views at SS, TT and FF, each in a session of its own, and its LEF abstract |
 | `make top-short-place`, `make top-short-cts`, `make top-short-route`, `make top-short` | the shorter revision's stages, from the base floorplan, in `build/rxdec_top_short`, on 6 threads and with M6 and M7 unadjusted in the global route |
 | `make signoff-top-short`, `make check-pins` | `signoff run signoff/rxdec_top_short.toml` on the shorter revision, and the comparison of both revisions' pins on their final layouts |
