@@ -143,6 +143,61 @@ shorter revision the three failing endpoints start at ``in_tvalid``, an
 input port, so the stage moved nothing there (its report counts the port
 as one start, though it is not a register).
 
+7. Sign-off of run 15 (base)
+============================
+
+::
+
+    signoff run signoff/rxdec_top.toml -D top=build/top15 -D lane=build/lane5 -j 8 --record --out build/signoff/top15
+
+    PASS  slack        36 of 36 items passed
+    FAIL  clocks       13 of 14 items passed
+            fail pending/*: nothing fails under the pending row rxdec_top:clocks: remove the row
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 1.2879 % (at most 1), 9.01 mV at wire19305 (127.548, 159.03)
+            fail drop/VSS: 1.2444 % (at most 1), 8.71 mV at wire19305 (127.548, 158.76)
+    PASS  levels       1 of 1 items passed
+    SIGNOFF FAIL rxdec_top (not signed off): 28 passed; failed: clocks; open: ir; not applicable: frozen, antenna, rebuilt, record
+
+Setup, hold, slew, the clock pin slew and the port register skew all pass,
+and so do DRC, LVS, routing, the grid, equivalence and gate-level
+simulation. The clocks check failed only on its pending row, which was
+removed after the run. The next table compares the sign-off runs of runs
+13 and 15.
+
+=============================== =============================== ===============================
+Item                            run 13                          run 15
+=============================== =============================== ===============================
+setup, SS func                  +5.6 ps                         +4.9 ps (``rst_n`` into
+                                                                ``egress_hold_reg``)
+hold, FF                        +8.2 ps                         +10.0 ps
+slew, SS                        0.319 ns                        0.316 ns
+clock pin slew, TT              76.1 ps on 9 pins               46.1 ps
+port register skew, SS / TT /   40.0 / 35.4 / 32.4 ps           42.4 / 37.7 / 34.4 ps
+FF
+static drop VDD / VSS           1.30% / 1.25%                   1.29% / 1.24%
+workload power, TT              141.85 mW                       142 mW
+=============================== =============================== ===============================
+
+The static drop did not move: ``wire19305`` still stands on the first site
+of its row at (126.954, 158.76) um in the tree's checkpoint, in the final
+layout and in the drop map. The tree stage's new step reported 16 moves
+in the stage. Run on the saved tree checkpoint in a session of its own,
+the same procedure moves 183 buffers, this one among them, and the
+legalization that follows keeps it at (132.246, 158.76) um::
+
+    tree buffers moved off row ends beside macros: 183
+    after move 132246 158760
+    after dpl 132246 158760
+
+The tree's own checkpoint before its repairs (``4_1_tree.odb``) shows
+why: there ``wire19305`` stands at (112.541, 158.627) um, unlegalized and
+over the third flow memory, where no row holds it. The step found no row
+for it and left it, and the stage's last legalization then put it on the
+first free site beside the memory, the row end. The tree script now
+legalizes before the step and again after it (commit after this run); no
+run has that yet.
+
 8. Sign-off of run 16 (shorter revision)
 ========================================
 

@@ -1443,6 +1443,12 @@ proc keep_tree_off_row_ends {pitch} {
   puts "tree buffers moved off row ends beside macros: $moved"
 }
 
+# The long-wire repair leaves some of its buffers unlegalized over a
+# macro, where no row holds them, and legalization then puts them on the
+# first free site beside it: run 15's wire19305 stood over the third flow
+# memory at the step and on a row end after it. So the cells are legalized
+# first, the step moves the tree's buffers, and they are legalized again.
+detailed_placement
 keep_tree_off_row_ends 5.4
 
 detailed_placement
