@@ -234,3 +234,31 @@ registers on placement parasitics that misjudge these branches by more
 than the budget, so the next step is to pad the early port registers'
 leaves again on the routed clock, in the late launch stage, and to move
 the enable logic of the parser's gates next to the gates.
+
+9. Own checks
+=============
+
+The project's own scripts were run on the final layouts of runs 15 and 16
+with the fifth lane (``build/checks15``, ``build/checks16``,
+``build/scripts15``, ``build/scripts16``).
+
+=========================== ==================================== ====================================
+Check                       run 15 (base)                        run 16 (shorter revision)
+=========================== ==================================== ====================================
+floorplan and scan targets  PASS (placed database)               not run
+SLVT share                  PASS, 2.9% of cells                  PASS, 2.3% of cells
+four-state reset, netlists  PASS (synthesized netlists)          same netlist as the base
+scan shift, 8 chains        PASS, 2,954 to 2,961 flops a chain   PASS, 2,954 to 2,961 flops a chain
+idle power                  PASS, 4.92% (estimate)               PASS, 4.99% (estimate)
+combined static drop        PASS, 1.43% / 1.41%                  PASS, 0.85% / 0.84%
+flat timing                 FAIL, setup -3.7 ps at SS in lane 0  FAIL, setup -4.1 ps at SS in lane 2
+pin comparison              PASS, 442 pin boxes on both final layouts
+=========================== ==================================== ====================================
+
+Flat timing on run 15 fails only inside lane 0, on the ``enc_j0`` path
+that the lane's own sign-off meets: in the flat session it is launched
+529.4 ps and captured 456.0 ps after the clock edge, and the lane's own
+run sees the same tree behind a model of its clock pin. Every other
+corner and mode passes, the port paths included, which failed on run 13.
+On run 16 it fails on the same path in lane 2 by 4.1 ps, and every other
+corner and mode passes there too (hold +1.8 ps at FF).

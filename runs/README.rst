@@ -97,12 +97,16 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-28 top short   placement 56,850     -11.8   -0.02   n/a    n/a      n/a   n/a          2026-12-27-top15.rst
 2026-12-28 top short   clock     67,652     -138.2  -1.0    -26.1  n/a      n/a   n/a          2026-12-27-top15.rst
 2026-12-28 top short   glb route 68,977     -113.6  -2.2    -17.6  0        n/a   n/a          2026-12-27-top15.rst
+2026-12-28 rxdec_top   final     71,318     +4.9    0.0     10.0   0        0     n/a          2026-12-27-top15.rst
+2026-12-28 top short   final     69,667     -16.7   -0.03   10.0   0        0     n/a          2026-12-27-top15.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
 the lane's fifth run after its first ECO pass and after its second,
 size-only pass (SIGNOFF PASS), and the top's run 11 with that lane. Their
 hold figure is the worst at FF.
+The final rows of runs 13 to 16 also give their sign-off runs' setup at SS
+and hold at FF.
 
 The rows of 2026-12-27 marked 2026-12-27-top13.rst are run 13 of the top and
 run 14 of the shorter revision (placement, clock and global route after the

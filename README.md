@@ -9,9 +9,9 @@ arrival order on a 128-bit AXI4-Stream, and flows are installed over
 AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Top of run 13 after placement: flow memories under the north strip, number and window memories in the west third, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
+![Top of runs 13 and 15 after placement (the same placement): flow memories under the north strip, number and window memories in the west third, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
 
-![Top of run 13 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
+![Top of run 15 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
 
 ## Status
 
@@ -45,9 +45,11 @@ FAIL: the static drop is 1.29% on VDD and 1.24% on VSS against the top's
 1% share, again at the clock tree buffer `wire19305` on the first site of a
 row beside the third flow memory (open, listed), and the clocks check
 failed only on its pending row, which the run found with nothing left to
-fail under it; the row was then removed. The step that should have moved
-that buffer off the row end did not move it in the stage, though it does
-on the saved checkpoint (runs/2026-12-27-top15.rst, section 7).
+fail under it; the row was then removed. The tree's step that moves its
+buffers off such row ends found that buffer unlegalized over the memory,
+in no row, and the stage's last legalization then put it on the row end;
+the tree script now legalizes before the step (commit 23254eb), which no
+run has yet (runs/2026-12-27-top15.rst, section 7).
 
 The shorter revision's run 16 (`build/short15`) was made by make from run
 15's base floorplan and netlist with the same commits up to its ECO
@@ -89,38 +91,38 @@ parasitics with its clock tree built.
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
 | top cells (synthesis) | 36,000 planned, 54,000 size check | 53,560 (53,548 in sign-off's count) | synthesis of 78ebe37 (run 13) |
 | lane placed WNS at SS | at least -44 ps | -2.5 ps | lane run 4, runs/2026-12-27-closure.rst |
-| top placed WNS at SS, func | at least -44 ps | **-64.7 ps** (TNS -0.12 ns; `rst_n` into `egress_hold_reg`, half a period of input budget); run 12: -5.3 ps | placement of run 13, runs/2026-12-27-top13.rst, section 5 |
+| top placed WNS at SS, func | at least -44 ps | **-64.7 ps** (TNS -0.12 ns; `rst_n` into `egress_hold_reg`, half a period of input budget; met after the later repairs); run 12: -5.3 ps | placement of runs 13 and 15 (the same), runs/2026-12-27-top13.rst, section 5 |
 | lane routed setup / hold | 0 / 0 | +5.7 ps at SS / +8.2 ps at FF, in func and shift | sign-off run of lane run 5 (build/lane5, SIGNOFF PASS), runs/2026-12-27-lane5-top11.rst |
 | lane utilization, final | 53% within 2 points | 53.88% | `scripts/utilization.tcl` on build/lane5 |
 | lane clock pin slew at TT | at most 60 ps | 44.1 ps | sign-off run of lane run 5 |
-| SLVT share | at most 25% | lane 17.4%, top 3.3% | `scripts/slvt_share.tcl` on build/lane5 and build/top13 |
-| top clock tree, setup at SS / hold at FF | 0 / 0 | -134.2 ps on `clk` paths (`rst_n` into `egress_hold_reg`) / -8.9 ps, on placement parasitics after the stage's repairs | run 13, runs/2026-12-27-top13.rst, section 5 |
-| top port registers after the tree | within 44.4 ps | 0 of 772 over, 27.9 ps worst (placement parasitics); shorter revision: 0 of 771 over, 39.4 ps worst | trees of runs 13 and 14, runs/2026-12-27-top13.rst, sections 3 and 8 |
-| top global route | no overflow | 0 gcells; guides before repair -143.8 ps setup at SS, -13.6 ps hold at FF; after repair -38.7 ps on `clk` paths, -2.4 ps hold at FF; run 12: -267.9 ps after repair | run 13, runs/2026-12-27-top13.rst, section 5 |
+| SLVT share | at most 25% | lane 17.4%, top 2.9%, shorter revision 2.3% | `scripts/slvt_share.tcl` on build/lane5, build/top15 and build/short15 |
+| top clock tree, setup at SS / hold at FF | 0 / 0 | -162.3 ps / -20.6 ps, on placement parasitics after the stage's repairs (run 13: -191.4 / -8.9 ps) | run 15, runs/2026-12-27-top15.rst, section 5 |
+| top port registers after the tree | within 44.4 ps | 0 of 772 over, 27.5 ps worst (placement parasitics); shorter revision: 0 of 771 over, 40.5 ps worst | trees of runs 15 and 16, runs/2026-12-27-top15.rst, sections 3 and 5 |
+| top global route | no overflow | 0 gcells; -94.9 ps setup at SS and -6.7 ps hold at FF after repair (run 13: -129.4 / -2.4 ps); shorter revision 0 gcells, -113.6 / -17.6 ps | runs 15 and 16, runs/2026-12-27-top15.rst, section 5 |
 | top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-26-outline.rst |
 | lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off run of lane run 5 |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
 | lane static IR drop | 1% (lane share) | 0.14% VDD / 0.16% VSS | sign-off run of lane run 5 |
-| top routed setup at SS / hold | 0 / 0 | +5.6 ps in func / passes at every corner in both modes (+8.2 ps at FF); run 12: -146.1 ps | sign-off run of run 13 with lane run 5 (build/signoff/top13) |
-| top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 12 and 13 |
-| top static IR drop | 1% (top share) | **1.30% VDD / 1.25% VSS** (miss; at clock buffer `wire19305` beside the third flow memory); run 12: 0.76% / 0.73% | sign-off run of run 13 |
-| combined static IR drop | 2% | 1.44% VDD / 1.42% VSS (lane 0.14% / 0.16%, top 1.30% / 1.25%) | `scripts/ir_combined.py` on build/signoff/lane5b and build/signoff/top13 |
-| top clock pin slew at TT | at most 60 ps | **76.1 ps** on 9 of 10,002 pins (miss; `commit_pn` registers behind halfway part buffers); run 12: 49.1 ps | sign-off run of run 13 |
-| top slew | at most 0.32 ns | 0.319 ns at SS (`place15570/Y`); run 12: 0.416 ns | sign-off run of run 13 |
-| top port register skew | 5% of the period (44.4 ps) | 40.0 ps at SS, 35.4 ps at TT, 32.4 ps at FF, none of 772 over; run 12: 59.8 ps | sign-off run of run 13 |
-| flat timing, both levels | 0 / 0 | setup **-8.3 ps** at SS in func at `scan_out[3]` (+5.9 ps in the block's own sign-off); hold **-3.2 ps** at FF in shift at `u_merge.packet_payload_bytes[9]_reg/SE`; every net annotated | `scripts/flat_timing` on run 13 and build/lane5 |
-| idle power | at most 15% | 4.90% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on run 13 and build/lane5 |
-| scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on run 13 and build/lane5 |
-| four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c), and on run 13's top netlist (78ebe37) | `scripts/four_state_sim` |
-| top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 12 and 13 | sign-off runs of runs 12 and 13 |
-| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on build/top13 and build/short14 |
-| shorter revision setup at SS / hold | 0 / 0 | **-14.5 ps** in func (miss; 1 endpoint, `in_tvalid` into clock gate `_94099_`) / passes at every corner in both modes (+10.0 ps at FF) | sign-off run of run 14 (build/signoff/short14b) |
-| shorter revision port register skew | 44.4 ps | **50.2 ps** at SS (miss; 63 of 771, the worst an ingress register 50 ps early), 42.6 ps at TT, 40.9 ps at FF | sign-off run of run 14 |
-| shorter revision clock pin slew at TT | at most 60 ps | 48.9 ps | sign-off run of run 14 |
-| shorter revision static IR drop | 1% (top share), 2% combined | 0.71% VDD / 0.76% VSS; combined with the lane 0.85% / 0.92% | sign-off run of run 14; `scripts/ir_combined.py` |
-| shorter revision die area | at most 99,656 um2 | 99,655.7 um2 (463.968 x 214.790 um) | sign-off run of run 14 |
-| shorter revision scan shift | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops, 128 bits each | `scripts/scan_shift_sim` on run 14 and build/lane5 |
-| shorter revision idle power / flat timing | 15% / 0 | 4.99% (estimate) / **-4.2 ps** setup at SS inside lane 2, **-5.0 ps** hold at FF in shift at an ingress register | `scripts/idle_power`, `scripts/flat_timing` on run 14 and build/lane5 |
+| top routed setup at SS / hold | 0 / 0 | +4.9 ps in func (`rst_n` into `egress_hold_reg`) / passes at every corner in both modes (+10.0 ps at FF); run 13: +5.6 / +8.2 ps | sign-off run of run 15 (build/signoff/top15) |
+| top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 13 and 15 |
+| top static IR drop | 1% (top share) | **1.29% VDD / 1.24% VSS** (miss; at clock buffer `wire19305` beside the third flow memory, which the new step did not move); run 13: 1.30% / 1.25% | sign-off run of run 15 |
+| combined static IR drop | 2% | 1.43% VDD / 1.41% VSS (lane 0.14% / 0.16%, top 1.29% / 1.24%) | `scripts/ir_combined.py` on build/signoff/lane5b and build/signoff/top15 |
+| top clock pin slew at TT | at most 60 ps | 46.1 ps (run 13: 76.1 ps on 9 pins) | sign-off run of run 15 |
+| top slew | at most 0.32 ns | 0.316 ns at SS (`place15543/Y`) | sign-off run of run 15 |
+| top port register skew | 5% of the period (44.4 ps) | 42.4 ps at SS, 37.7 ps at TT, 34.4 ps at FF, none of 772 over; run 13: 40.0 ps | sign-off run of run 15 |
+| flat timing, both levels | 0 / 0 | setup **-3.7 ps** at SS in func inside lane 0 (`u_lane0/u_ctl.enc_j0[1][87]_reg/D`, met by the lane alone); every other corner and mode passes (hold +0.6 ps at FF in shift); every net annotated; run 13: -8.3 ps at `scan_out[3]` | `scripts/flat_timing` on run 15 and build/lane5 |
+| idle power | at most 15% | 4.92% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on run 15 and build/lane5 |
+| scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on runs 13 and 15 and build/lane5 |
+| four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c), and on run 15's synthesized top netlist (78ebe37) | `scripts/four_state_sim` |
+| top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 13 and 15 | sign-off runs of runs 13 and 15 |
+| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on build/top13 and build/short14, and on build/top15 and build/short15 |
+| shorter revision setup at SS / hold | 0 / 0 | **-16.7 ps** in func (miss; 3 endpoints, `in_tvalid` into the enables of gates `_94099_`, `_94098_`, `_94084_`) / passes at every corner in both modes | sign-off run of run 16 (build/signoff/short15) |
+| shorter revision port register skew | 44.4 ps | **96.6 ps** at SS, **71.9 ps** at TT, **57.0 ps** at FF (miss; 582, 194 and 169 of 771, the ingress registers below gate `_94099_`); run 14: 50.2 ps | sign-off run of run 16 |
+| shorter revision clock pin slew at TT | at most 60 ps | 46.2 ps | sign-off run of run 16 |
+| shorter revision static IR drop | 1% (top share), 2% combined | 0.71% VDD / 0.68% VSS; combined with the lane 0.85% / 0.84% | sign-off run of run 16; `scripts/ir_combined.py` |
+| shorter revision die area | at most 99,656 um2 | 99,655.7 um2 (463.968 x 214.790 um) | sign-off runs of runs 14 and 16 |
+| shorter revision scan shift | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops, 128 bits each | `scripts/scan_shift_sim` on run 16 and build/lane5 |
+| shorter revision idle power / flat timing | 15% / 0 | 4.99% (estimate) / **-4.1 ps** setup at SS inside lane 2 (`enc_j0`, met by the lane alone); every other corner and mode passes | `scripts/idle_power`, `scripts/flat_timing` on run 16 and build/lane5 |
 
 ## Layout of the repository
 
@@ -160,8 +162,8 @@ minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
 commit 90a0ade and in 13 minutes on commit 13b9f19.
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `LANE_OUT=build/lane5`, the lane's fifth run, the top of
-`build/top13` (run 13) and the shorter revision of `build/short14` (run 14),
-with run 12 (`build/top12`) where named. Other targets:
+`build/top15` (run 15) and the shorter revision of `build/short15` (run 16),
+with runs 13 and 14 (`build/top13`, `build/short14`) where named. Other targets:
 
 | Target | Action |
 |---|---|
@@ -183,50 +185,52 @@ with run 12 (`build/top12`) where named. Other targets:
 
 Each miss below is also listed, with its figure, in `tb/pending`.
 
-- The top's clock pin slew is 76.1 ps at TT on 9 of 10,002 pins in run 13
-  (limit 60 ps): the `commit_pn` registers in the south channel hang on
-  part buffers that the tree of e8f2a2d set halfway to their driver. The
-  tree of 90a0ade feeds far parts through buffers every 100 um; on the
-  shorter revision it read 49.1 ps at SS after the tree and 52.6 ps at the
-  final stage (the flow's figures). No base run has that tree yet.
-- The top's static drop is 1.30% on VDD and 1.25% on VSS in run 13, against
-  its 1% share (the combined drop, 1.44%, is inside 2%). It peaks at one
-  BUFx16f of the clock tree placed on the first site of a row against the
-  third flow memory; every node over 7 mV lies within 2 um of it. Keeping
-  the tree's buffers off the rows' ends beside the memories is not tried.
-- The shorter revision misses setup by 14.5 ps at SS on one endpoint in run
-  14, `in_tvalid` into the enable of the parser's clock gate `_94099_`,
-  whose clock arrives 259 ps before the registers' mean.
-- The shorter revision's port register skew is 50.2 ps at SS in run 14
-  (limit 44.4 ps): the worst, an ingress register, stands 50 ps before the
-  mean on the routed clock. The tree lifts the ingress leaves to 20 ps before the mean
-  and pads early port registers only from that target.
-- Flat timing fails on run 13 by 8.3 ps of setup at `scan_out[3]` and 3.2 ps
-  of hold at FF in shift from `scan_en`; both are port paths that the block
-  alone meets, and the flat clock mean counts the lanes' registers. On run
-  14 it fails by 4.2 ps of setup inside lane 2 and 5.0 ps of hold at an
-  ingress register.
-- Run 13 is not a build of one commit: its stages up to the detailed route
-  are of e8f2a2d and the ECO passes and final stage of 47f3920 (the first
-  ECO pass of e8f2a2d stopped, runs/2026-12-27-top13.rst, section 4). No
-  `make signoff` has run from a clean checkout since commit 77fd586.
+- The top's static drop is 1.29% on VDD and 1.24% on VSS in run 15, against
+  its 1% share (the combined drop, 1.43%, is inside 2%). It peaks, as in
+  run 13, at the BUFx16f `wire19305` of the clock tree on the first site
+  of a row against the third flow memory, where the nearest M5 strap
+  falls in the halo and the rails get no via at that end. The tree stage
+  now moves its buffers off such row ends, but in run 15 this buffer stood
+  unlegalized over the memory at that step, in no row, and the stage's
+  last legalization put it on the row end. The tree script now legalizes
+  before the step (commit 23254eb); on the saved checkpoint the step then
+  moves it with 182 others. No run has that yet.
+- The shorter revision misses setup by 16.7 ps at SS on three clock gate
+  enables fed from `in_tvalid` in run 16 (run 14: 14.5 ps on one). The ECO
+  puts such gates into SLVT, which gains about 17 ps each, and the input
+  still passes a hold buffer and a long enable wire to each gate.
+- The shorter revision's port register skew is 96.6 ps at SS in run 16
+  (run 14: 50.2 ps, limit 44.4 ps): the ingress registers below gate
+  `_94099_` stand 97 ps before the mean on the routed clock, where the tree
+  read every port register within 40.5 ps on placement parasitics. The
+  early leaves need padding on the routed clock, which no stage does yet.
+- Flat timing fails on run 15 by 3.7 ps of setup at SS inside lane 0
+  (`enc_j0`, launched 73 ps after its capture clock inside the lane), a
+  path that the lane alone meets; the port paths that failed on run 13 now
+  pass. On run 16 it fails on the same path in lane 2 by 4.1 ps.
+- No `make signoff` has run from a clean checkout since commit 77fd586.
+  Runs 15 and 16 were each made by make from an empty folder, with the
+  commits named in the status above.
 - Placement reads -64.7 ps at SS on `rst_n` into `egress_hold_reg` and
   `port_rst_n_reg`: the reset port has half a period of input budget and
   enters at x = 232 um on the south edge, about 370 um (Manhattan) from
-  both registers at (450, 151) and (433, 166) um. The later
-  repairs meet it (+93.9 ps at TT in sign-off), but it sets the placement
-  figure past the -44 ps target.
+  both registers at (450, 151) and (433, 166) um. The later repairs meet
+  it (+4.9 ps at SS in sign-off), but it sets the placement figure past
+  the -44 ps target.
 - The start bound of the parser's `push_safe` (its `Start` case) is false
   for every legal input, as a mutant survivor showed (tb/README.rst,
   section 7), so that logic serves no function. The RTL is unchanged.
-- The hand-off's timing models now carry AXI4-Lite arcs on `clk`
-  (doc/integration.rst, section 9), tried on run 12's layout at SS only;
-  `make handoff` and `make handoff-compare` have not run on run 13.
+- `make handoff-lane` built the lane's seven views from build/lane5 (its
+  LEF differs from the copy that the top read only in the outline boxes of
+  the device layers, which the current views script draws from x =
+  0.277 um and on the SLVT layers too). `make handoff-base`,
+  `make handoff-short` and `make handoff-compare` have not run on runs 15
+  and 16.
 - The flow's two-corner sessions mix the control clock's latencies up to its
   divider (runs/2026-12-26-top-run9.rst, section 3), so the flow's own
-  figures on `ctl_clk` paths are off by up to about 100 ps (run 13: -40.7 ps
+  figures on `ctl_clk` paths are off by up to about 100 ps (run 15: -34.5 ps
   in the flow, where sign-off passes); the ECO's hold judge and sign-off read
-  them one corner a session.
+  them one corner a session, and the late launch stage leaves them out.
 - A mutant of the dispatch's `last_lane` (its third candidate only)
   survives the top bench, which checks the lane order at the ports; the
   candidate is reached only when every lane is full.
