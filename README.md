@@ -39,7 +39,7 @@ the final stage of c68126a (runs/2026-12-27-top15.rst, sections 1 to 6). Its sig
 (`signoff run signoff/rxdec_top.toml -D top=build/top15 -D lane=build/lane5
 --record`, `build/signoff/top15`) passed 28 checks, among them setup and
 hold at every corner in both modes, slew, capacitance, the clock pin slew
-(46.2 ps at TT), the port register skew, DRC, LVS, routing, the grid,
+(46.1 ps at TT), the port register skew (42.4 ps at SS), DRC, LVS, routing, the grid,
 equivalence, gate-level simulation and the levels check, and reads SIGNOFF
 FAIL: the static drop is 1.29% on VDD and 1.24% on VSS against the top's
 1% share, again at the clock tree buffer `wire19305` on the first site of a
@@ -159,7 +159,9 @@ through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
 A run from a fresh clone with an empty HOME passed its 8 steps in 16
 minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
-commit 90a0ade and in 13 minutes on commit 13b9f19.
+commit 90a0ade, in 13 minutes on commit 13b9f19 and in 14 minutes on
+commit 32f9199 (later commits change the tree script, which CI does not
+run, and documents).
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `LANE_OUT=build/lane5`, the lane's fifth run, the top of
 `build/top15` (run 15) and the shorter revision of `build/short15` (run 16),
@@ -208,6 +210,7 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   (`enc_j0`, launched 73 ps after its capture clock inside the lane), a
   path that the lane alone meets; the port paths that failed on run 13 now
   pass. On run 16 it fails on the same path in lane 2 by 4.1 ps.
+- Release 1.0 is not made, since neither revision passes sign-off.
 - No `make signoff` has run from a clean checkout since commit 77fd586.
   Runs 15 and 16 were each made by make from an empty folder, with the
   commits named in the status above.
