@@ -177,8 +177,9 @@ $(TOP_OUT)/5_3_route.odb: $(TOP_OUT)/5_3_1_eco.odb pnr-force
 	$(call backend_stage,eco_route.tcl,'PNR_ECO_EDITED=5_3_1_eco' 'PNR_ECO_ROUTED=5_3_route' \
 	  'PNR_ROUTE_KEEP_MARKERS=1' 'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
 
-# Registers that start the last failing paths move up their clock leaf,
-# where the port register skew allows it.
+# On the routed clock, port registers are brought back within the skew that
+# sign-off allows (pads, SLVT gates, lifted gates) and the edits routed,
+# then registers that start the last failing paths move up their clock leaf.
 $(TOP_OUT)/5_4_route.odb: $(TOP_OUT)/5_3_route.odb $(PNR_DIR)/eco_route.tcl pnr-force
 	$(call backend_stage,eco_launch.tcl,'PNR_ECO_INPUT=5_3_route' 'PNR_ECO_HOLD_MARGIN=10' \
 	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
