@@ -78,6 +78,46 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
 
+# New cells are legalized with every other cell locked, so that the routing
+# of the rest stays valid. Run 15's first try left three hold buffers off
+# the rows, and the fill stopped on them (DPL-0033).
+proc legalize_new_cells {} {
+  global block cells_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of the given nets and of every net whose pins changed are
+# destroyed, so that the route of the edits takes them. Returns the counts
+# of nets touched and wires destroyed.
+proc destroy_changed_wires {touched} {
+  global block pins_before
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend touched [$block findNet $name]
+    }
+  }
+  set destroyed 0
+  foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return [list [llength [lsort -unique $touched]] $destroyed]
+}
+
 # New nets are local (a pad or hold buffer beside the cell it feeds), which
 # the incremental global route leaves without guides, and the next
 # session's router loads no guide at all while one net lacks them. Each
@@ -711,6 +751,9 @@ if {!$second} {
     $padded [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
 }
 if {$padded || [llength $moves]} {
+  legalize_new_cells
+  lassign [destroy_changed_wires {}] touched destroyed
+  puts $summary "port register edits: nets touched $touched, wires destroyed $destroyed"
   close $summary
   guide_new_nets
   save_stage 5_4_0_eco
@@ -866,39 +909,12 @@ if {$hold_before < $margin} {
   read_parasitics
 }
 
-# The repair's buffers are legalized with every other cell locked, so that
-# the routing of the rest stays valid. Run 15's first try left three of
-# them off the rows, and the fill stopped on them (DPL-0033).
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells
 puts $summary [format "hold repair: worst hold %.1f to %.1f ps, setup of the failing endpoints %.1f ps" \
   $hold_before [worst_hold] [worst_of [concat {*}[dict values $starts]]]]
 
-set pins_after [net_pins]
-dict for {name pins} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    lappend touched [$block findNet $name]
-  }
-}
-set destroyed 0
-foreach net [lsort -unique $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts $summary "nets touched [llength [lsort -unique $touched]], wires destroyed $destroyed"
+lassign [destroy_changed_wires $touched] touched destroyed
+puts $summary "nets touched $touched, wires destroyed $destroyed"
 close $summary
 
 # -----------------------------------------------------------------------------
