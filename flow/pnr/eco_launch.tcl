@@ -726,15 +726,22 @@ if {!$second} {
     lappend lifted $gate
     add_shift $names 1 [lmap value $shift { expr {-$value} }]
   }
+
+  # A buffer left driving nothing goes, and so does a chain of single
+  # buffers above it.
   foreach move $moves {
     lassign $move iterm net
     set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
-    if {[llength [$old_net getITerms]] == 1} {
-      set driver [[lindex [$old_net getITerms] 0] getInst]
+    while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+      set last [lindex [$old_net getITerms] 0]
+      if {![$last isOutputSignal]} break
+      set driver [$last getInst]
+      set upper [[$driver findITerm A] getNet]
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $old_net
+      set old_net $upper
     }
   }
 
