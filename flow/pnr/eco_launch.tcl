@@ -179,6 +179,7 @@ proc guide_new_nets {} {
 set padded  0
 set swapped 0
 set moves   {}
+set added_repeaters {}
 if {!$second} {
 
   # Run 16 of the shorter revision put the ingress registers of four parser
@@ -745,6 +746,67 @@ if {!$second} {
     }
   }
 
+  # Failing paths from input ports. Run 17's tree and ECO passes left
+  # rst_n into egress_hold_reg at -31.7 ps (run 15: +4.9 ps at sign-off):
+  # the half-period input crosses 370 um, and one wire of it, from wire1401
+  # to place18220, took 53.5 ps and arrived with a 161.6 ps slew, under the
+  # slew limit that the ECO's repeaters serve. Each net of such a path whose
+  # wire takes over 25 ps at SS gets a repeater halfway to that load, and
+  # the capturing register gets a pad where it stays within 35 ps after the
+  # mean and its own paths keep 5 ps over the pad.
+  set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  set repeaters {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property [get_property $path endpoint_clock] name] ne "clk"} continue
+    set start [get_property $path startpoint]
+    if {[llength [get_cells -quiet -of_objects $start]]} continue
+    set slack [get_property $path slack]
+    set end_pin [get_property $path endpoint]
+    puts $summary [format "input path from %s to %s: %.1f ps" [get_full_name $start] [get_full_name $end_pin] $slack]
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$previous ne "" && [get_property $pin direction] eq "input"} {
+        set wire [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+        if {$wire > 25.0} {
+          lappend repeaters [list [get_full_name [get_property $previous pin]] [get_full_name $pin] $wire]
+        }
+      }
+      set previous $point
+    }
+    set register [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+    set clock_pin [$register findITerm CLK]
+    set name [get_full_name [get_cells -of_objects $end_pin]]/CLK
+    if {$clock_pin eq "NULL" || ![dict exists $port_pins $name]} continue
+    lassign [corner_range $offsets $shifts [list $name]] earliest latest
+    set launch [launch_slack [list $register]]
+    set fits [expr {$launch - $slow_delay >= 5.0 && [lindex $latest 0] + $slow_delay <= 35.0 && [lindex $latest 1] + $fast_delay <= 35.0}]
+    puts $summary [format "  %s at %.1f / %.1f ps off the mean, launch slack %.1f ps, %s" $name {*}$latest $launch \
+      [expr {$fits ? "1 pad" : "no pad"}]]
+    if {$fits} {
+      lappend edits [list $clock_pin 1]
+      add_shift [list $name] 1 $delay
+    }
+  }
+  foreach item [lsort -unique $repeaters] {
+    lassign $item driver_name load_name wire
+    set driver [sta::sta_to_db_pin [get_pins $driver_name]]
+    set load [sta::sta_to_db_pin [get_pins $load_name]]
+    set driver_box [[$driver getInst] getBBox]
+    set load_box [[$load getInst] getBBox]
+    set net [$load getNet]
+    set repeater [odb::dbInst_create $block $repeater_master late_repeater[llength $added_repeaters]]
+    set repeated [odb::dbNet_create $block late_repeater[llength $added_repeaters]_net]
+    $repeater setLocation [expr {([$driver_box xMin] + [$load_box xMin]) / 2}] [expr {([$driver_box yMin] + [$load_box yMin]) / 2}]
+    $repeater setPlacementStatus PLACED
+    $load disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    $load connect $repeated
+    lappend added_repeaters $repeater
+    puts $summary [format "  repeater halfway from %s to %s (wire %.1f ps)" $driver_name $load_name $wire]
+  }
+
   set padded 0
   foreach edit $edits {
     lassign $edit iterm count
@@ -757,7 +819,7 @@ if {!$second} {
   puts $summary [format "pads: %d, clock pins lifted: [llength $moves]; port registers expected from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF off the mean" \
     $padded [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
 }
-if {$padded || [llength $moves]} {
+if {$padded || [llength $moves] || [llength $added_repeaters]} {
   legalize_new_cells
   lassign [destroy_changed_wires {}] touched destroyed
   puts $summary "port register edits: nets touched $touched, wires destroyed $destroyed"
@@ -904,16 +966,27 @@ puts $summary "registers moved: $moved"
 # Hold
 # -----------------------------------------------------------------------------
 
-if {!$moved} {
+# The second session judges hold whatever moved, since the pads of the
+# first make their registers capture later.
+if {!$moved && !$second} {
   close $summary
   save_stage 5_4_route
   exit
 }
 
 set hold_before [worst_hold]
+set repaired 0
 if {$hold_before < $margin} {
+  set count_before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $margin -max_buffer_percent 1
+  set repaired [expr {[llength [$block getInsts]] - $count_before}]
   read_parasitics
+}
+if {!$moved && !$repaired} {
+  puts $summary [format "hold: worst %.1f ps, nothing to repair" $hold_before]
+  close $summary
+  save_stage 5_4_route
+  exit
 }
 
 legalize_new_cells
