@@ -759,7 +759,7 @@ if {!$second} {
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
     if {[get_property [get_property $path endpoint_clock] name] ne "clk"} continue
     set start [get_property $path startpoint]
-    if {[llength [get_cells -quiet -of_objects $start]]} continue
+    if {![$start is_top_level_port]} continue
     set slack [get_property $path slack]
     set end_pin [get_property $path endpoint]
     puts $summary [format "input path from %s to %s: %.1f ps" [get_full_name $start] [get_full_name $end_pin] $slack]
