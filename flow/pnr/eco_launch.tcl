@@ -756,27 +756,38 @@ if {!$second} {
   # mean and its own paths keep 5 ps over the pad.
   set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
   set repeaters {}
+
+  # The paths are read out first, since a later query of the timer frees
+  # them (a crash in getProperty on run 17's checkpoint).
+  set input_paths {}
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
     if {[get_property [get_property $path endpoint_clock] name] ne "clk"} continue
     set start [get_property $path startpoint]
     if {![$start is_top_level_port]} continue
-    set slack [get_property $path slack]
-    set end_pin [get_property $path endpoint]
-    puts $summary [format "input path from %s to %s: %.1f ps" [get_full_name $start] [get_full_name $end_pin] $slack]
+    set wires {}
     set previous ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
       if {$previous ne "" && [get_property $pin direction] eq "input"} {
-        set wire [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+        set wire [expr {$arrival - [lindex $previous 1]}]
         if {$wire > 25.0} {
-          lappend repeaters [list [get_full_name [get_property $previous pin]] [get_full_name $pin] $wire]
+          lappend wires [list [lindex $previous 0] [get_full_name $pin] $wire]
         }
       }
-      set previous $point
+      set previous [list [get_full_name $pin] $arrival]
     }
-    set register [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+    set end_pin [get_property $path endpoint]
+    lappend input_paths [list [get_full_name $start] [get_full_name $end_pin] [get_full_name [get_cells -of_objects $end_pin]] \
+      [get_property $path slack] $wires]
+  }
+  foreach item $input_paths {
+    lassign $item start_name end_name cell_name slack wires
+    puts $summary [format "input path from %s to %s: %.1f ps" $start_name $end_name $slack]
+    lappend repeaters {*}$wires
+    set register [sta::sta_to_db_inst [get_cells $cell_name]]
     set clock_pin [$register findITerm CLK]
-    set name [get_full_name [get_cells -of_objects $end_pin]]/CLK
+    set name $cell_name/CLK
     if {$clock_pin eq "NULL" || ![dict exists $port_pins $name]} continue
     lassign [corner_range $offsets $shifts [list $name]] earliest latest
     set launch [launch_slack [list $register]]
