@@ -179,7 +179,6 @@ proc guide_new_nets {} {
 set padded  0
 set swapped 0
 set moves   {}
-set added_repeaters {}
 if {!$second} {
 
   # Run 16 of the shorter revision put the ingress registers of four parser
@@ -748,14 +747,11 @@ if {!$second} {
 
   # Failing paths from input ports. Run 17's tree and ECO passes left
   # rst_n into egress_hold_reg at -31.7 ps (run 15: +4.9 ps at sign-off):
-  # the half-period input crosses 370 um, and one wire of it, from wire1401
-  # to place18220, took 53.5 ps and arrived with a 161.6 ps slew, under the
-  # slew limit that the ECO's repeaters serve. Each net of such a path whose
-  # wire takes over 25 ps at SS gets a repeater halfway to that load, and
-  # the capturing register gets a pad where it stays within 35 ps after the
-  # mean and its own paths keep 5 ps over the pad.
-  set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-  set repeaters {}
+  # the half-period input crosses 370 um. The capturing register gets a pad
+  # where it stays within 35 ps after the mean and its own paths keep 5 ps
+  # over the pad. A repeater halfway along the path's longest wire was tried
+  # in run 17 and cost 21.7 ps, since the wire's delay lay mostly before the
+  # point halfway between its pins.
 
   # The paths are read out first, since a later query of the timer frees
   # them (a crash in getProperty on run 17's checkpoint).
@@ -764,27 +760,13 @@ if {!$second} {
     if {[get_property [get_property $path endpoint_clock] name] ne "clk"} continue
     set start [get_property $path startpoint]
     if {![$start is_top_level_port]} continue
-    set wires {}
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && [get_property $pin direction] eq "input"} {
-        set wire [expr {$arrival - [lindex $previous 1]}]
-        if {$wire > 25.0} {
-          lappend wires [list [lindex $previous 0] [get_full_name $pin] $wire]
-        }
-      }
-      set previous [list [get_full_name $pin] $arrival]
-    }
     set end_pin [get_property $path endpoint]
     lappend input_paths [list [get_full_name $start] [get_full_name $end_pin] [get_full_name [get_cells -of_objects $end_pin]] \
-      [get_property $path slack] $wires]
+      [get_property $path slack]]
   }
   foreach item $input_paths {
-    lassign $item start_name end_name cell_name slack wires
+    lassign $item start_name end_name cell_name slack
     puts $summary [format "input path from %s to %s: %.1f ps" $start_name $end_name $slack]
-    lappend repeaters {*}$wires
     set register [sta::sta_to_db_inst [get_cells $cell_name]]
     set clock_pin [$register findITerm CLK]
     set name $cell_name/CLK
@@ -799,24 +781,6 @@ if {!$second} {
       add_shift [list $name] 1 $delay
     }
   }
-  foreach item [lsort -unique $repeaters] {
-    lassign $item driver_name load_name wire
-    set driver [sta::sta_to_db_pin [get_pins $driver_name]]
-    set load [sta::sta_to_db_pin [get_pins $load_name]]
-    set driver_box [[$driver getInst] getBBox]
-    set load_box [[$load getInst] getBBox]
-    set net [$load getNet]
-    set repeater [odb::dbInst_create $block $repeater_master late_repeater[llength $added_repeaters]]
-    set repeated [odb::dbNet_create $block late_repeater[llength $added_repeaters]_net]
-    $repeater setLocation [expr {([$driver_box xMin] + [$load_box xMin]) / 2}] [expr {([$driver_box yMin] + [$load_box yMin]) / 2}]
-    $repeater setPlacementStatus PLACED
-    $load disconnect
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $repeated
-    $load connect $repeated
-    lappend added_repeaters $repeater
-    puts $summary [format "  repeater halfway from %s to %s (wire %.1f ps)" $driver_name $load_name $wire]
-  }
 
   set padded 0
   foreach edit $edits {
@@ -830,7 +794,7 @@ if {!$second} {
   puts $summary [format "pads: %d, clock pins lifted: [llength $moves]; port registers expected from %.1f to %.1f ps at SS and %.1f to %.1f ps at FF off the mean" \
     $padded [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] [lindex $latest 1]]
 }
-if {$padded || [llength $moves] || [llength $added_repeaters]} {
+if {$padded || [llength $moves]} {
   legalize_new_cells
   lassign [destroy_changed_wires {}] touched destroyed
   puts $summary "port register edits: nets touched $touched, wires destroyed $destroyed"

@@ -207,9 +207,17 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   read every port register within 40.5 ps on placement parasitics. The
   early leaves need padding on the routed clock, which no stage does yet.
 - Flat timing fails on run 15 by 3.7 ps of setup at SS inside lane 0
-  (`enc_j0`, launched 73 ps after its capture clock inside the lane), a
-  path that the lane alone meets; the port paths that failed on run 13 now
-  pass. On run 16 it fails on the same path in lane 2 by 4.1 ps.
+  (`enc_j0`, from the lane's ungated clock branch into a gated one), a
+  path that the lane's own sign-off meets by 5.7 ps; the port paths that
+  failed on run 13 now pass. On run 16 it fails on the same path in lane 2
+  by 4.1 ps. The cause is in the lane's constraints: they give the lane's
+  `clk` port the BUFx4 driving cell of every input, and the lane alone
+  times that port at 37.6 ps on the launch clock and 49.8 ps on the
+  capture clock with no reconvergence credit, 12.2 ps that the top's tree
+  does not give (inside the lane, flat timing reads the two branches
+  2.9 ps closer than the lane alone). The lane needs its clock port timed
+  without a driving cell and its paths closed again on that, which changes
+  the lane GDS that both revisions reuse; not done.
 - Release 1.0 is not made, since neither revision passes sign-off.
 - No `make signoff` has run from a clean checkout since commit 77fd586.
   Runs 15 and 16 were each made by make from an empty folder, with the
