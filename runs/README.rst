@@ -99,6 +99,10 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-28 top short   glb route 68,977     -113.6  -2.2    -17.6  0        n/a   n/a          2026-12-27-top15.rst
 2026-12-28 rxdec_top   final     71,318     +4.9    0.0     10.0   0        0     n/a          2026-12-27-top15.rst
 2026-12-28 top short   final     69,667     -16.7   -0.03   10.0   0        0     n/a          2026-12-27-top15.rst
+2026-12-28 rxdec_top   clock     69,264     -161.8  -1.2    -20.2  n/a      n/a   n/a          2026-12-28-top17.rst
+2026-12-28 rxdec_top   glb route 70,274     -75.0   n/a     -3.5   0        n/a   n/a          2026-12-28-top17.rst
+2026-12-28 rxdec_top   final     n/a        +5.2    0.0     10.0   0        0     9,604        2026-12-28-top17.rst
+2026-12-28 top short   final     n/a        -9.5    -0.01   -6.5   0        0     n/a          2026-12-28-top17.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:

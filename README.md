@@ -31,39 +31,24 @@ setup +5.7 ps at SS, hold +8.2 ps at FF and clock pin slew 44.1 ps at TT
 (runs/2026-12-27-lane5-top11.rst, section 3). The same GDS was signed again
 on commit 47f3920 (`build/signoff/lane5b`): SIGNOFF PASS, 30 checks.
 
-The top's run 15 (`build/top15`) was made by make from an empty folder
-with the fifth lane's views: synthesis to the detailed route with the
-scripts of commit bb46261 (6e9a52e, made while they ran, changed only the
-ECO script), the two ECO passes of c231fcb, and the late launch stage and
-the final stage of c68126a (runs/2026-12-27-top15.rst, sections 1 to 6). Its sign-off
-(`signoff run signoff/rxdec_top.toml -D top=build/top15 -D lane=build/lane5
---record`, `build/signoff/top15`) passed 28 checks, among them setup and
-hold at every corner in both modes, slew, capacitance, the clock pin slew
-(46.1 ps at TT), the port register skew (42.4 ps at SS), DRC, LVS, routing, the grid,
-equivalence, gate-level simulation and the levels check, and reads SIGNOFF
-FAIL: the static drop is 1.29% on VDD and 1.24% on VSS against the top's
-1% share, again at the clock tree buffer `wire19305` on the first site of a
-row beside the third flow memory (open, listed), and the clocks check
-failed only on its pending row, which the run found with nothing left to
-fail under it; the row was then removed. The tree's step that moves its
-buffers off such row ends found that buffer unlegalized over the memory,
-in no row, and the stage's last legalization then put it on the row end;
-the tree script now legalizes before the step (commit 23254eb), which no
-run has yet (runs/2026-12-27-top15.rst, section 7).
+The base top is **signed off**: run 17 (`build/top15`, run 15's folder
+made again by make from the tree stage with the tree script of 23254eb,
+the ECO passes of 2e1dd97 and the late clock stage and final stage of
+5edbeed, fifth lane) gave SIGNOFF PASS in `signoff run
+signoff/rxdec_top.toml -D top=build/top15 -D lane=build/lane5 --record`
+(`build/signoff/top17b`, 30 checks): setup +5.2 ps at SS, hold +10.0 ps
+at FF, static drop 0.72% / 0.74% (run 15: 1.29% / 1.24%), port register
+skew 34.4 ps at SS (runs/2026-12-28-top17.rst). This is not yet the
+release's clean `make signoff`.
 
-The shorter revision's run 16 (`build/short15`) was made by make from run
-15's base floorplan and netlist with the same commits up to its ECO
-passes, and its late launch and final stages of d33dc4d; the stage moved
-nothing there, and c68126a changed only the part that follows a move. Its sign-off
-(`signoff run signoff/rxdec_top_short.toml -D top=build/short15
--D base=build/top15 -D lane=build/lane5 --record`, `build/signoff/short15`)
-reads SIGNOFF OPEN: 28 checks pass, among them frozen, the die goal, DRC,
-LVS, hold, the clock pin slew and the static drop (0.71% / 0.68%), and
-two listed items stay open. Setup misses by 16.7 ps at SS on three clock
-gate enables fed from `in_tvalid`, and the port register skew is 96.6 ps
-at SS against 44.4 ps, at the ingress registers below the parser's gate
-`_94099_` (runs/2026-12-27-top15.rst, section 8).
+The shorter revision's run 18 (`build/short15`, made the same way from its
+tree stage) reads SIGNOFF FAIL (`build/signoff/short18`, 28 passed): the
+port register skew now passes (29.4 ps, run 16: 96.6 ps) and so do the
+gate enables, but setup misses by 9.5 ps on two endpoints and hold by up
+to 6.5 ps on padded ingress registers; the clocks check failed only on its
+stale pending row, which is removed (runs/2026-12-28-top17.rst, section 7).
 
+Run 15 and run 16 are described in runs/2026-12-27-top15.rst.
 Runs 13 and 14, the previous base and shorter revision, are described in
 runs/2026-12-27-top13.rst. Run 13 met setup (+5.6 ps) and hold and missed
 the clock pin slew (76.1 ps at TT) and the static drop (1.30%); run 14
@@ -103,21 +88,21 @@ parasitics with its clock tree built.
 | lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off run of lane run 5 |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
 | lane static IR drop | 1% (lane share) | 0.14% VDD / 0.16% VSS | sign-off run of lane run 5 |
-| top routed setup at SS / hold | 0 / 0 | +4.9 ps in func (`rst_n` into `egress_hold_reg`) / passes at every corner in both modes (+10.0 ps at FF); run 13: +5.6 / +8.2 ps | sign-off run of run 15 (build/signoff/top15) |
+| top routed setup at SS / hold | 0 / 0 | +5.2 ps in func (`u_parse.job_dtls_reg` into `post_head[22]`) / +10.0 ps at FF, both modes; run 15: +4.9 / +10.0 ps | sign-off of run 17 (build/signoff/top17b, SIGNOFF PASS) |
 | top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 13 and 15 |
-| top static IR drop | 1% (top share) | **1.29% VDD / 1.24% VSS** (miss; at clock buffer `wire19305` beside the third flow memory, which the new step did not move); run 13: 1.30% / 1.25% | sign-off run of run 15 |
-| combined static IR drop | 2% | 1.43% VDD / 1.41% VSS (lane 0.14% / 0.16%, top 1.29% / 1.24%) | `scripts/ir_combined.py` on build/signoff/lane5b and build/signoff/top15 |
+| top static IR drop | 1% (top share) | 0.72% VDD / 0.74% VSS (at `wire19302`); run 15: 1.29% / 1.24% | sign-off of run 17 |
+| combined static IR drop | 2% | 0.86% VDD / 0.90% VSS (lane 0.14% / 0.16%) | `scripts/ir_combined.py` on build/signoff/lane5b and build/signoff/top17 |
 | top clock pin slew at TT | at most 60 ps | 46.1 ps (run 13: 76.1 ps on 9 pins) | sign-off run of run 15 |
 | top slew | at most 0.32 ns | 0.316 ns at SS (`place15543/Y`) | sign-off run of run 15 |
-| top port register skew | 5% of the period (44.4 ps) | 42.4 ps at SS, 37.7 ps at TT, 34.4 ps at FF, none of 772 over; run 13: 40.0 ps | sign-off run of run 15 |
+| top port register skew | 5% of the period (44.4 ps) | 34.4 ps at SS, 25.1 ps at TT, 21.4 ps at FF, none of 772 over; run 15: 42.4 ps | sign-off of run 17 |
 | flat timing, both levels | 0 / 0 | setup **-3.7 ps** at SS in func inside lane 0 (`u_lane0/u_ctl.enc_j0[1][87]_reg/D`, met by the lane alone); every other corner and mode passes (hold +0.6 ps at FF in shift); every net annotated; run 13: -8.3 ps at `scan_out[3]` | `scripts/flat_timing` on run 15 and build/lane5 |
 | idle power | at most 15% | 4.92% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on run 15 and build/lane5 |
 | scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on runs 13 and 15 and build/lane5 |
 | four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c), and on run 15's synthesized top netlist (78ebe37) | `scripts/four_state_sim` |
 | top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 13 and 15 | sign-off runs of runs 13 and 15 |
 | shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on build/top13 and build/short14, and on build/top15 and build/short15 |
-| shorter revision setup at SS / hold | 0 / 0 | **-16.7 ps** in func (miss; 3 endpoints, `in_tvalid` into the enables of gates `_94099_`, `_94098_`, `_94084_`) / passes at every corner in both modes | sign-off run of run 16 (build/signoff/short15) |
-| shorter revision port register skew | 44.4 ps | **96.6 ps** at SS, **71.9 ps** at TT, **57.0 ps** at FF (miss; 582, 194 and 169 of 771, the ingress registers below gate `_94099_`); run 14: 50.2 ps | sign-off run of run 16 |
+| shorter revision setup at SS / hold | 0 / 0 | **-9.5 ps** in func (2 endpoints, `record_lane[1]_reg` into `u_dispatch.gate_hold[0][0]_reg`) / **-6.5 ps** at SS in shift, -3.6 ps at SS in func (ingress inputs into padded parser registers); run 16: -16.7 ps setup | sign-off of run 18 (build/signoff/short18) |
+| shorter revision port register skew | 44.4 ps | 29.4 ps at SS, 21.5 ps at TT, 17.1 ps at FF, none of 771 over; run 16: 96.6 ps | sign-off of run 18 |
 | shorter revision clock pin slew at TT | at most 60 ps | 46.2 ps | sign-off run of run 16 |
 | shorter revision static IR drop | 1% (top share), 2% combined | 0.71% VDD / 0.68% VSS; combined with the lane 0.85% / 0.84% | sign-off run of run 16; `scripts/ir_combined.py` |
 | shorter revision die area | at most 99,656 um2 | 99,655.7 um2 (463.968 x 214.790 um) | sign-off runs of runs 14 and 16 |
@@ -187,25 +172,12 @@ with runs 13 and 14 (`build/top13`, `build/short14`) where named. Other targets:
 
 Each miss below is also listed, with its figure, in `tb/pending`.
 
-- The top's static drop is 1.29% on VDD and 1.24% on VSS in run 15, against
-  its 1% share (the combined drop, 1.43%, is inside 2%). It peaks, as in
-  run 13, at the BUFx16f `wire19305` of the clock tree on the first site
-  of a row against the third flow memory, where the nearest M5 strap
-  falls in the halo and the rails get no via at that end. The tree stage
-  now moves its buffers off such row ends, but in run 15 this buffer stood
-  unlegalized over the memory at that step, in no row, and the stage's
-  last legalization put it on the row end. The tree script now legalizes
-  before the step (commit 23254eb); on the saved checkpoint the step then
-  moves it with 182 others. No run has that yet.
-- The shorter revision misses setup by 16.7 ps at SS on three clock gate
-  enables fed from `in_tvalid` in run 16 (run 14: 14.5 ps on one). The ECO
-  puts such gates into SLVT, which gains about 17 ps each, and the input
-  still passes a hold buffer and a long enable wire to each gate.
-- The shorter revision's port register skew is 96.6 ps at SS in run 16
-  (run 14: 50.2 ps, limit 44.4 ps): the ingress registers below gate
-  `_94099_` stand 97 ps before the mean on the routed clock, where the tree
-  read every port register within 40.5 ps on placement parasitics. The
-  early leaves need padding on the routed clock, which no stage does yet.
+- The shorter revision (run 18) misses setup by 9.5 ps at SS
+  (`record_lane[1]_reg` into `u_dispatch.gate_hold[0][0]_reg`) and hold
+  by up to 6.5 ps (SS, shift) from ingress inputs into parser registers
+  that the late clock stage padded; that stage repairs hold on the flow
+  constraints with both corners loaded, not one corner a session in each
+  mode as the ECO passes do.
 - Flat timing fails on run 15 by 3.7 ps of setup at SS inside lane 0
   (`enc_j0`, from the lane's ungated clock branch into a gated one), a
   path that the lane's own sign-off meets by 5.7 ps; the port paths that
@@ -218,7 +190,13 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   2.9 ps closer than the lane alone). The lane needs its clock port timed
   without a driving cell and its paths closed again on that, which changes
   the lane GDS that both revisions reuse; not done.
-- Release 1.0 is not made, since neither revision passes sign-off.
+- Release 1.0 is not made, since the shorter revision does not pass sign-off.
+- Flat timing and idle power were not run on runs 17 and 18 (started on
+  run 17 and stopped at landing); commit d2c186a, which takes the late
+  stage's repeater step out, is in no run.
+- The late stage repeats a few procs of the tree and ECO scripts
+  (`duplicates` lists four pairs); they move into a shared file when those
+  stages next run.
 - No `make signoff` has run from a clean checkout since commit 77fd586.
   Runs 15 and 16 were each made by make from an empty folder, with the
   commits named in the status above.
