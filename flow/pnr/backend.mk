@@ -179,9 +179,15 @@ $(TOP_OUT)/5_3_route.odb: $(TOP_OUT)/5_3_1_eco.odb pnr-force
 
 # On the routed clock, port registers are brought back within the skew that
 # sign-off allows (pads, SLVT gates, lifted gates) and the edits routed,
-# then registers that start the last failing paths move up their clock leaf.
-$(TOP_OUT)/5_4_route.odb: $(TOP_OUT)/5_3_route.odb $(PNR_DIR)/eco_route.tcl pnr-force
+# then registers that start the last failing paths move up their clock leaf,
+# and hold is padded as judged in each sign-off mode, one corner a session,
+# with a wider margin after inputs for flat timing's port reference.
+TOP_FUNC_SDC ?= constraints/rxdec_top_func.sdc
+
+$(TOP_OUT)/5_4_route.odb: $(TOP_OUT)/5_3_route.odb $(PNR_DIR)/eco_route.tcl $(PNR_DIR)/hold_pads.tcl \
+                          $(PNR_DIR)/hold_judge.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) pnr-force
 	$(call backend_stage,eco_launch.tcl,'PNR_ECO_INPUT=5_3_route' 'PNR_ECO_HOLD_MARGIN=10' \
+	  'PNR_ECO_PORT_HOLD_MARGIN=40' 'PNR_ECO_SETUP_MARGIN=5' 'PNR_ECO_HOLD_SDCS=$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)' \
 	  'PNR_ROUTE_ADJUST=$(PNR_ROUTE_ADJUST)')
 
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/5_4_route.odb pnr-force

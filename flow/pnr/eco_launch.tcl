@@ -884,57 +884,82 @@ proc off_mean {clock_pin_name} {
 
 # Failing endpoints of clk by the register that starts them. The flow's
 # control clock paths are misjudged with two corners loaded and stay out.
-set starts [dict create]
-set cells [dict create]
-set count 0
-foreach item [failing_paths] {
-  lassign $item start end
-  incr count
-  if {[catch {get_cells -quiet -of_objects $start} cell] || ![llength $cell]} continue
-  set name [get_full_name $cell]
-  dict lappend starts $name $end
-  dict set cells $name $cell
+# Each endpoint gives its worst path only, so a second register that starts
+# paths to the same endpoints shows only once the first has moved: run 18
+# moved record_lane[0] and signed off at -9.5 ps from record_lane[1] into
+# the same gate_hold registers. The search is repeated until it finds no
+# register that was not tried.
+proc failing_starts {tried} {
+  set starts [dict create]
+  set cells [dict create]
+  set count 0
+  foreach item [failing_paths] {
+    lassign $item start end
+    incr count
+    if {[catch {get_cells -quiet -of_objects $start} cell] || ![llength $cell]} continue
+    set name [get_full_name $cell]
+    if {[dict exists $tried $name]} continue
+    dict lappend starts $name $end
+    dict set cells $name $cell
+  }
+  return [list $count $starts $cells]
 }
-puts $summary [format "failing endpoints at SS: %d, %d of them from %d registers" \
-  $count [tcl::mathop::+ 0 {*}[lmap item [dict values $starts] { llength $item }]] [dict size $starts]]
 
 set touched {}
 set moved 0
-dict for {name endpoints} $starts {
-  set inst [sta::sta_to_db_inst [dict get $cells $name]]
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} continue
-  set leaf_net [$clock_pin getNet]
-  set leaf ""
-  foreach iterm [$leaf_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
-    }
-  }
-  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
-  set upper_net [[$leaf findITerm A] getNet]
+set tried [dict create]
+set failing_endpoints {}
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [failing_starts $tried] count starts cells
+  puts $summary [format "round %d, failing endpoints at SS: %d, %d of them from %d registers not yet tried" \
+    $round $count [tcl::mathop::+ 0 {*}[lmap item [dict values $starts] { llength $item }]] [dict size $starts]]
+  if {![dict size $starts]} break
 
-  set worst_before [worst_of $endpoints]
-  set total_before [total_negative_slack -corner slow -max]
-  set hold_before  [worst_hold]
-  $clock_pin disconnect
-  $clock_pin connect $upper_net
-  set worst_after [worst_of $endpoints]
-  set total_after [total_negative_slack -corner slow -max]
-  set hold_after  [worst_hold]
-  set off [off_mean $name/CLK]
-  set kept [expr {$worst_after > $worst_before && $total_after >= $total_before && $off <= 40.0}]
-  puts $summary [format "%s from %s to %s: failing endpoints %.1f to %.1f ps, total %.1f to %.1f ps, hold %.1f to %.1f ps, %.1f ps off the mean, %s" \
-    $name [$leaf_net getName] [$upper_net getName] $worst_before $worst_after $total_before $total_after \
-    $hold_before $hold_after $off [expr {$kept ? "kept" : "undone"}]]
-  if {!$kept} {
+  dict for {name endpoints} $starts {
+    dict set tried $name 1
+    lappend failing_endpoints {*}$endpoints
+    set inst [sta::sta_to_db_inst [dict get $cells $name]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      puts $summary "$name: no CLK pin, left"
+      continue
+    }
+    set leaf_net [$clock_pin getNet]
+    set leaf ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      puts $summary "$name: leaf [$leaf_net getName] not driven by a buffer, left"
+      continue
+    }
+    set upper_net [[$leaf findITerm A] getNet]
+
+    set worst_before [worst_of $endpoints]
+    set total_before [total_negative_slack -corner slow -max]
+    set hold_before  [worst_hold]
     $clock_pin disconnect
-    $clock_pin connect $leaf_net
-    continue
+    $clock_pin connect $upper_net
+    set worst_after [worst_of $endpoints]
+    set total_after [total_negative_slack -corner slow -max]
+    set hold_after  [worst_hold]
+    set off [off_mean $name/CLK]
+    set kept [expr {$worst_after > $worst_before && $total_after >= $total_before && $off <= 40.0}]
+    puts $summary [format "%s from %s to %s: failing endpoints %.1f to %.1f ps, total %.1f to %.1f ps, hold %.1f to %.1f ps, %.1f ps off the mean, %s" \
+      $name [$leaf_net getName] [$upper_net getName] $worst_before $worst_after $total_before $total_after \
+      $hold_before $hold_after $off [expr {$kept ? "kept" : "undone"}]]
+    if {!$kept} {
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      continue
+    }
+    incr moved
+    lappend touched $leaf_net $upper_net
   }
-  incr moved
-  lappend touched $leaf_net $upper_net
 }
+set failing_endpoints [lsort -unique $failing_endpoints]
 puts $summary "registers moved: $moved"
 
 # -----------------------------------------------------------------------------
@@ -949,24 +974,32 @@ if {!$moved && !$second} {
   exit
 }
 
+# The pads are judged in each sign-off mode at SS and FF alone
+# (hold_pads.tcl). Run 18 repaired hold here on the flow SDC with both
+# corners loaded: it read -1.4 to +10.0 ps, cost the failing endpoints
+# 7.3 ps of setup, and sign-off read -6.5 ps in shift on ingress registers
+# that the first session's pads made capture later.
+source $::env(PNR_DIR)/hold_pads.tcl
 set hold_before [worst_hold]
-set repaired 0
-if {$hold_before < $margin} {
-  set count_before [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 1
-  set repaired [expr {[llength [$block getInsts]] - $count_before}]
+set count_before [llength [$block getInsts]]
+lassign [pad_hold_misses $out/logs/launch_hold $spef $margin $::env(PNR_ECO_PORT_HOLD_MARGIN) $::env(PNR_ECO_SETUP_MARGIN) \
+  $::env(PNR_ECO_HOLD_SDCS) [lindex $::env(PNR_ECO_HOLD_SDCS) 0]] judged pads short ports
+set repaired [expr {[llength [$block getInsts]] - $count_before}]
+puts $summary [format "hold pads judged at SS and FF alone in each mode, %.0f ps margin and %.0f ps after inputs: %d endpoints, %d buffers, %d short of setup room, %d output ports left unpadded" \
+  $margin $::env(PNR_ECO_PORT_HOLD_MARGIN) $judged $pads $short $ports]
+if {$repaired} {
   read_parasitics
 }
 if {!$moved && !$repaired} {
-  puts $summary [format "hold: worst %.1f ps, nothing to repair" $hold_before]
+  puts $summary [format "hold: worst %.1f ps in the flow, nothing to pad" $hold_before]
   close $summary
   save_stage 5_4_route
   exit
 }
 
 legalize_new_cells
-puts $summary [format "hold repair: worst hold %.1f to %.1f ps, setup of the failing endpoints %.1f ps" \
-  $hold_before [worst_hold] [worst_of [concat {*}[dict values $starts]]]]
+puts $summary [format "after the pads: worst hold %.1f to %.1f ps in the flow, setup of the failing endpoints %.1f ps" \
+  $hold_before [worst_hold] [worst_of $failing_endpoints]]
 
 lassign [destroy_changed_wires $touched] touched destroyed
 puts $summary "nets touched $touched, wires destroyed $destroyed"
