@@ -21,7 +21,10 @@ proc read_hold_listing {listing} {
     if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
       error "hold_pads.tcl: unparsed line in $listing: $line"
     }
-    dict set slacks [lindex $line 0] [lindex $line 1]
+    lassign $line pin slack
+    if {![dict exists $slacks $pin] || [dict get $slacks $pin] > $slack} {
+      dict set slacks $pin $slack
+    }
   }
   close $file
   return $slacks
@@ -91,7 +94,16 @@ proc pad_hold_misses {prefix spef hold_margin port_margin setup_margin hold_sdcs
   set database ${prefix}_input.odb
   write_db $database
   set needed [dict create]
-  foreach sdc $hold_sdcs {
+  foreach mode_sdc $hold_sdcs {
+    # The judge lists 5,000 endpoints a path group, which at FF ends near
+    # 17 ps: run 19 left ingress registers at +15 ps unlisted, and flat
+    # timing read them at -6.6 ps. The paths from inputs get a group of
+    # their own.
+    set sdc [file dirname $prefix]/[file tail $mode_sdc]
+    set file [open $sdc w]
+    puts $file "source [file normalize $mode_sdc]"
+    puts $file "group_path -name inputs -from \[all_inputs -no_clocks\]"
+    close $file
     foreach corner {FF SS} {
       dict for {pin slack} [judge_hold_session $prefix $database $spef $judge_margin $corner $sdc] {
         set wanted [expr {[dict exists $from_inputs $pin] ? $port_margin : $hold_margin}]
