@@ -103,6 +103,8 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-28 rxdec_top   glb route 70,274     -75.0   n/a     -3.5   0        n/a   n/a          2026-12-28-top17.rst
 2026-12-28 rxdec_top   final     n/a        +5.2    0.0     10.0   0        0     9,604        2026-12-28-top17.rst
 2026-12-28 top short   final     n/a        -9.5    -0.01   -6.5   0        0     n/a          2026-12-28-top17.rst
+2026-12-28 top short   final     n/a        +5.1    0.0     9.9    0        0     9,507        2026-12-28-short19.rst
+2026-12-28 rxdec_top   final     n/a        +3.9    0.0     10.0   0        0     9,612        2026-12-28-short19.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
@@ -174,3 +176,9 @@ M6 and M7 at the base's adjustment (on the guides before repair, hold at FF,
 where the stage stopped), its global route with M6 and M7 whole (after the
 stage's repair, hold at FF), and its detailed route as its ECO stage reads
 it (two corners loaded, hold at FF, the router's own marker count).
+
+The last two rows are run 19 of the shorter revision and run 20 of the
+base, both made again from the late clock stage with commit 04d6d1b and
+read by sign-off (setup in func at SS, hold the worst of both modes and
+all corners, area the cell area of the sign-off run). Run 19 gave SIGNOFF
+PASS; run 20's sign-off ended with an error in the fault check (disk full).

@@ -11,11 +11,13 @@ AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 
 ![Top of runs 13 and 15 after placement (the same placement): flow memories under the north strip, number and window memories in the west third, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
 
-![Top of run 15 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
+![Top of run 20 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
 
 ## Status
 
-The design is **not signed off** at the top. The RTL was frozen at commit
+Both levels and both revisions have passed sign-off, each in a run of its
+own, but the release's clean `make signoff` has not run, and flat timing
+fails (open items). The RTL was frozen at commit
 9a3a012. Five commits changed the RTL after it, each for a failing check:
 aa8395a and 250a69c (top, earlier), 9e7e908 (the lane's round unit registers
 its selects, for the lane's setup miss of 73.9 ps), 69ae2d5 (the parser's
@@ -38,15 +40,22 @@ the ECO passes of 2e1dd97 and the late clock stage and final stage of
 signoff/rxdec_top.toml -D top=build/top15 -D lane=build/lane5 --record`
 (`build/signoff/top17b`, 30 checks): setup +5.2 ps at SS, hold +10.0 ps
 at FF, static drop 0.72% / 0.74% (run 15: 1.29% / 1.24%), port register
-skew 34.4 ps at SS (runs/2026-12-28-top17.rst). This is not yet the
-release's clean `make signoff`.
+skew 34.4 ps at SS (runs/2026-12-28-top17.rst). Run 20, the same folder
+made again from the late clock stage with commit 04d6d1b, passed 29
+checks and ended with an error in the fault check, whose copies of the
+project filled the disk (`build/signoff/top20`, setup +3.9 ps, hold
++10.0 ps); it is signed again in `build/signoff/top20b`.
 
-The shorter revision's run 18 (`build/short15`, made the same way from its
-tree stage) reads SIGNOFF FAIL (`build/signoff/short18`, 28 passed): the
-port register skew now passes (29.4 ps, run 16: 96.6 ps) and so do the
-gate enables, but setup misses by 9.5 ps on two endpoints and hold by up
-to 6.5 ps on padded ingress registers; the clocks check failed only on its
-stale pending row, which is removed (runs/2026-12-28-top17.rst, section 7).
+The shorter revision is **signed off**: run 19 (`build/short15`, run
+18's folder made again by make from the late clock stage with commit
+04d6d1b, whose launch search also moves `record_lane[1]` and whose hold
+pads are judged in each sign-off mode one corner a session; final layout
+copied to `build/short19`) gave SIGNOFF PASS in `signoff run
+signoff/rxdec_top_short.toml -D top=build/short19 -D base=build/top15 -D
+lane=build/lane5 --record` (`build/signoff/short19b`, 30 checks): setup
++5.1 ps at SS, hold +9.9 ps at FF, port register skew 29.1 ps, static
+drop 0.73% / 0.78%, die area 99,655.7 um2 (runs/2026-12-28-short19.rst).
+Run 18 missed setup by 9.5 ps and hold by 6.5 ps there.
 
 Run 15 and run 16 are described in runs/2026-12-27-top15.rst.
 Runs 13 and 14, the previous base and shorter revision, are described in
@@ -80,7 +89,7 @@ parasitics with its clock tree built.
 | lane routed setup / hold | 0 / 0 | +5.7 ps at SS / +8.2 ps at FF, in func and shift | sign-off run of lane run 5 (build/lane5, SIGNOFF PASS), runs/2026-12-27-lane5-top11.rst |
 | lane utilization, final | 53% within 2 points | 53.88% | `scripts/utilization.tcl` on build/lane5 |
 | lane clock pin slew at TT | at most 60 ps | 44.1 ps | sign-off run of lane run 5 |
-| SLVT share | at most 25% | lane 17.4%, top 2.9%, shorter revision 2.3% | `scripts/slvt_share.tcl` on build/lane5, build/top15 and build/short15 |
+| SLVT share | at most 25% | lane 17.4%, top 4.3%, shorter revision 2.3% | `scripts/slvt_share.tcl` on build/lane5, run 20 and run 19 |
 | top clock tree, setup at SS / hold at FF | 0 / 0 | -162.3 ps / -20.6 ps, on placement parasitics after the stage's repairs (run 13: -191.4 / -8.9 ps) | run 15, runs/2026-12-27-top15.rst, section 5 |
 | top port registers after the tree | within 44.4 ps | 0 of 772 over, 27.5 ps worst (placement parasitics); shorter revision: 0 of 771 over, 40.5 ps worst | trees of runs 15 and 16, runs/2026-12-27-top15.rst, sections 3 and 5 |
 | top global route | no overflow | 0 gcells; -94.9 ps setup at SS and -6.7 ps hold at FF after repair (run 13: -129.4 / -2.4 ps); shorter revision 0 gcells, -113.6 / -17.6 ps | runs 15 and 16, runs/2026-12-27-top15.rst, section 5 |
@@ -88,26 +97,26 @@ parasitics with its clock tree built.
 | lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off run of lane run 5 |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
 | lane static IR drop | 1% (lane share) | 0.14% VDD / 0.16% VSS | sign-off run of lane run 5 |
-| top routed setup at SS / hold | 0 / 0 | +5.2 ps in func (`u_parse.job_dtls_reg` into `post_head[22]`) / +10.0 ps at FF, both modes; run 15: +4.9 / +10.0 ps | sign-off of run 17 (build/signoff/top17b, SIGNOFF PASS) |
+| top routed setup at SS / hold | 0 / 0 | +5.2 ps in func (`u_parse.job_dtls_reg` into `post_head[22]`) / +10.0 ps at FF, both modes; run 20: +3.9 / +10.0 ps | sign-off of run 17 (build/signoff/top17b, SIGNOFF PASS); run 20 (build/signoff/top20) |
 | top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 13 and 15 |
 | top static IR drop | 1% (top share) | 0.72% VDD / 0.74% VSS (at `wire19302`); run 15: 1.29% / 1.24% | sign-off of run 17 |
 | combined static IR drop | 2% | 0.86% VDD / 0.90% VSS (lane 0.14% / 0.16%) | `scripts/ir_combined.py` on build/signoff/lane5b and build/signoff/top17 |
 | top clock pin slew at TT | at most 60 ps | 46.1 ps (run 13: 76.1 ps on 9 pins) | sign-off run of run 15 |
 | top slew | at most 0.32 ns | 0.316 ns at SS (`place15543/Y`) | sign-off run of run 15 |
 | top port register skew | 5% of the period (44.4 ps) | 34.4 ps at SS, 25.1 ps at TT, 21.4 ps at FF, none of 772 over; run 15: 42.4 ps | sign-off of run 17 |
-| flat timing, both levels | 0 / 0 | setup **-3.7 ps** at SS in func inside lane 0 (`u_lane0/u_ctl.enc_j0[1][87]_reg/D`, met by the lane alone); every other corner and mode passes (hold +0.6 ps at FF in shift); every net annotated; run 13: -8.3 ps at `scan_out[3]` | `scripts/flat_timing` on run 15 and build/lane5 |
-| idle power | at most 15% | 4.92% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on run 15 and build/lane5 |
-| scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on runs 13 and 15 and build/lane5 |
+| flat timing, both levels | 0 / 0 | setup **-3.6 ps** at SS in func inside lane 1 (`u_lane1/u_ctl.enc_j0[1][87]_reg/D`, met by the lane alone); every other corner and mode passes (hold +2.2 ps at FF); every net annotated; run 17: also hold -0.5 ps at FF in shift on `s_axil_aresetn`, which run 20's pads removed | `scripts/flat_timing` on run 20 and build/lane5 (build/checkstop20) |
+| idle power | at most 15% | 4.94% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on runs 17 and 20 and build/lane5 |
+| scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on runs 13, 15 and 20 and build/lane5 |
 | four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c), and on run 15's synthesized top netlist (78ebe37) | `scripts/four_state_sim` |
 | top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 13 and 15 | sign-off runs of runs 13 and 15 |
-| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on build/top13 and build/short14, and on build/top15 and build/short15 |
-| shorter revision setup at SS / hold | 0 / 0 | **-9.5 ps** in func (2 endpoints, `record_lane[1]_reg` into `u_dispatch.gate_hold[0][0]_reg`) / **-6.5 ps** at SS in shift, -3.6 ps at SS in func (ingress inputs into padded parser registers); run 16: -16.7 ps setup | sign-off of run 18 (build/signoff/short18) |
-| shorter revision port register skew | 44.4 ps | 29.4 ps at SS, 21.5 ps at TT, 17.1 ps at FF, none of 771 over; run 16: 96.6 ps | sign-off of run 18 |
-| shorter revision clock pin slew at TT | at most 60 ps | 46.2 ps | sign-off run of run 16 |
-| shorter revision static IR drop | 1% (top share), 2% combined | 0.71% VDD / 0.68% VSS; combined with the lane 0.85% / 0.84% | sign-off run of run 16; `scripts/ir_combined.py` |
-| shorter revision die area | at most 99,656 um2 | 99,655.7 um2 (463.968 x 214.790 um) | sign-off runs of runs 14 and 16 |
+| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on runs 17 and 18, and on runs 20 and 19 |
+| shorter revision setup at SS / hold | 0 / 0 | +5.1 ps in func / +9.9 ps at FF, both modes (+19.7 ps at SS); run 18: -9.5 / -6.5 ps | sign-off of run 19 (build/signoff/short19b, SIGNOFF PASS) |
+| shorter revision port register skew | 44.4 ps | 29.1 ps at SS, 21.3 ps at TT, 16.9 ps at FF, none of 771 over | sign-off of run 19 |
+| shorter revision clock pin slew at TT | at most 60 ps | 49.3 ps; slew 0.313 ns at SS (`place16451/A`) | sign-off of run 19 |
+| shorter revision static IR drop | 1% (top share), 2% combined | 0.73% VDD / 0.78% VSS (at `clkbuf_0_clk`); combined with the lane 0.88% / 0.94% | sign-off of run 19; `scripts/ir_combined.py` on build/signoff/lane5b and short19b |
+| shorter revision die area | at most 99,656 um2 | 99,655.7 um2 (463.968 x 214.790 um) | sign-off runs of runs 14, 16 and 19 |
 | shorter revision scan shift | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops, 128 bits each | `scripts/scan_shift_sim` on run 16 and build/lane5 |
-| shorter revision idle power / flat timing | 15% / 0 | 4.99% (estimate) / **-4.1 ps** setup at SS inside lane 2 (`enc_j0`, met by the lane alone); every other corner and mode passes | `scripts/idle_power`, `scripts/flat_timing` on run 16 and build/lane5 |
+| shorter revision idle power / flat timing | 15% / 0 | 5.00% (estimate) / **-4.1 ps** setup at SS inside lane 3 (`enc_j0`, met by the lane alone) and **-6.6 ps** hold at FF in shift on `u_parse.buf_data[3][96]_reg/D` from `in_tdata[96]`, which the late stage's hold judge did not list (commit 3ca305d) | `scripts/idle_power`, `scripts/flat_timing` on run 19 and build/lane5 (build/checksshort19b) |
 
 ## Layout of the repository
 
@@ -149,8 +158,8 @@ commit 32f9199 (later commits change the tree script, which CI does not
 run, and documents).
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `LANE_OUT=build/lane5`, the lane's fifth run, the top of
-`build/top15` (run 15) and the shorter revision of `build/short15` (run 16),
-with runs 13 and 14 (`build/top13`, `build/short14`) where named. Other targets:
+`build/top15` (runs 17 and 20) and the shorter revision of `build/short15`
+(run 19, copied to `build/short19`), with earlier runs where named. Other targets:
 
 | Target | Action |
 |---|---|
@@ -172,34 +181,32 @@ with runs 13 and 14 (`build/top13`, `build/short14`) where named. Other targets:
 
 Each miss below is also listed, with its figure, in `tb/pending`.
 
-- The shorter revision (run 18) misses setup by 9.5 ps at SS
-  (`record_lane[1]_reg` into `u_dispatch.gate_hold[0][0]_reg`) and hold
-  by up to 6.5 ps (SS, shift) from ingress inputs into parser registers
-  that the late clock stage padded; that stage repairs hold on the flow
-  constraints with both corners loaded, not one corner a session in each
-  mode as the ECO passes do.
-- Flat timing fails on run 15 by 3.7 ps of setup at SS inside lane 0
+- Flat timing fails on run 20 by 3.6 ps of setup at SS inside lane 1
   (`enc_j0`, from the lane's ungated clock branch into a gated one), a
-  path that the lane's own sign-off meets by 5.7 ps; the port paths that
-  failed on run 13 now pass. On run 16 it fails on the same path in lane 2
-  by 4.1 ps. The cause is in the lane's constraints: they give the lane's
-  `clk` port the BUFx4 driving cell of every input, and the lane alone
-  times that port at 37.6 ps on the launch clock and 49.8 ps on the
-  capture clock with no reconvergence credit, 12.2 ps that the top's tree
-  does not give (inside the lane, flat timing reads the two branches
-  2.9 ps closer than the lane alone). The lane needs its clock port timed
-  without a driving cell and its paths closed again on that, which changes
-  the lane GDS that both revisions reuse; not done.
-- Release 1.0 is not made, since the shorter revision does not pass sign-off.
-- Flat timing and idle power were not run on runs 17 and 18 (started on
-  run 17 and stopped at landing); commit d2c186a, which takes the late
-  stage's repeater step out, is in no run.
-- The late stage repeats a few procs of the tree and ECO scripts
-  (`duplicates` lists four pairs); they move into a shared file when those
-  stages next run.
-- No `make signoff` has run from a clean checkout since commit 77fd586.
-  Runs 15 and 16 were each made by make from an empty folder, with the
-  commits named in the status above.
+  path that the lane's own sign-off meets by 5.7 ps, and on run 19 by
+  4.1 ps on the same path in lane 3. The cause is in the lane's
+  constraints: they give the lane's `clk` port the BUFx4 driving cell of
+  every input, and the lane alone times that port at 37.6 ps on the launch
+  clock and 49.8 ps on the capture clock with no reconvergence credit,
+  12.2 ps that the top's tree does not give (inside the lane, flat timing
+  reads the two branches 2.9 ps closer than the lane alone). The lane
+  needs its clock port timed without a driving cell and its paths closed
+  again on that, which changes the lane GDS that both revisions reuse; not
+  done.
+- Flat timing of run 19 also misses hold at FF by 6.6 ps (shift) and
+  6.1 ps (func) from `in_tdata[96]` into `u_parse.buf_data[3][96]_reg`:
+  flat timing hangs the port budgets on a reference about 21 ps earlier
+  than the top's sign-off, the late stage pads inputs to 40 ps for that,
+  and its hold judge lists at most 5,000 endpoints a path group, which
+  left this register unlisted. Commit 3ca305d judges the paths from inputs
+  in a group of their own; run 21 of the shorter revision is made with it.
+  Run 20 of the base passes flat hold (+2.2 ps at FF).
+- Release 1.0 is not made: no `make signoff` has run from a clean checkout
+  since commit 77fd586, and flat timing fails. Runs 17 to 20 were made by
+  make in their folders from the stages named in the status above.
+- The late stage repeats a few procs of the tree and ECO scripts, and its
+  hold pads repeat the ECO's listing reader (`duplicates` lists them);
+  they move into shared files when those stages next run.
 - Placement reads -64.7 ps at SS on `rst_n` into `egress_hold_reg` and
   `port_rst_n_reg`: the reset port has half a period of input budget and
   enters at x = 232 um on the south edge, about 370 um (Manhattan) from
@@ -209,12 +216,13 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - The start bound of the parser's `push_safe` (its `Start` case) is false
   for every legal input, as a mutant survivor showed (tb/README.rst,
   section 7), so that logic serves no function. The RTL is unchanged.
-- `make handoff-lane` built the lane's seven views from build/lane5 (its
-  LEF differs from the copy that the top read only in the outline boxes of
-  the device layers, which the current views script draws from x =
-  0.277 um and on the SLVT layers too). `make handoff-base`,
-  `make handoff-short` and `make handoff-compare` have not run on runs 15
-  and 16.
+- `make handoff-lane`, `make handoff-base` and `make handoff-compare`
+  ran on build/lane5 and run 17 (the lane's LEF differs from the copy that
+  the top read only in the outline boxes of the device layers, which the
+  current views script draws from x = 0.277 um and on the SLVT layers
+  too); the comparison's largest difference is -40.5 ps on `scan_in[0]`
+  at SS (doc/integration.rst, section 9). `make handoff-short` has not run
+  on run 19.
 - The flow's two-corner sessions mix the control clock's latencies up to its
   divider (runs/2026-12-26-top-run9.rst, section 3), so the flow's own
   figures on `ctl_clk` paths are off by up to about 100 ps (run 15: -34.5 ps
