@@ -134,8 +134,10 @@ proc pad_hold_misses {prefix spef hold_margin port_margin setup_margin hold_sdcs
       incr ports
       continue
     }
+    # A pin without a setup path in that mode (an SE pin in func reads inf)
+    # has room for the whole chain; run 21's first try stopped there.
     set room $count
-    if {[dict exists $setup_slow $pin]} {
+    if {[dict exists $setup_slow $pin] && [dict get $setup_slow $pin] < 1e6} {
       set room [expr {max(0, int(floor(([dict get $setup_slow $pin] - $setup_margin) / $pad_setup_cost)))}]
     }
     set load [get_pins -quiet $pin]
