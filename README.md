@@ -221,8 +221,8 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   the top read only in the outline boxes of the device layers, which the
   current views script draws from x = 0.277 um and on the SLVT layers
   too); the comparison's largest difference is -40.5 ps on `scan_in[0]`
-  at SS (doc/integration.rst, section 9). `make handoff-short` has not run
-  on run 19.
+  at SS (doc/integration.rst, section 9). `make handoff-short` and its
+  comparison ran on run 19 (largest difference -40.4 ps on `scan_in[4]`).
 - The flow's two-corner sessions mix the control clock's latencies up to its
   divider (runs/2026-12-26-top-run9.rst, section 3), so the flow's own
   figures on `ctl_clk` paths are off by up to about 100 ps (run 15: -34.5 ps
