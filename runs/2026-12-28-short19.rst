@@ -147,3 +147,47 @@ with it (section 7).
 
 Run 20: idle power 4.94% (pass, estimate), SLVT share 4.3% (pass),
 floorplan and scan targets pass.
+
+7. Run 20 signed again, and the fault entries
+=============================================
+
+Old build folders were deleted to free the disk, ``build/rxdec_top``
+among them, and the second sign-off of run 20 (``build/signoff/top20b``)
+passed 29 checks and failed the fault check on its two floorplan faults::
+
+    error macro_off_grid: the command fails without the fault: make: *** [scripts/checks.mk:22: check-floorplan-top] Error 1
+    FAIL: check could not run: build/rxdec_top/3_2_scan_stitch.odb does not exist
+
+The top's fault entries named the default build, ``build/rxdec_top``,
+whatever build the run signed, so run 17's fault check had planted its
+floorplan faults in an older placement. Commit ce62cb4 makes every entry
+take ``$top``, as the shorter revision's entries do, and run 20 is signed
+a third time (``build/signoff/top20c``).
+
+8. Run 21 of the shorter revision
+=================================
+
+Run 21 is run 19's folder made again from the late clock stage with
+commits 3ca305d and c391562. Its first try stopped in the second session
+(``integer value too large to represent``): with the paths from inputs in
+their own group, the shift mode lists 26 SE pins, whose setup slack in
+the functional mode reads ``inf``, and the setup room computed from it
+overflowed. Commit c391562 gives such pins the whole chain. The second try
+padded 663 endpoints with 579 buffers (run 19: 281 and 430), 9 of them
+short of setup room.
+Its routes ended with no violation, and its final layout
+(``runs/rxdec_top_short_route.png`` is now run 21's) reads in flat timing
+(``build/checksshort21``)::
+
+    flat_timing SS func: setup worst slack      -4.1 ps  at u_lane3/u_ctl.enc_j0[1][87]_reg/D
+    flat_timing SS func: hold  worst slack      19.7 ps  at u_replay.head_ones[1]_reg/D
+    flat_timing FF func: hold  worst slack       1.7 ps  at u_lane3/u_aes.round_key[113]_reg/D
+    flat_timing FF shift: hold  worst slack       0.6 ps  at u_parse.buf_data[3][1]_reg/D
+
+so run 19's ingress hold miss is gone and only the lane's setup miss is
+left. Run 21 was not signed off: its sign-off (about 45 minutes) was not
+started before the work stopped, so the shorter revision of record stays
+run 19 (``build/short19``). Run 20 signed a third time gave::
+
+    PASS  faults       4 of 4 items passed, 33 s
+    SIGNOFF PASS rxdec_top: 30 passed; not applicable: frozen, antenna, rebuilt, record

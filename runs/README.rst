@@ -181,4 +181,5 @@ The last two rows are run 19 of the shorter revision and run 20 of the
 base, both made again from the late clock stage with commit 04d6d1b and
 read by sign-off (setup in func at SS, hold the worst of both modes and
 all corners, area the cell area of the sign-off run). Run 19 gave SIGNOFF
-PASS; run 20's sign-off ended with an error in the fault check (disk full).
+PASS; run 20's first sign-off ended with an error in the fault check
+(disk full), and its third gave SIGNOFF PASS (build/signoff/top20c).

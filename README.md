@@ -43,8 +43,10 @@ at FF, static drop 0.72% / 0.74% (run 15: 1.29% / 1.24%), port register
 skew 34.4 ps at SS (runs/2026-12-28-top17.rst). Run 20, the same folder
 made again from the late clock stage with commit 04d6d1b, passed 29
 checks and ended with an error in the fault check, whose copies of the
-project filled the disk (`build/signoff/top20`, setup +3.9 ps, hold
-+10.0 ps); it is signed again in `build/signoff/top20b`.
+project filled the disk (`build/signoff/top20`); signed a third time,
+after commit ce62cb4 made the fault entries read the signed build, it
+gave SIGNOFF PASS (`build/signoff/top20c`, 30 checks): setup +3.9 ps at
+SS, hold +10.0 ps at FF, port register skew 34.4 ps.
 
 The shorter revision is **signed off**: run 19 (`build/short15`, run
 18's folder made again by make from the late clock stage with commit
@@ -55,7 +57,9 @@ signoff/rxdec_top_short.toml -D top=build/short19 -D base=build/top15 -D
 lane=build/lane5 --record` (`build/signoff/short19b`, 30 checks): setup
 +5.1 ps at SS, hold +9.9 ps at FF, port register skew 29.1 ps, static
 drop 0.73% / 0.78%, die area 99,655.7 um2 (runs/2026-12-28-short19.rst).
-Run 18 missed setup by 9.5 ps and hold by 6.5 ps there.
+Run 18 missed setup by 9.5 ps and hold by 6.5 ps there. Run 21, made
+again from the late stage with the hold judge's fix (3ca305d, c391562),
+passes flat hold, but was not signed off.
 
 Run 15 and run 16 are described in runs/2026-12-27-top15.rst.
 Runs 13 and 14, the previous base and shorter revision, are described in
@@ -97,7 +101,7 @@ parasitics with its clock tree built.
 | lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off run of lane run 5 |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
 | lane static IR drop | 1% (lane share) | 0.14% VDD / 0.16% VSS | sign-off run of lane run 5 |
-| top routed setup at SS / hold | 0 / 0 | +5.2 ps in func (`u_parse.job_dtls_reg` into `post_head[22]`) / +10.0 ps at FF, both modes; run 20: +3.9 / +10.0 ps | sign-off of run 17 (build/signoff/top17b, SIGNOFF PASS); run 20 (build/signoff/top20) |
+| top routed setup at SS / hold | 0 / 0 | +5.2 ps in func (`u_parse.job_dtls_reg` into `post_head[22]`) / +10.0 ps at FF, both modes; run 20: +3.9 / +10.0 ps | sign-off of run 17 (build/signoff/top17b, SIGNOFF PASS); run 20 (build/signoff/top20c, SIGNOFF PASS) |
 | top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 13 and 15 |
 | top static IR drop | 1% (top share) | 0.72% VDD / 0.74% VSS (at `wire19302`); run 15: 1.29% / 1.24% | sign-off of run 17 |
 | combined static IR drop | 2% | 0.86% VDD / 0.90% VSS (lane 0.14% / 0.16%) | `scripts/ir_combined.py` on build/signoff/lane5b and build/signoff/top17 |
@@ -153,9 +157,10 @@ through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
 A run from a fresh clone with an empty HOME passed its 8 steps in 16
 minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
-commit 90a0ade, in 13 minutes on commit 13b9f19 and in 14 minutes on
-commit 32f9199 (later commits change the tree script, which CI does not
-run, and documents).
+commit 90a0ade, in 13 minutes on commit 13b9f19, in 14 minutes on
+commit 32f9199 and in 17 minutes on commit e332e8a, beside production runs
+(later commits change the late clock stage's hold pads, the fault entries
+of the top's sign-off configuration, which CI does not run, and documents).
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `LANE_OUT=build/lane5`, the lane's fifth run, the top of
 `build/top15` (runs 17 and 20) and the shorter revision of `build/short15`
@@ -199,8 +204,9 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   than the top's sign-off, the late stage pads inputs to 40 ps for that,
   and its hold judge lists at most 5,000 endpoints a path group, which
   left this register unlisted. Commit 3ca305d judges the paths from inputs
-  in a group of their own; run 21 of the shorter revision is made with it.
-  Run 20 of the base passes flat hold (+2.2 ps at FF).
+  in a group of their own; run 21 of the shorter revision, made with it,
+  passes flat hold (+0.6 ps at FF in shift) and is not signed off. Run 20
+  of the base passes flat hold (+2.2 ps at FF).
 - Release 1.0 is not made: no `make signoff` has run from a clean checkout
   since commit 77fd586, and flat timing fails. Runs 17 to 20 were made by
   make in their folders from the stages named in the status above.
