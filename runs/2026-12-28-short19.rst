@@ -145,8 +145,15 @@ the judged constraints; on run 19's final layout the FF func session then
 lists the register at 14.28 ps. Run 21 of the shorter revision is made
 with it (section 7).
 
-Run 20: idle power 4.94% (pass, estimate), SLVT share 4.3% (pass),
+Run 20: idle power 4.94% (pass, estimate), SLVT share 4.3% (pass), scan
+shift through all 8 chains (pass),
 floorplan and scan targets pass.
+
+Run 19: idle power 5.00% (pass, estimate), SLVT share 2.3% (pass), scan
+shift through all 8 chains (pass), combined drop 0.88% / 0.94% (pass); the
+pin comparison of runs 20 and 19 passes. Its floorplan and four-state
+checks were not run again (the late stage does not move macros or change
+logic).
 
 7. Run 20 signed again, and the fault entries
 =============================================

@@ -119,7 +119,7 @@ parasitics with its clock tree built.
 | shorter revision clock pin slew at TT | at most 60 ps | 49.3 ps; slew 0.313 ns at SS (`place16451/A`) | sign-off of run 19 |
 | shorter revision static IR drop | 1% (top share), 2% combined | 0.73% VDD / 0.78% VSS (at `clkbuf_0_clk`); combined with the lane 0.88% / 0.94% | sign-off of run 19; `scripts/ir_combined.py` on build/signoff/lane5b and short19b |
 | shorter revision die area | at most 99,656 um2 | 99,655.7 um2 (463.968 x 214.790 um) | sign-off runs of runs 14, 16 and 19 |
-| shorter revision scan shift | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops, 128 bits each | `scripts/scan_shift_sim` on run 16 and build/lane5 |
+| shorter revision scan shift | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops, 128 bits each | `scripts/scan_shift_sim` on runs 16 and 19 and build/lane5 |
 | shorter revision idle power / flat timing | 15% / 0 | 5.00% (estimate) / **-4.1 ps** setup at SS inside lane 3 (`enc_j0`, met by the lane alone) and **-6.6 ps** hold at FF in shift on `u_parse.buf_data[3][96]_reg/D` from `in_tdata[96]`, which the late stage's hold judge did not list (commit 3ca305d) | `scripts/idle_power`, `scripts/flat_timing` on run 19 and build/lane5 (build/checksshort19b) |
 
 ## Layout of the repository
