@@ -143,7 +143,7 @@ at the top's reference, unlisted, so its 40 ps margin was never applied.
 Commit 3ca305d puts the paths from inputs in a path group of their own in
 the judged constraints; on run 19's final layout the FF func session then
 lists the register at 14.28 ps. Run 21 of the shorter revision is made
-with it (section 7).
+with it (section 8).
 
 Run 20: idle power 4.94% (pass, estimate), SLVT share 4.3% (pass), scan
 shift through all 8 chains (pass),
