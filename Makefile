@@ -185,13 +185,21 @@ signoff-top: synth-top
 
 # The top again in the outline without the north strip, from the base
 # floorplan, with the same netlist and lanes, and with a grid of its own that
-# leaves more of M6 free over the lanes. Its pins are compared with the
-# base's on both final layouts.
+# leaves more of M6 free over the lanes. Without the north strip every net
+# between the west and the east logic crosses the lane row on M6 or in the
+# south channel, and the global router halves M6 over the lanes' M5
+# obstruction on top of the layer adjustment. The M6 straps over the lanes
+# keep the base's 1.8 um pitch, which holds the drop along the lanes' M5
+# pins, at the 0.16 um width step instead of 0.288 um. M7 carries almost no
+# signal wire in either revision, and its straps at 2.7 um shorten the M6
+# run from each lane pin to M7, which the narrower M6 straps need. Its pins
+# are compared with the base's on both final layouts.
 # The revision runs on 6 threads, so that it can run beside the base on
 # this machine's 15 cores and still repeat exactly.
 TOP_SHORT_OUT  ?= $(BUILD)/rxdec_top_short
 SHORT_SETTINGS  = TOP_OUT=$(TOP_SHORT_OUT) TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORPLAN=top_short.tcl \
-                  TOP_BASE_FLOORPLAN=$(TOP_OUT)/2_1_floorplan.odb TOP_PDN=top_short_pdn.tcl \
+                  TOP_BASE_FLOORPLAN=$(TOP_OUT)/2_1_floorplan.odb \
+                  "TOP_GRID='PNR_GRID_M7_PITCH=2.7' 'PNR_GRID_LANE_M6_WIDTH=0.16'" \
                   TOP_IMAGE=runs/rxdec_top_short_place.png TOP_ROUTE_IMAGE=runs/rxdec_top_short_route.png \
                   PNR_THREADS=6 'TOP_ROUTE_ADJUST=M2:0.30 M3:0.25 M4:0.20 M5:0.20 M6:0.00 M7:0.00'
 

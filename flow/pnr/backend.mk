@@ -4,7 +4,8 @@
 
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
-BACKEND_COMMON  := $(PNR_COMMON) $(PNR_DIR)/clocked.tcl
+# The ECO stages share the hold judge's readers (hold_pads.tcl).
+BACKEND_COMMON  := $(PNR_COMMON) $(PNR_DIR)/clocked.tcl $(PNR_DIR)/hold_pads.tcl
 MARGIN_SETTINGS  = 'PNR_SETUP_MARGIN=$(PNR_SETUP_MARGIN)' 'PNR_HOLD_MARGIN=$(PNR_HOLD_MARGIN)'
 
 # A stage's own settings come as the second argument, so that a routing

@@ -118,3 +118,33 @@ proc write_timing_figures {path} {
   puts [read $figures]
   close $figures
 }
+
+# -----------------------------------------------------------------------------
+# Parasitics and connections in the ECO stages
+# -----------------------------------------------------------------------------
+
+# The SPEF is read again after each batch of edits, because a resized or
+# swapped cell drops the parasitics of its nets, and the timer then read
+# them without wire. That flattered setup by some 20 ps in a trial, where
+# the repaired block met timing in the session and missed by 15 ps once
+# routed and extracted. Only nets that the edits created stay without wire.
+proc read_parasitics {} {
+  global spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc net_pins {} {
+  global block
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}

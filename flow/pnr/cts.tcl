@@ -38,6 +38,35 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 
 # -----------------------------------------------------------------------------
+# Clock port repeater
+# -----------------------------------------------------------------------------
+
+# The builder hangs the roots of the register branch and of the gated
+# branches on the clk port's own net, so the branches parted at the port. The
+# lane alone then timed their first wires from the SDC's driving cell: in
+# the fifth run 37.6 ps to the register branch and 49.8 ps to the gated one
+# at SS, a difference that the reconvergence credit cannot take back, since
+# the port is the last common point. The top drives the pin with a BUFx12
+# through a short wire, and flat timing read the lane path from
+# u_aes.g_sbox[8].u_sbox.in_byte[1]_reg to u_ctl.enc_j0[1][87]_reg 9.3 ps
+# worse than the lane alone (-3.6 against +5.7 ps). One buffer at the pin
+# now drives every root, so that the branches part inside the lane and the
+# driver outside counts on the common path only.
+set clock_port_net [[$block findBTerm clk] getNet]
+set root_loads [lmap iterm [$clock_port_net getITerms] {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+set micron [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
+set port_y [expr {[$port_box yMax] / double($micron) + 1.0}]
+insert_buffer -buffer_cell $clock_buffer -load_pins $root_loads -location [list $port_x $port_y] \
+  -buffer_name clk_port_repeater -net_name clk_port_tree
+set repeater [[lindex [$clock_port_net getITerms] 0] getInst]
+[[$repeater findITerm Y] getNet] setSigType CLOCK
+puts "clock port repeater [$repeater getName] at ([format %.2f $port_x], [format %.2f $port_y]) um for [llength $root_loads] roots"
+
+# -----------------------------------------------------------------------------
 # Leaf drivers at their registers
 # -----------------------------------------------------------------------------
 
@@ -118,27 +147,7 @@ constrain_built_tree
 # Setup and hold repair
 # -----------------------------------------------------------------------------
 
-# Sign-off times one corner at a time on extracted wires, and the top's flat
-# timing reads the block's internal hold 4 to 6 ps worse than the block
-# alone, so hold is repaired with a margin on top of both.
-set setup_margin $::env(PNR_SETUP_MARGIN)
-set hold_margin  $::env(PNR_HOLD_MARGIN)
-
-repair_design -slew_margin 10 -cap_margin 10
-
-set rounds 3
-for {set round 0} {$round < $rounds} {incr round} {
-  set before [worst_slack -max]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  set after [worst_slack -max]
-  puts [format "setup round %d: worst slack %.1f to %.1f ps" $round $before $after]
-  if {$after >= $setup_margin || $after - $before < 1.0} {
-    break
-  }
-}
-
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_after_tree {-repair_tns 100}
 
 detailed_placement
 optimize_mirroring

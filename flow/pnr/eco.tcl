@@ -38,18 +38,6 @@ if {![file exists $spef]} {
 load_clocked_stage $routed
 set block [ord::get_db_block]
 
-# The SPEF is read again after each batch of edits, because a resized or
-# swapped cell drops the parasitics of its nets, and the timer then read
-# them without wire. That flattered setup by some 20 ps in a trial, where
-# the repaired block met timing in the session and missed by 15 ps once
-# routed and extracted. Only nets that the edits created stay without wire.
-proc read_parasitics {} {
-  global spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 read_parasitics
 
 # The global router loads its guides before the first edit. Without that,
@@ -89,20 +77,6 @@ proc cell_states {} {
     dict set states [$inst getName] [list $footprint {*}[$inst getLocation] [$inst getOrient]]
   }
   return $states
-}
-
-proc net_pins {} {
-  global block
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
 }
 
 set cells_before [cell_states]
@@ -625,46 +599,11 @@ puts $summary [slack_summary recovered]
 # here as sign-off judges it: the edited block is written, and a session for
 # each corner (hold_judge.tcl) lists the endpoints under the margin. Each
 # gets a chain of buffers at its pin long enough at both corners.
-proc read_listing {listing} {
-  if {![file exists $listing]} {
-    error "eco.tcl: the hold judge wrote no $listing, see its log beside it"
-  }
-  set slacks [dict create]
-  set file [open $listing]
-  foreach line [split [string trim [read $file]] "\n"] {
-    if {$line eq ""} continue
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-      error "eco.tcl: unparsed line in $listing: $line"
-    }
-    dict set slacks [lindex $line 0] [lindex $line 1]
-  }
-  close $file
-  return $slacks
-}
+source $::env(PNR_DIR)/hold_pads.tcl
 
-# One corner's session; with pins, it also gives their setup slack.
 proc judge_hold {corner sdc {pins {}}} {
   global out spef hold_margin
-  set mode [file rootname [file tail $sdc]]
-  set listing $out/logs/eco_hold_${mode}_$corner.txt
-  set setup_listing $out/logs/eco_setup_${mode}_$corner.txt
-  file delete $listing $setup_listing
-  set extra {}
-  if {[llength $pins]} {
-    set file [open $out/logs/eco_hold_pins.txt w]
-    puts $file [join $pins "\n"]
-    close $file
-    set extra [list PNR_JUDGE_PINS=$out/logs/eco_hold_pins.txt PNR_JUDGE_SETUP_OUT=$setup_listing]
-  }
-  exec env PNR_JUDGE_DB=$out/logs/eco_hold_input.odb PNR_JUDGE_SPEF=$spef PNR_JUDGE_CORNER=$corner \
-    PNR_JUDGE_SDC=$sdc PNR_JUDGE_MARGIN=$hold_margin PNR_JUDGE_OUT=$listing {*}$extra \
-    $::env(OPENROAD) -no_init -no_splash -threads $::env(PNR_THREADS) -exit $::env(PNR_DIR)/hold_judge.tcl \
-    > $out/logs/eco_hold_${mode}_$corner.log 2>@1
-  set hold [read_listing $listing]
-  if {[llength $pins]} {
-    return [list $hold [read_listing $setup_listing]]
-  }
-  return $hold
+  judge_hold_session $out/logs/eco_hold $out/logs/eco_hold_input.odb $spef $hold_margin $corner $sdc $pins
 }
 
 if {[info exists ::env(PNR_ECO_HOLD_PADS)]} {

@@ -44,13 +44,6 @@ if {![grt::have_routes]} {
   error "eco_launch.tcl: $routed.odb holds no global routes"
 }
 
-proc read_parasitics {} {
-  global spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
 read_parasitics
 
 set summary [open $reports/eco_launch.rpt [expr {$second ? "a" : "w"}]]
@@ -58,20 +51,6 @@ fconfigure $summary -buffering line
 
 # Pins of every net and every cell before the edits, so that the nets they
 # change and the cells they add are found
-proc net_pins {} {
-  global block
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 set pins_before [net_pins]
 set cells_before [dict create]
 foreach inst [$block getInsts] {

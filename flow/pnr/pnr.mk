@@ -110,6 +110,7 @@ TOP_LANE_FAST ?= $(LANE_OUT)/rxdec_lane_FF.lib
 TOP_FLOORPLAN ?= top_floorplan.tcl
 TOP_BASE_FLOORPLAN ?=
 TOP_PDN       ?= top_pdn.tcl
+TOP_GRID      ?= 'PNR_GRID_M7_PITCH=5.4' 'PNR_GRID_LANE_M6_WIDTH=0.288'
 TOP_IMAGE     ?= runs/rxdec_top_place.png
 
 $(TOP_OUT)/%.odb: private export PNR_OUT             = $(TOP_OUT)
@@ -137,7 +138,7 @@ $(TOP_OUT)/2_2_tapcell.odb: $(TOP_OUT)/2_1_floorplan.odb pnr-force
 	$(call pnr_stage,tapcell.tcl)
 
 $(TOP_OUT)/2_3_pdn.odb: $(TOP_OUT)/2_2_tapcell.odb pnr-force
-	$(call pnr_stage,$(TOP_PDN))
+	$(call pnr_stage,$(TOP_PDN),$(TOP_GRID))
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_3_pdn.odb pnr-force
 	$(call pnr_stage,scan_swap.tcl)

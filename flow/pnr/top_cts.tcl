@@ -1366,30 +1366,10 @@ constrain_built_tree
 # Setup and hold repair
 # -----------------------------------------------------------------------------
 
-# Sign-off times one corner at a time on extracted wires, and the top's flat
-# timing reads the block's internal hold 4 to 6 ps worse than the block
-# alone, so hold is repaired with a margin on top of both.
-set setup_margin $::env(PNR_SETUP_MARGIN)
-set hold_margin  $::env(PNR_HOLD_MARGIN)
-
-repair_design -slew_margin 10 -cap_margin 10
-
 # With -repair_tns 100 the first pass had not ended after 25 minutes at
 # 2,800 failing endpoints. Each round takes the worst paths only, in at most
 # 20 passes (about 3 minutes).
-set rounds 3
-for {set round 0} {$round < $rounds} {incr round} {
-  set before [worst_slack -max]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20
-  set after [worst_slack -max]
-  puts [format "setup round %d: worst slack %.1f to %.1f ps" $round $before $after]
-  if {$after >= $setup_margin || $after - $before < 1.0} {
-    break
-  }
-}
-
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_passes 20
+repair_after_tree {-repair_tns 0 -max_passes 20}
 
 # -----------------------------------------------------------------------------
 # Tree buffers off the rows' macro ends

@@ -122,3 +122,30 @@ proc write_tree_reports {} {
 
   write_timing_figures $reports/cts_figures.rpt
 }
+
+# -----------------------------------------------------------------------------
+# Setup and hold repair
+# -----------------------------------------------------------------------------
+
+# Sign-off times one corner at a time on extracted wires, and the top's flat
+# timing reads the block's internal hold 4 to 6 ps worse than the block
+# alone, so hold is repaired with a margin on top of both.
+proc repair_after_tree {setup_options} {
+  set setup_margin $::env(PNR_SETUP_MARGIN)
+  set hold_margin  $::env(PNR_HOLD_MARGIN)
+
+  repair_design -slew_margin 10 -cap_margin 10
+
+  for {set round 0} {$round < 3} {incr round} {
+    set before [worst_slack -max]
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+    set after [worst_slack -max]
+    puts [format "setup round %d: worst slack %.1f to %.1f ps" $round $before $after]
+    if {$after >= $setup_margin || $after - $before < 1.0} {
+      break
+    }
+  }
+
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+}
