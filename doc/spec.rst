@@ -285,6 +285,13 @@ beat, while the count is nonzero, for 4 cycles after it returns to zero,
 during reset and in test mode. The lane's ``idle`` output is only checked by
 an assertion, since a gated lane's ``idle`` is stale.
 
+Inside each lane one clock buffer stands at the ``clk`` pin and drives the
+roots of the register branch and of the gated branches, so that the
+branches part inside the lane. Hung straight on the pin, they took their
+first wires from the driving cell of the lane's constraints, which the
+reconvergence credit cannot take back at a port, and the lane alone read a
+path 9.3 ps better than flat timing of the top.
+
 The resets are described in the interface document, section 8. The core
 reset reaches the top's registers through one register stage and the lanes
 through two.
