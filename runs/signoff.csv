@@ -44,15 +44,15 @@ rxdec_top_short,bench_idle_start_ns,32885.4
 rxdec_top_short,bench_load_end_ns,30893.2
 rxdec_top_short,bench_load_start_ns,7508.05
 rxdec_top_short,bench_packet_cycles,31
-rxdec_top_short,cell_area_um2,9507.02
+rxdec_top_short,cell_area_um2,9517.88
 rxdec_top_short,core_area_um2,97546.5
 rxdec_top_short,die_area_um2,99655.7
 rxdec_top_short,excepted_endpoints,0
 rxdec_top_short,exceptions,3
 rxdec_top_short,hold_slack_ns,0.009936
 rxdec_top_short,period_ns,0.8889
-rxdec_top_short,power_mw,141.627
-rxdec_top_short,setup_slack_ns,0.005112
+rxdec_top_short,power_mw,141.642
+rxdec_top_short,setup_slack_ns,0.004332
 rxdec_top_short,synth_cells,53548
 rxdec_top_short,timed_endpoints,54636
-rxdec_top_short,wire_length_um,838846
+rxdec_top_short,wire_length_um,838684
