@@ -105,6 +105,9 @@ Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC  
 2026-12-28 top short   final     n/a        -9.5    -0.01   -6.5   0        0     n/a          2026-12-28-top17.rst
 2026-12-28 top short   final     n/a        +5.1    0.0     9.9    0        0     9,507        2026-12-28-short19.rst
 2026-12-28 rxdec_top   final     n/a        +3.9    0.0     10.0   0        0     9,612        2026-12-28-short19.rst
+2026-12-28 rxdec_lane  clock     35,049     -6.4    -0.00   10.3   n/a      n/a   n/a          2026-12-28-lane6.rst
+2026-12-28 rxdec_lane  glb route 35,314     -30.1   -0.9    10.3   0        n/a   n/a          2026-12-28-lane6.rst
+2026-12-28 rxdec_lane  final     35,335     +2.2    0.0     6.8    0        0     4,545        2026-12-28-lane6.rst
 ========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
@@ -183,3 +186,8 @@ read by sign-off (setup in func at SS, hold the worst of both modes and
 all corners, area the cell area of the sign-off run). Run 19 gave SIGNOFF
 PASS; run 20's first sign-off ended with an error in the fault check
 (disk full), and its third gave SIGNOFF PASS (build/signoff/top20c).
+
+The last three rows are the lane's sixth run, made by make from an empty
+folder on commit 42c4146 (clock and global route as the flow reports them,
+setup at SS and hold at FF; final as sign-off reads it, area the cell area
+of the sign-off run).
