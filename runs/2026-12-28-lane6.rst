@@ -103,10 +103,50 @@ flat timing takes over every register, the lanes' included. That top was
 balanced against the fifth lane's views, and is built again with the
 sixth lane's.
 
-5. Not done
+5. Shorter revision run 21 with the sixth lane
+=============================================
+
+Run 21's final layout (``build/short15``) was built against the fifth
+lane's views, and its pins and outline are those of the sixth lane. Its
+GDS was merged again with the sixth lane's by the flow's own GDS step
+(``flow/pnr/gds.py``, into ``build/short21l6``, with links to run 21's
+database, netlist and SPEF), and signed::
+
+    signoff run signoff/rxdec_top_short.toml -D top=build/short21l6 \
+      -D base=build/top15 -D lane=build/rxdec_lane -j 4
+    SIGNOFF PASS rxdec_top_short: 31 passed; not applicable: antenna, rebuilt, faults
+
+The same layout with the fifth lane (``build/signoff/short21``, recorded)
+had given SIGNOFF PASS with 29 checks. The figures, with the own checks:
+
+=============================== ================== ==================
+Figure                          lane run 5         lane run 6
+=============================== ================== ==================
+setup slack, SS                 +4.3 ps            +4.3 ps
+hold slack, FF                  +9.9 ps            +9.9 ps
+port register skew, SS          n/a                29.3 ps
+static drop, VDD / VSS          0.73% / 0.78%      0.73% / 0.78%
+combined drop, VDD / VSS        n/a                0.90% / 0.96%
+flat timing                     FAIL (-4.1 ps)     PASS (+2.2 / +6.8)
+idle power                      n/a                4.99% (estimate)
+scan shift, 8 chains            n/a                PASS
+SLVT share                      2.3%               2.3%
+pins against run 20             PASS               PASS
+=============================== ================== ==================
+
+The own checks of this section ran into ``build/checks21l6`` and
+``build/trial/flat_short21_lane6``; the lane's own scan shift on the sixth
+lane ran into ``build/checks21l6/scan_shift_lane``.
+
+6. Not done
 ===========
 
-The tops of the same empty folder (base and shorter revision) were
-started from their global placement on the sixth lane's views when the
-lane was signed; their results follow in the next record. Scan shift and
-four-state simulation of the sixth lane run in the full ``make signoff``.
+The tops of the same empty folder (base run 22 and shorter revision run
+23) were started from their floorplans on the sixth lane's views when the
+lane was signed. At this record's commit run 22 had finished both ECO
+passes: the first read -40.3 ps of setup at SS and +7.9 ps of hold at FF
+in its own two-corner session, the second -65.8 ps, which its size-only
+repair could not move (run 17: -43.6 ps), and the late clock stage was
+running. Run 23 was still in its global route's repair. Neither is
+signed, and their causes are not yet read. Four-state simulation was not
+run again, since the synthesized netlists did not change.

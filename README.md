@@ -9,15 +9,18 @@ arrival order on a 128-bit AXI4-Stream, and flows are installed over
 AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Top of runs 13 and 15 after placement (the same placement): flow memories under the north strip, number and window memories in the west third, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
+![Top of run 22 after placement (sixth lane, commit 42c4146): flow memories under the north strip, number and window memories in the west third, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
 
 ![Top of run 20 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
 
 ## Status
 
-Both levels and both revisions have passed sign-off, each in a run of its
-own, but the release's clean `make signoff` has not run, and flat timing
-fails (open items). The RTL was frozen at commit
+The lane and the shorter revision are closed on every check, each in a
+run of its own: SIGNOFF PASS, and flat timing, idle power, scan shift,
+combined IR drop, SLVT share and the pin comparison pass. The base top
+has passed sign-off with the previous lane, and is being built again with
+the current one. The release's clean `make signoff` has not run to its end
+(open items). The RTL was frozen at commit
 9a3a012. Five commits changed the RTL after it, each for a failing check:
 aa8395a and 250a69c (top, earlier), 9e7e908 (the lane's round unit registers
 its selects, for the lane's setup miss of 73.9 ps), 69ae2d5 (the parser's
@@ -26,46 +29,53 @@ its metadata beat from registers of its own, for run 12's setup miss of
 146.1 ps); e049328 keeps the round unit's decode assertions off until the
 first reset.
 
-The lane is **signed off**: its fifth run (`build/lane5`, made by make from
-an empty folder with the flow of commit 8749f5a) gave SIGNOFF PASS in
-`signoff run signoff/rxdec_lane.toml -D lane=build/lane5 --record`, with
-setup +5.7 ps at SS, hold +8.2 ps at FF and clock pin slew 44.1 ps at TT
-(runs/2026-12-27-lane5-top11.rst, section 3). The same GDS was signed again
-on commit 47f3920 (`build/signoff/lane5b`): SIGNOFF PASS, 30 checks.
+The lane is **signed off**: its sixth run (`build/rxdec_lane`, made by
+make from an empty folder on commit 42c4146, which puts one clock buffer
+at the lane's `clk` pin ahead of every root of its tree) gave SIGNOFF
+PASS, 30 checks, in `make signoff-lane` (`build/signoff/rxdec_lane`):
+setup +2.2 ps at SS, hold +6.8 ps at FF, clock pin slew 46.4 ps at TT,
+utilization 54.02%, SLVT 16.5% (runs/2026-12-28-lane6.rst). With it, flat
+timing reads the same slack inside the lanes as the lane alone. The fifth
+run (`build/lane5`, setup +5.7 ps, signed in `build/signoff/lane5b`) is the
+lane that runs 17 to 21 of the top were built against; flat timing failed
+inside it by 3.6 to 4.1 ps, because its tree's branches parted at the
+port.
 
-The base top is **signed off**: run 17 (`build/top15`, run 15's folder
-made again by make from the tree stage with the tree script of 23254eb,
-the ECO passes of 2e1dd97 and the late clock stage and final stage of
-5edbeed, fifth lane) gave SIGNOFF PASS in `signoff run
-signoff/rxdec_top.toml -D top=build/top15 -D lane=build/lane5 --record`
-(`build/signoff/top17b`, 30 checks): setup +5.2 ps at SS, hold +10.0 ps
-at FF, static drop 0.72% / 0.74% (run 15: 1.29% / 1.24%), port register
-skew 34.4 ps at SS (runs/2026-12-28-top17.rst). Run 20, the same folder
-made again from the late clock stage with commit 04d6d1b, passed 29
-checks and ended with an error in the fault check, whose copies of the
-project filled the disk (`build/signoff/top20`); signed a third time,
-after commit ce62cb4 made the fault entries read the signed build, it
-gave SIGNOFF PASS (`build/signoff/top20c`, 30 checks): setup +3.9 ps at
-SS, hold +10.0 ps at FF, port register skew 34.4 ps.
+The shorter revision is **signed off with the sixth lane**: the final
+layout of its run 21 (`build/short15`, made by make from the late clock
+stage with commits 3ca305d and c391562), with its GDS merged again with
+the sixth lane's (`build/short21l6`), gave SIGNOFF PASS, 31 checks, in
+`signoff run signoff/rxdec_top_short.toml -D top=build/short21l6 -D
+base=build/top15 -D lane=build/rxdec_lane` (`build/signoff/short21l6`):
+setup +4.3 ps at SS, hold +9.9 ps at FF, port register skew 29.3 ps at SS,
+clock pin slew 49.3 ps, static drop 0.73% / 0.78%, die area 99,655.7 um2.
+Its own checks with the sixth lane all pass: flat timing (setup +2.2 ps,
+hold +6.8 ps, both inside a lane), idle power 4.99%, scan shift through 8
+chains, combined drop 0.90% / 0.96%, SLVT 2.3%, pins against run 20. The
+same layout with the fifth lane gave SIGNOFF PASS as well
+(`build/signoff/short21`, recorded in runs/signoff.csv) and failed flat
+timing by 4.1 ps inside a lane.
 
-The shorter revision is **signed off**: run 19 (`build/short15`, run
-18's folder made again by make from the late clock stage with commit
-04d6d1b, whose launch search also moves `record_lane[1]` and whose hold
-pads are judged in each sign-off mode one corner a session; final layout
-copied to `build/short19`) gave SIGNOFF PASS in `signoff run
-signoff/rxdec_top_short.toml -D top=build/short19 -D base=build/top15 -D
-lane=build/lane5 --record` (`build/signoff/short19b`, 30 checks): setup
-+5.1 ps at SS, hold +9.9 ps at FF, port register skew 29.1 ps, static
-drop 0.73% / 0.78%, die area 99,655.7 um2 (runs/2026-12-28-short19.rst).
-Run 18 missed setup by 9.5 ps and hold by 6.5 ps there. Run 21, made
-again from the late stage with the hold judge's fix (3ca305d, c391562),
-passes flat hold, but was not signed off.
+The base top is **signed off with the fifth lane**: run 17 (`build/top15`,
+`build/signoff/top17b`, setup +5.2 ps, hold +10.0 ps) and run 20 (the same
+folder made again from the late clock stage with commit 04d6d1b,
+`build/signoff/top20c`, setup +3.9 ps, hold +10.0 ps, port register skew
+34.4 ps, static drop 0.72% / 0.74%) gave SIGNOFF PASS
+(runs/2026-12-28-top17.rst, runs/2026-12-28-short19.rst). Flat timing of
+run 20 fails with either lane: by 3.6 ps inside a lane with the fifth, and
+by 18.8 ps with the sixth on the input path from `rst_n` into
+`s_axil_bvalid_reg`, since run 20's tree was balanced against the fifth
+lane's views and flat timing hangs the port budgets on the mean arrival of
+every register, the lanes' included.
 
-Run 15 and run 16 are described in runs/2026-12-27-top15.rst.
-Runs 13 and 14, the previous base and shorter revision, are described in
-runs/2026-12-27-top13.rst. Run 13 met setup (+5.6 ps) and hold and missed
-the clock pin slew (76.1 ps at TT) and the static drop (1.30%); run 14
-missed setup by 14.5 ps and the port register skew (50.2 ps).
+Run 22 of the base and run 23 of the shorter revision are being built by
+make in the same empty folder as the sixth lane, on commit 42c4146
+(`build/rxdec_top`, `build/rxdec_top_short`). Until they are signed, the
+figures below come from the runs named in each row.
+
+Runs 17 to 21 and earlier runs are described in runs/2026-12-28-short19.rst,
+runs/2026-12-28-top17.rst, runs/2026-12-27-top15.rst and
+runs/2026-12-27-top13.rst.
 
 ## Targets and results
 
@@ -90,17 +100,17 @@ parasitics with its clock tree built.
 | top cells (synthesis) | 36,000 planned, 54,000 size check | 53,560 (53,548 in sign-off's count) | synthesis of 78ebe37 (run 13) |
 | lane placed WNS at SS | at least -44 ps | -2.5 ps | lane run 4, runs/2026-12-27-closure.rst |
 | top placed WNS at SS, func | at least -44 ps | **-64.7 ps** (TNS -0.12 ns; `rst_n` into `egress_hold_reg`, half a period of input budget; met after the later repairs); run 12: -5.3 ps | placement of runs 13 and 15 (the same), runs/2026-12-27-top13.rst, section 5 |
-| lane routed setup / hold | 0 / 0 | +5.7 ps at SS / +8.2 ps at FF, in func and shift | sign-off run of lane run 5 (build/lane5, SIGNOFF PASS), runs/2026-12-27-lane5-top11.rst |
-| lane utilization, final | 53% within 2 points | 53.88% | `scripts/utilization.tcl` on build/lane5 |
-| lane clock pin slew at TT | at most 60 ps | 44.1 ps | sign-off run of lane run 5 |
-| SLVT share | at most 25% | lane 17.4%, top 4.3%, shorter revision 2.3% | `scripts/slvt_share.tcl` on build/lane5, run 20 and run 19 |
+| lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift; lane run 5: +5.7 / +8.2 ps | sign-off of lane run 6 (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2026-12-28-lane6.rst |
+| lane utilization, final | 53% within 2 points | 54.02% (lane run 5: 53.88%) | `scripts/utilization.tcl` on build/rxdec_lane |
+| lane clock pin slew at TT | at most 60 ps | 46.4 ps (lane run 5: 44.1 ps) | sign-off of lane run 6 |
+| SLVT share | at most 25% | lane 16.5%, top 4.3%, shorter revision 2.3% | `scripts/slvt_share.tcl` on lane run 6, run 20 and run 21 |
 | top clock tree, setup at SS / hold at FF | 0 / 0 | -162.3 ps / -20.6 ps, on placement parasitics after the stage's repairs (run 13: -191.4 / -8.9 ps) | run 15, runs/2026-12-27-top15.rst, section 5 |
 | top port registers after the tree | within 44.4 ps | 0 of 772 over, 27.5 ps worst (placement parasitics); shorter revision: 0 of 771 over, 40.5 ps worst | trees of runs 15 and 16, runs/2026-12-27-top15.rst, sections 3 and 5 |
 | top global route | no overflow | 0 gcells; -94.9 ps setup at SS and -6.7 ps hold at FF after repair (run 13: -129.4 / -2.4 ps); shorter revision 0 gcells, -113.6 / -17.6 ps | runs 15 and 16, runs/2026-12-27-top15.rst, section 5 |
 | top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-26-outline.rst |
-| lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off run of lane run 5 |
+| lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off of lane run 6 |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
-| lane static IR drop | 1% (lane share) | 0.14% VDD / 0.16% VSS | sign-off run of lane run 5 |
+| lane static IR drop | 1% (lane share) | 0.17% VDD / 0.18% VSS | sign-off of lane run 6 |
 | top routed setup at SS / hold | 0 / 0 | +5.2 ps in func (`u_parse.job_dtls_reg` into `post_head[22]`) / +10.0 ps at FF, both modes; run 20: +3.9 / +10.0 ps | sign-off of run 17 (build/signoff/top17b, SIGNOFF PASS); run 20 (build/signoff/top20c, SIGNOFF PASS) |
 | top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 13 and 15 |
 | top static IR drop | 1% (top share) | 0.72% VDD / 0.74% VSS (at `wire19302`); run 15: 1.29% / 1.24% | sign-off of run 17 |
@@ -108,19 +118,19 @@ parasitics with its clock tree built.
 | top clock pin slew at TT | at most 60 ps | 46.1 ps (run 13: 76.1 ps on 9 pins) | sign-off run of run 15 |
 | top slew | at most 0.32 ns | 0.316 ns at SS (`place15543/Y`) | sign-off run of run 15 |
 | top port register skew | 5% of the period (44.4 ps) | 34.4 ps at SS, 25.1 ps at TT, 21.4 ps at FF, none of 772 over; run 15: 42.4 ps | sign-off of run 17 |
-| flat timing, both levels | 0 / 0 | setup **-3.6 ps** at SS in func inside lane 1 (`u_lane1/u_ctl.enc_j0[1][87]_reg/D`, met by the lane alone); every other corner and mode passes (hold +2.2 ps at FF); every net annotated; run 17: also hold -0.5 ps at FF in shift on `s_axil_aresetn`, which run 20's pads removed | `scripts/flat_timing` on run 20 and build/lane5 (build/checkstop20) |
+| flat timing, both levels | 0 / 0 | base: **-18.8 ps** setup at SS from `rst_n` into `s_axil_bvalid_reg` with lane run 6 (run 20's tree was balanced against lane run 5's views); **-3.6 ps** inside lane 1 with lane run 5; hold passes with both (+6.8 / +2.2 ps at FF); every net annotated | `scripts/flat_timing` on run 20 with build/rxdec_lane (build/trial/flat_top20_lane6) and with build/lane5 (build/checkstop20) |
 | idle power | at most 15% | 4.94% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on runs 17 and 20 and build/lane5 |
 | scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on runs 13, 15 and 20 and build/lane5 |
 | four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c), and on run 15's synthesized top netlist (78ebe37) | `scripts/four_state_sim` |
 | top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 13 and 15 | sign-off runs of runs 13 and 15 |
-| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on runs 17 and 18, and on runs 20 and 19 |
-| shorter revision setup at SS / hold | 0 / 0 | +5.1 ps in func / +9.9 ps at FF, both modes (+19.7 ps at SS); run 18: -9.5 / -6.5 ps | sign-off of run 19 (build/signoff/short19b, SIGNOFF PASS) |
-| shorter revision port register skew | 44.4 ps | 29.1 ps at SS, 21.3 ps at TT, 16.9 ps at FF, none of 771 over | sign-off of run 19 |
-| shorter revision clock pin slew at TT | at most 60 ps | 49.3 ps; slew 0.313 ns at SS (`place16451/A`) | sign-off of run 19 |
-| shorter revision static IR drop | 1% (top share), 2% combined | 0.73% VDD / 0.78% VSS (at `clkbuf_0_clk`); combined with the lane 0.88% / 0.94% | sign-off of run 19; `scripts/ir_combined.py` on build/signoff/lane5b and short19b |
+| shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on runs 20 and 21, and on earlier pairs |
+| shorter revision setup at SS / hold | 0 / 0 | +4.3 ps in func / +9.9 ps at FF, both modes, with lane run 6 and with lane run 5; run 19: +5.1 / +9.9 ps | sign-off of run 21 (build/signoff/short21l6 and short21, SIGNOFF PASS) |
+| shorter revision port register skew | 44.4 ps | 29.3 ps at SS, 21.5 ps at TT, 17.0 ps at FF, none of 771 over | sign-off of run 21 with lane run 6 |
+| shorter revision clock pin slew at TT | at most 60 ps | 49.3 ps; slew 0.318 ns at SS (`place15001/Y`) | sign-off of run 21 with lane run 6 |
+| shorter revision static IR drop | 1% (top share), 2% combined | 0.73% VDD / 0.78% VSS; combined with lane run 6 0.90% / 0.96% | sign-off of run 21 with lane run 6; `scripts/ir_combined.py` on build/signoff/rxdec_lane and short21l6 |
 | shorter revision die area | at most 99,656 um2 | 99,655.7 um2 (463.968 x 214.790 um) | sign-off runs of runs 14, 16 and 19 |
-| shorter revision scan shift | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops, 128 bits each | `scripts/scan_shift_sim` on runs 16 and 19 and build/lane5 |
-| shorter revision idle power / flat timing | 15% / 0 | 5.00% (estimate) / **-4.1 ps** setup at SS inside lane 3 (`enc_j0`, met by the lane alone) and **-6.6 ps** hold at FF in shift on `u_parse.buf_data[3][96]_reg/D` from `in_tdata[96]`, which the late stage's hold judge did not list (commit 3ca305d) | `scripts/idle_power`, `scripts/flat_timing` on run 19 and build/lane5 (build/checksshort19b) |
+| shorter revision scan shift | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops, 128 bits each | `scripts/scan_shift_sim` on run 21 with lane run 6's netlist (build/checks21l6), and on runs 16 and 19 |
+| shorter revision idle power / flat timing | 15% / 0 | 4.99% (estimate) / passes: setup +2.2 ps at SS and hold +6.8 ps at FF, both inside a lane, as the lane reads alone; with lane run 5 it failed by 4.1 ps inside lane 3 | `scripts/idle_power` (build/checks21l6), `scripts/flat_timing` on run 21 with build/rxdec_lane (build/trial/flat_short21_lane6) |
 
 ## Layout of the repository
 
@@ -162,9 +172,11 @@ commit 32f9199 and in 17 minutes on commit e332e8a, beside production runs
 (later commits change the late clock stage's hold pads, the fault entries
 of the top's sign-off configuration, which CI does not run, and documents).
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
-from `LANE_OUT=build/lane5`, the lane's fifth run, the top of
-`build/top15` (runs 17 and 20) and the shorter revision of `build/short15`
-(run 19, copied to `build/short19`), with earlier runs where named. Other targets:
+from `build/rxdec_lane` (the lane's sixth run, made from an empty folder),
+`build/lane5` (its fifth), the base top of `build/top15` (runs 17 and 20)
+and the shorter revision of `build/short15` (run 21, with its GDS merged
+with the sixth lane's in `build/short21l6`), with earlier runs where named.
+Other targets:
 
 | Target | Action |
 |---|---|
@@ -186,33 +198,20 @@ from `LANE_OUT=build/lane5`, the lane's fifth run, the top of
 
 Each miss below is also listed, with its figure, in `tb/pending`.
 
-- Flat timing fails on run 20 by 3.6 ps of setup at SS inside lane 1
-  (`enc_j0`, from the lane's ungated clock branch into a gated one), a
-  path that the lane's own sign-off meets by 5.7 ps, and on run 19 by
-  4.1 ps on the same path in lane 3. The cause is in the lane's
-  constraints: they give the lane's `clk` port the BUFx4 driving cell of
-  every input, and the lane alone times that port at 37.6 ps on the launch
-  clock and 49.8 ps on the capture clock with no reconvergence credit,
-  12.2 ps that the top's tree does not give (inside the lane, flat timing
-  reads the two branches 2.9 ps closer than the lane alone). The lane
-  needs its clock port timed without a driving cell and its paths closed
-  again on that, which changes the lane GDS that both revisions reuse; not
-  done.
-- Flat timing of run 19 also misses hold at FF by 6.6 ps (shift) and
-  6.1 ps (func) from `in_tdata[96]` into `u_parse.buf_data[3][96]_reg`:
-  flat timing hangs the port budgets on a reference about 21 ps earlier
-  than the top's sign-off, the late stage pads inputs to 40 ps for that,
-  and its hold judge lists at most 5,000 endpoints a path group, which
-  left this register unlisted. Commit 3ca305d judges the paths from inputs
-  in a group of their own; run 21 of the shorter revision, made with it,
-  passes flat hold (+0.6 ps at FF in shift) and is not signed off. Run 20
-  of the base passes flat hold (+2.2 ps at FF).
-- Release 1.0 is not made: no `make signoff` has run from a clean checkout
-  since commit 77fd586, and flat timing fails. Runs 17 to 20 were made by
-  make in their folders from the stages named in the status above.
-- The late stage repeats a few procs of the tree and ECO scripts, and its
-  hold pads repeat the ECO's listing reader (`duplicates` lists them);
-  they move into shared files when those stages next run.
+- The base top has no layout that passes flat timing. Run 20 fails it by
+  3.6 ps inside a lane with the fifth lane and by 18.8 ps on the input
+  path from `rst_n` into `s_axil_bvalid_reg` with the sixth, whose views
+  it was not balanced against. Run 22 is being built on the sixth lane's
+  views (`build/rxdec_top`, commit 42c4146); at the end of this landing it
+  had passed its first ECO pass (-40.3 ps of setup at SS and +7.9 ps of
+  hold at FF in the stage's own two-corner session, as run 17's first pass
+  read -43.6 / +10.0 ps) and was in its second.
+- Release 1.0 is not made: `make signoff` has not run to its end from a
+  clean checkout since commit 77fd586. The sixth lane and runs 22 and 23
+  are that clean build's stages (an empty folder, commit 42c4146, each
+  stage started by its own make target so that the base and the shorter
+  revision run side by side); `make signoff` then runs the sign-off and
+  own checks on them.
 - Placement reads -64.7 ps at SS on `rst_n` into `egress_hold_reg` and
   `port_rst_n_reg`: the reset port has half a period of input budget and
   enters at x = 232 um on the south edge, about 370 um (Manhattan) from
@@ -222,13 +221,12 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - The start bound of the parser's `push_safe` (its `Start` case) is false
   for every legal input, as a mutant survivor showed (tb/README.rst,
   section 7), so that logic serves no function. The RTL is unchanged.
-- `make handoff-lane`, `make handoff-base` and `make handoff-compare`
-  ran on build/lane5 and run 17 (the lane's LEF differs from the copy that
-  the top read only in the outline boxes of the device layers, which the
-  current views script draws from x = 0.277 um and on the SLVT layers
-  too); the comparison's largest difference is -40.5 ps on `scan_in[0]`
-  at SS (doc/integration.rst, section 9). `make handoff-short` and its
-  comparison ran on run 19 (largest difference -40.4 ps on `scan_in[4]`).
+- The hand-off views (`make handoff-lane`, `make handoff-base`, `make
+  handoff-short`, `make handoff-compare`) were built on the fifth lane
+  with runs 17 and 19, and doc/integration.rst gives their figures; the
+  comparison's largest difference was -40.5 ps on `scan_in[0]` at SS
+  (base) and -40.4 ps on `scan_in[4]` (shorter revision). They are not yet
+  built on the sixth lane.
 - The flow's two-corner sessions mix the control clock's latencies up to its
   divider (runs/2026-12-26-top-run9.rst, section 3), so the flow's own
   figures on `ctl_clk` paths are off by up to about 100 ps (run 15: -34.5 ps
@@ -237,5 +235,5 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - A mutant of the dispatch's `last_lane` (its third candidate only)
   survives the top bench, which checks the lane order at the ports; the
   candidate is reached only when every lane is full.
-- Flat timing's fault entry cannot pass while the script fails on the real
-  layouts.
+- Flat timing's fault entry cannot pass while the script fails on the base's
+  real layouts.
