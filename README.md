@@ -168,9 +168,8 @@ checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
 A run from a fresh clone with an empty HOME passed its 8 steps in 16
 minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
 commit 90a0ade, in 13 minutes on commit 13b9f19, in 14 minutes on
-commit 32f9199 and in 17 minutes on commit e332e8a, beside production runs
-(later commits change the late clock stage's hold pads, the fault entries
-of the top's sign-off configuration, which CI does not run, and documents).
+commit 32f9199, in 17 minutes on commit e332e8a and in 13 minutes on
+commit 26fd5ba, beside production runs.
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `build/rxdec_lane` (the lane's sixth run, made from an empty folder),
 `build/lane5` (its fifth), the base top of `build/top15` (runs 17 and 20)
