@@ -146,7 +146,12 @@ The tops of the same empty folder (base run 22 and shorter revision run
 lane was signed. At this record's commit run 22 had finished both ECO
 passes: the first read -40.3 ps of setup at SS and +7.9 ps of hold at FF
 in its own two-corner session, the second -65.8 ps, which its size-only
-repair could not move (run 17: -43.6 ps), and the late clock stage was
-running. Run 23 was still in its global route's repair. Neither is
+repair could not move (run 17: -43.6 ps). Its late clock stage stopped
+in the route of its second session::
+
+    [ERROR DRT-0222] Pin clknet_3_5__leaf__50628__part0/Y is not visited by any guide
+
+a clock leaf net that the stage changed without giving it guides; the
+cause is not yet read. Run 23 was in its first detailed route. Neither is
 signed, and their causes are not yet read. Four-state simulation was not
 run again, since the synthesized netlists did not change.

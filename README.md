@@ -201,10 +201,12 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   3.6 ps inside a lane with the fifth lane and by 18.8 ps on the input
   path from `rst_n` into `s_axil_bvalid_reg` with the sixth, whose views
   it was not balanced against. Run 22 is being built on the sixth lane's
-  views (`build/rxdec_top`, commit 42c4146); at the end of this landing it
-  had passed its first ECO pass (-40.3 ps of setup at SS and +7.9 ps of
-  hold at FF in the stage's own two-corner session, as run 17's first pass
-  read -43.6 / +10.0 ps) and was in its second.
+  views (`build/rxdec_top`, commit 42c4146). Its ECO passes read -40.3 and
+  -65.8 ps of setup at SS in the flow's two-corner session (run 17: -43.6
+  ps), and its late clock stage stopped in its second session's route:
+  `[ERROR DRT-0222] Pin clknet_3_5__leaf__50628__part0/Y is not visited by
+  any guide` (build/rxdec_top/logs/5_4_route_session.log), a clock leaf
+  net that the stage changed without giving it guides. Not yet diagnosed.
 - Release 1.0 is not made: `make signoff` has not run to its end from a
   clean checkout since commit 77fd586. The sixth lane and runs 22 and 23
   are that clean build's stages (an empty folder, commit 42c4146, each
