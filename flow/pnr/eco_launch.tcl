@@ -131,6 +131,27 @@ proc guide_local_net {net} {
   }
 }
 
+# A buffer left driving nothing goes, and so does a chain of single
+# buffers above it, since the router stops on a net that has only a driver
+# (DRT-0222). Run 22's second session moved fm_config_n[1] and [2] off the
+# part buffer clknet_3_5__leaf__50628__part0, which was left driving an
+# empty net, and its route stopped there.
+proc drop_idle_chain {net} {
+  set dropped 0
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set last [lindex [$net getITerms] 0]
+    if {![$last isOutputSignal]} break
+    set driver [$last getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr dropped
+    set net $upper
+  }
+  return $dropped
+}
+
 proc guide_new_nets {} {
   global block
   set unguided 0
@@ -706,22 +727,12 @@ if {!$second} {
     add_shift $names 1 [lmap value $shift { expr {-$value} }]
   }
 
-  # A buffer left driving nothing goes, and so does a chain of single
-  # buffers above it.
   foreach move $moves {
     lassign $move iterm net
     set old_net [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
-    while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
-      set last [lindex [$old_net getITerms] 0]
-      if {![$last isOutputSignal]} break
-      set driver [$last getInst]
-      set upper [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      set old_net $upper
-    }
+    drop_idle_chain $old_net
   }
 
   # Failing paths from input ports. Run 17's tree and ECO passes left
@@ -885,6 +896,7 @@ proc failing_starts {tried} {
 }
 
 set touched {}
+set moved_from {}
 set moved 0
 set tried [dict create]
 set failing_endpoints {}
@@ -935,11 +947,35 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     incr moved
-    lappend touched $leaf_net $upper_net
+    lappend moved_from [$leaf_net getName]
+    lappend touched [$upper_net getName]
   }
 }
 set failing_endpoints [lsort -unique $failing_endpoints]
 puts $summary "registers moved: $moved"
+
+# Leaves that the moves emptied lose their buffers; the others are routed
+# again.
+set idle 0
+foreach name [lsort -unique $moved_from] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set count [drop_idle_chain $net]
+  if {$count} {
+    incr idle $count
+  } else {
+    lappend touched [$net getName]
+  }
+}
+puts $summary "buffers left driving nothing and removed: $idle"
+set names $touched
+set touched {}
+foreach name [lsort -unique $names] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend touched $net
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Hold

@@ -652,7 +652,17 @@ proc balance_gated_groups {} {
     foreach member $members {
       lassign $member inst mean
       set clock_pin [$inst findITerm CLK]
-      set buffers [expr {int(round(($target - $mean) / $per_buffer))}]
+      set own_target $target
+      set items {}
+      dict for {net_name pins} [gate_leaves $inst 1] {
+        foreach pin $pins {
+          lappend items [list $pin 0]
+        }
+      }
+      if {[holds_launcher $items]} {
+        set own_target [expr {$target - $::enable_early}]
+      }
+      set buffers [expr {int(round(($own_target - $mean) / $per_buffer))}]
       if {$buffers > 0} {
         pad_ahead $clock_pin $buffers [$inst getName]
         incr pads $buffers
@@ -685,7 +695,8 @@ proc balance_gated_groups {} {
       if {$leaf_head ne $head} continue
       set pins [lmap item $items { lindex $item 0 }]
       set mean [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / [llength $items]}]
-      set buffers [expr {int(round(($target - $mean) / $per_buffer))}]
+      set own_target [expr {[holds_launcher $items] ? $target - $::enable_early : $target}]
+      set buffers [expr {int(round(($own_target - $mean) / $per_buffer))}]
       if {$buffers <= 0} continue
       pad_leaf $net_name $pins $buffers {}
       incr leaf_pads $buffers
@@ -767,14 +778,66 @@ proc ingress_registers {} {
   return $names
 }
 
-proc leaf_target {items target ingress} {
-  global ingress_early
-  foreach item $items {
-    if {[dict exists $ingress [string map {\\ {}} [[[lindex $item 0] getInst] getName]]]} {
-      return [expr {$target - $ingress_early}]
+# Registers that start a path into a clock gate's enable are held short of
+# their leaf's target. A gate's clock pin stands a branch's depth before its
+# registers, so every pad on such a launch comes off the gating check. In
+# run 22 the leaf of merge_rst_n_reg, which reaches the enables of most
+# gates, was lifted from 677.8 to 744.1 ps, and its paths into the gates
+# read -96.5 ps before the ECO (run 20: -45.1 ps). 25 ps stays inside the
+# 30 ps before the mean under which a port register gets a pad back
+# (settle_port_registers).
+set enable_early 25.0
+set enable_launchers [dict create]
+
+# Registers that start a path into an ICG enable with under 100 ps of setup
+# slack at SS, on the tree as built, before any balance
+proc find_enable_launchers {} {
+  global block enable_launchers
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/ENA]
     }
   }
-  return $target
+  set enable_launchers [dict create]
+  foreach path [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 2000 \
+                  -endpoint_path_count 10 -slack_max 100] {
+    set cells [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {![llength $cells]} continue
+    set name [string map {\\ {}} [get_full_name $cells]]
+    set slack [get_property $path slack]
+    if {![dict exists $enable_launchers $name] || [dict get $enable_launchers $name] > $slack} {
+      dict set enable_launchers $name $slack
+    }
+  }
+  dict for {name slack} $enable_launchers {
+    puts [format "enable launcher %s: %.1f ps into a gate's enable" $name $slack]
+  }
+  puts "enable launchers held [format %.0f $::enable_early] ps short of their target: [dict size $enable_launchers]"
+}
+
+proc holds_launcher {items} {
+  global enable_launchers
+  foreach item $items {
+    if {[dict exists $enable_launchers [string map {\\ {}} [[[lindex $item 0] getInst] getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc leaf_target {items target ingress} {
+  global ingress_early enable_early
+  set early 0.0
+  foreach item $items {
+    if {[dict exists $ingress [string map {\\ {}} [[[lindex $item 0] getInst] getName]]]} {
+      set early $ingress_early
+    }
+  }
+  if {[holds_launcher $items]} {
+    set early [expr {max($early, $enable_early)}]
+  }
+  return [expr {$target - $early}]
 }
 
 proc lift_early_groups {} {
@@ -794,6 +857,19 @@ proc lift_early_groups {} {
   set target [lindex $times [expr {int(0.85 * ([llength $times] - 1))}]]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "lift: %d registers of clk, mean %.1f ps, 85th percentile %.1f ps" [llength $times] $mean $target]
+
+  # The lift stops 15 ps over the mean. Run 20's 85th percentile stood 12.3
+  # ps over it; run 22's stood 39.1 ps over it, on a hump of 1,437
+  # registers in seven large gated groups (_94166_, _94107_, _94114_ and
+  # others, 150 to 400 registers each) whose gates hang on leaf nets, and
+  # lifting every other leaf to that hump took 997 pads and 41 ps more
+  # insertion at SS than run 20, which the gating checks and the input
+  # paths from rst_n lost. The late groups that hold port registers move up
+  # the tree below.
+  if {$target > $mean + 15.0} {
+    set target [expr {$mean + 15.0}]
+    puts [format "lift target held at %.1f ps, 15 ps over the mean" $target]
+  }
 
   # Gates by the leaf that lacks least
   set ingress [ingress_registers]
@@ -966,6 +1042,7 @@ if {[llength $root_gates]} {
     $driver_input connect $earliest
   }
   estimate_parasitics -placement
+  find_enable_launchers
   balance_gated_groups
   lift_early_groups
   estimate_parasitics -placement
@@ -1251,6 +1328,9 @@ proc settle_port_registers {} {
         if {[dict exists $ingress $key]} {
           set target [expr {$mean - $ingress_early}]
         }
+        if {[dict exists $::enable_launchers $key]} {
+          set target [expr {$mean - $::enable_early}]
+        }
         foreach candidate [list $name $key] {
           if {[dict exists $arrivals $candidate]} {
             set total [expr {$total + [dict get $arrivals $candidate]}]
@@ -1284,6 +1364,9 @@ proc settle_port_registers {} {
     set target $mean
     if {[dict exists $ingress $key]} {
       set target [expr {$mean - $ingress_early}]
+    }
+    if {[dict exists $::enable_launchers $key]} {
+      set target [expr {$mean - $::enable_early}]
     }
     set off [expr {[dict get $arrivals $name] - $target}]
     set from_mean [expr {[dict get $arrivals $name] - $mean}]
