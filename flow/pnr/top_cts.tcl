@@ -663,6 +663,9 @@ proc balance_gated_groups {} {
         set own_target [expr {$target - $::enable_early}]
       }
       set buffers [expr {int(round(($own_target - $mean) / $per_buffer))}]
+      if {$buffers > 0 && [llength [without_free_launchers $items]] < [llength $items]} {
+        continue
+      }
       if {$buffers > 0} {
         pad_ahead $clock_pin $buffers [$inst getName]
         incr pads $buffers
@@ -693,6 +696,8 @@ proc balance_gated_groups {} {
     dict for {key items} $leaves {
       lassign $key leaf_head net_name
       if {$leaf_head ne $head} continue
+      set items [without_free_launchers $items]
+      if {![llength $items]} continue
       set pins [lmap item $items { lindex $item 0 }]
       set mean [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / [llength $items]}]
       set own_target [expr {[holds_launcher $items] ? $target - $::enable_early : $target}]
@@ -783,16 +788,28 @@ proc ingress_registers {} {
 # registers, so every pad on such a launch comes off the gating check. In
 # run 22 the leaf of merge_rst_n_reg, which reaches the enables of most
 # gates, was lifted from 677.8 to 744.1 ps, and its paths into the gates
-# read -96.5 ps before the ECO (run 20: -45.1 ps). 25 ps stays inside the
-# 30 ps before the mean under which a port register gets a pad back
-# (settle_port_registers).
+# read -96.5 ps before the ECO (run 20: -45.1 ps). A launcher that is a
+# port register is held 25 ps short of its target, inside the 30 ps before
+# the mean under which a port register gets a pad back
+# (settle_port_registers). One that is no port register gets no pad at all,
+# nor does a gate above it: in run 25 of the shorter revision the 25 ps
+# left merge_rst_n_reg (the merge's own reset stage, three registers from
+# rst_n) behind 4 of its leaf's pads (120 ps), at -174.4 ps into gate
+# _94161_ after the tree. A register counts as a launcher by its slack less
+# what the balance will pad it by, taken as its distance before the mean:
+# with the slack alone, u_merge.u_cnt_replay.increment_q_reg on the same
+# leaf as merge_rst_n_reg read over 100 ps as built, was padded by 5
+# buffers, and stood at -153.7 ps into the same gate.
 set enable_early 25.0
 set enable_launchers [dict create]
+set free_launchers [dict create]
 
 # Registers that start a path into an ICG enable with under 100 ps of setup
-# slack at SS, on the tree as built, before any balance
+# slack at SS, on the tree as built, less their distance before the mean
+# arrival of the clock's registers
 proc find_enable_launchers {} {
   global block enable_launchers
+  lassign [clock_spread clk slow] low mean high
   set pins {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -800,20 +817,67 @@ proc find_enable_launchers {} {
     }
   }
   set enable_launchers [dict create]
-  foreach path [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 2000 \
-                  -endpoint_path_count 10 -slack_max 100] {
-    set cells [get_cells -quiet -of_objects [get_property $path startpoint]]
-    if {![llength $cells]} continue
-    set name [string map {\\ {}} [get_full_name $cells]]
-    set slack [get_property $path slack]
+  # Each enable with under 400 ps gives every register of its fan-in, each
+  # with its own worst path into it: one register can hold all of an
+  # enable's worst paths (merge_rst_n_reg through the gate's OR tree), so
+  # the worst paths of the endpoint alone missed the others. The paths are
+  # read out before any other query, since a later query of the timer frees
+  # them (a crash in getProperty).
+  set enables {}
+  foreach path [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 4000 \
+                  -endpoint_path_count 1 -slack_max 400] {
+    lappend enables [get_full_name [get_property $path endpoint]]
+  }
+  set found {}
+  foreach enable $enables {
+    foreach cell [get_fanin -to [get_pins $enable] -startpoints_only -only_cells -flat] {
+      if {![string match SDFH* [get_property $cell ref_name]] && ![string match DFF* [get_property $cell ref_name]]} continue
+      set paths [find_timing_paths -from $cell -to [get_pins $enable] -path_delay max -corner slow]
+      if {![llength $paths]} continue
+      lappend found [list [get_full_name $cell] [get_property [lindex $paths 0] slack]]
+    }
+  }
+  foreach item $found {
+    lassign $item full path_slack
+    set name [string map {\\ {}} $full]
+    set clock_pins [get_pins -quiet -of_objects [get_cells $full] -filter "is_clock==1"]
+    set early [expr {max(0.0, $mean - [get_property [lindex $clock_pins 0] arrival_max_rise])}]
+    set slack [expr {$path_slack - $early}]
+    if {$slack >= 100.0} continue
     if {![dict exists $enable_launchers $name] || [dict get $enable_launchers $name] > $slack} {
       dict set enable_launchers $name $slack
     }
   }
-  dict for {name slack} $enable_launchers {
-    puts [format "enable launcher %s: %.1f ps into a gate's enable" $name $slack]
+  # A launcher that is no port register is bound by no port skew, and its
+  # leaf gets no pad at all.
+  global free_launchers
+  set ports [dict create]
+  foreach name [port_register_names] {
+    dict set ports [string map {\\ {}} $name] 1
   }
-  puts "enable launchers held [format %.0f $::enable_early] ps short of their target: [dict size $enable_launchers]"
+  set free_launchers [dict create]
+  dict for {name slack} $enable_launchers {
+    set kind "port register, held [format %.0f $::enable_early] ps short of its target"
+    if {![dict exists $ports $name]} {
+      dict set free_launchers $name $slack
+      set kind "no port register, never padded"
+    }
+    puts [format "enable launcher %s: %.1f ps into a gate's enable, %s" $name $slack $kind]
+  }
+  puts "enable launchers: [dict size $enable_launchers], of them no port register: [dict size $free_launchers]"
+}
+
+# Leaf items ({clock pin, arrival}) without the launchers that are no port
+# register, and whether there were any
+proc without_free_launchers {items} {
+  global free_launchers
+  set kept {}
+  foreach item $items {
+    if {![dict exists $free_launchers [string map {\\ {}} [[[lindex $item 0] getInst] getName]]]} {
+      lappend kept $item
+    }
+  }
+  return $kept
 }
 
 proc holds_launcher {items} {
@@ -878,6 +942,9 @@ proc lift_early_groups {} {
     set head [lindex $key 0]
     if {$head eq "port"} continue
     set lack [expr {[leaf_target $items $target $ingress] - [mean_of $items]}]
+    if {[llength [without_free_launchers $items]] < [llength $items]} {
+      set lack 0.0
+    }
     if {![dict exists $least $head] || [dict get $least $head] > $lack} {
       dict set least $head $lack
     }
@@ -896,6 +963,8 @@ proc lift_early_groups {} {
     set changed 0
     dict for {key items} [leaves_of_clk $branch_gates] {
       set net_name [lindex $key 1]
+      set items [without_free_launchers $items]
+      if {![llength $items]} continue
       set lack [expr {[leaf_target $items $target $ingress] - [mean_of $items]}]
       set buffers [expr {int(round($lack / $per_buffer))}]
       if {$lack <= 15.0 || $buffers <= 0} continue
@@ -1319,6 +1388,8 @@ proc settle_port_registers {} {
   set pads 0
   foreach gate $moved {
     dict for {net_name pins} [gate_leaves $gate] {
+      set pins [lmap item [without_free_launchers [lmap pin $pins { list $pin 0 }]] { lindex $item 0 }]
+      if {![llength $pins]} continue
       set total 0.0
       set count 0
       set target $mean
