@@ -13,6 +13,13 @@ load_clocked_stage $::env(PNR_ECO_EDITED)
 set block   [ord::get_db_block]
 set reports $out/reports
 
+# Pin access is computed again before the router loads its guides. Run 23
+# of the shorter revision resized and moved u_dispatch.entry_pn[0][146]_reg
+# (SDFHx1 to SDFHx2, mirrored, 9.8 um east) in its first ECO, and the router
+# of this session stopped on that register's D net in ensurePinsPositions
+# (map::at in have_routes) until pin access had run on the edited block.
+pin_access
+
 if {![grt::have_routes]} {
   error "eco_route.tcl: $::env(PNR_ECO_EDITED).odb holds no global routes"
 }
