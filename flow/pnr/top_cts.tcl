@@ -652,18 +652,14 @@ proc balance_gated_groups {} {
     foreach member $members {
       lassign $member inst mean
       set clock_pin [$inst findITerm CLK]
-      set own_target $target
       set items {}
       dict for {net_name pins} [gate_leaves $inst 1] {
         foreach pin $pins {
           lappend items [list $pin 0]
         }
       }
-      if {[holds_launcher $items]} {
-        set own_target [expr {$target - $::enable_early}]
-      }
-      set buffers [expr {int(round(($own_target - $mean) / $per_buffer))}]
-      if {$buffers > 0 && [llength [without_free_launchers $items]] < [llength $items]} {
+      set buffers [expr {int(round(($target - $mean) / $per_buffer))}]
+      if {$buffers > 0 && [holds_launcher $items]} {
         continue
       }
       if {$buffers > 0} {
@@ -696,12 +692,12 @@ proc balance_gated_groups {} {
     dict for {key items} $leaves {
       lassign $key leaf_head net_name
       if {$leaf_head ne $head} continue
-      set items [without_free_launchers $items]
+      incr leaf_pads [pad_launchers $net_name $items $target $per_buffer _launch]
+      set items [without_launchers $items]
       if {![llength $items]} continue
       set pins [lmap item $items { lindex $item 0 }]
       set mean [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / [llength $items]}]
-      set own_target [expr {[holds_launcher $items] ? $target - $::enable_early : $target}]
-      set buffers [expr {int(round(($own_target - $mean) / $per_buffer))}]
+      set buffers [expr {int(round(($target - $mean) / $per_buffer))}]
       if {$buffers <= 0} continue
       pad_leaf $net_name $pins $buffers {}
       incr leaf_pads $buffers
@@ -802,13 +798,15 @@ proc ingress_registers {} {
 # buffers, and stood at -153.7 ps into the same gate.
 set enable_early 25.0
 set enable_launchers [dict create]
-set free_launchers [dict create]
+set launcher_hold [dict create]
+set launcher_chains 0
 
 # Registers that start a path into an ICG enable with under 100 ps of setup
 # slack at SS, on the tree as built, less their distance before the mean
 # arrival of the clock's registers
 proc find_enable_launchers {} {
   global block enable_launchers
+  set launcher_names [dict create]
   lassign [clock_spread clk slow] low mean high
   set pins {}
   foreach inst [$block getInsts] {
@@ -846,34 +844,64 @@ proc find_enable_launchers {} {
     if {$slack >= 100.0} continue
     if {![dict exists $enable_launchers $name] || [dict get $enable_launchers $name] > $slack} {
       dict set enable_launchers $name $slack
+      dict set launcher_names $name $full
     }
   }
-  # A launcher that is no port register is bound by no port skew, and its
-  # leaf gets no pad at all.
-  global free_launchers
+  # Each launcher is held back from its target by half the difference
+  # between its capture slack and its enable slack, both as it would stand
+  # at the mean, so that the two come out even, and by no more than brings
+  # the enable to 100 ps. A port register is held back 25 ps at most. Run
+  # 26's first try gave the launchers no pad at all, and
+  # u_parse.seg_left[1]_reg, one of them, captured at 393 ps, 156.1 ps short
+  # of its path from fm_config_n[2]_reg at global route.
+  global launcher_hold
   set ports [dict create]
   foreach name [port_register_names] {
     dict set ports [string map {\\ {}} $name] 1
   }
-  set free_launchers [dict create]
-  dict for {name slack} $enable_launchers {
-    set kind "port register, held [format %.0f $::enable_early] ps short of its target"
-    if {![dict exists $ports $name]} {
-      dict set free_launchers $name $slack
-      set kind "no port register, never padded"
+  set launcher_hold [dict create]
+  dict for {name enable} $enable_launchers {
+    set full [dict get $launcher_names $name]
+    set data_pins {}
+    foreach pin [get_pins -quiet -of_objects [get_cells $full] -filter "direction==input"] {
+      if {[string match */D [get_full_name $pin]]} {
+        lappend data_pins $pin
+      }
     }
-    puts [format "enable launcher %s: %.1f ps into a gate's enable, %s" $name $slack $kind]
+    set capture 1000.0
+    if {[llength $data_pins]} {
+      set paths [find_timing_paths -to $data_pins -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths]} {
+        set capture [get_property [lindex $paths 0] slack]
+      }
+    }
+    set at [get_property [get_pins -of_objects [get_cells $full] -filter "is_clock==1"] arrival_max_rise]
+    set capture [expr {$capture + ($mean - $at)}]
+    set hold [expr {min(($capture - $enable) / 2.0, 100.0 - $enable)}]
+    set kind "no port register"
+    if {[dict exists $ports $name]} {
+      set hold [expr {min($hold, $::enable_early)}]
+      set kind "port register"
+    }
+    puts [format "enable launcher %s (%s): enable %.1f ps, capture %.1f ps at the mean, held back %.1f ps" \
+      $name $kind $enable $capture [expr {max(0.0, $hold)}]]
+    if {$hold >= 10.0} {
+      dict set launcher_hold $name $hold
+    }
   }
-  puts "enable launchers: [dict size $enable_launchers], of them no port register: [dict size $free_launchers]"
+  puts "enable launchers: [dict size $enable_launchers], held back: [dict size $launcher_hold]"
 }
 
-# Leaf items ({clock pin, arrival}) without the launchers that are no port
-# register, and whether there were any
-proc without_free_launchers {items} {
-  global free_launchers
+proc launcher_key {item} {
+  return [string map {\\ {}} [[[lindex $item 0] getInst] getName]]
+}
+
+# Leaf items ({clock pin, arrival}) without the launchers held back
+proc without_launchers {items} {
+  global launcher_hold
   set kept {}
   foreach item $items {
-    if {![dict exists $free_launchers [string map {\\ {}} [[[lindex $item 0] getInst] getName]]]} {
+    if {![dict exists $launcher_hold [launcher_key $item]]} {
       lappend kept $item
     }
   }
@@ -881,27 +909,33 @@ proc without_free_launchers {items} {
 }
 
 proc holds_launcher {items} {
-  global enable_launchers
+  return [expr {[llength [without_launchers $items]] < [llength $items]}]
+}
+
+# Pads each held-back launcher of a leaf on a chain of its own, to its
+# target less its hold-back. Returns the pads.
+proc pad_launchers {net_name items target per_buffer suffix} {
+  global launcher_hold
+  set pads 0
   foreach item $items {
-    if {[dict exists $enable_launchers [string map {\\ {}} [[[lindex $item 0] getInst] getName]]]} {
-      return 1
-    }
+    set key [launcher_key $item]
+    if {![dict exists $launcher_hold $key]} continue
+    set buffers [expr {int(round(($target - [dict get $launcher_hold $key] - [lindex $item 1]) / $per_buffer))}]
+    if {$buffers <= 0} continue
+    pad_leaf $net_name [list [lindex $item 0]] $buffers ${suffix}_[incr ::launcher_chains]
+    incr pads $buffers
   }
-  return 0
+  return $pads
 }
 
 proc leaf_target {items target ingress} {
-  global ingress_early enable_early
-  set early 0.0
+  global ingress_early
   foreach item $items {
     if {[dict exists $ingress [string map {\\ {}} [[[lindex $item 0] getInst] getName]]]} {
-      set early $ingress_early
+      return [expr {$target - $ingress_early}]
     }
   }
-  if {[holds_launcher $items]} {
-    set early [expr {max($early, $enable_early)}]
-  }
-  return [expr {$target - $early}]
+  return $target
 }
 
 proc lift_early_groups {} {
@@ -942,7 +976,7 @@ proc lift_early_groups {} {
     set head [lindex $key 0]
     if {$head eq "port"} continue
     set lack [expr {[leaf_target $items $target $ingress] - [mean_of $items]}]
-    if {[llength [without_free_launchers $items]] < [llength $items]} {
+    if {[holds_launcher $items]} {
       set lack 0.0
     }
     if {![dict exists $least $head] || [dict get $least $head] > $lack} {
@@ -963,7 +997,10 @@ proc lift_early_groups {} {
     set changed 0
     dict for {key items} [leaves_of_clk $branch_gates] {
       set net_name [lindex $key 1]
-      set items [without_free_launchers $items]
+      if {$pass == 0} {
+        incr leaf_pads [pad_launchers $net_name $items $target $per_buffer _launch_lift]
+      }
+      set items [without_launchers $items]
       if {![llength $items]} continue
       set lack [expr {[leaf_target $items $target $ingress] - [mean_of $items]}]
       set buffers [expr {int(round($lack / $per_buffer))}]
@@ -1388,7 +1425,7 @@ proc settle_port_registers {} {
   set pads 0
   foreach gate $moved {
     dict for {net_name pins} [gate_leaves $gate] {
-      set pins [lmap item [without_free_launchers [lmap pin $pins { list $pin 0 }]] { lindex $item 0 }]
+      set pins [lmap item [without_launchers [lmap pin $pins { list $pin 0 }]] { lindex $item 0 }]
       if {![llength $pins]} continue
       set total 0.0
       set count 0
@@ -1399,8 +1436,8 @@ proc settle_port_registers {} {
         if {[dict exists $ingress $key]} {
           set target [expr {$mean - $ingress_early}]
         }
-        if {[dict exists $::enable_launchers $key]} {
-          set target [expr {$mean - $::enable_early}]
+        if {[dict exists $::launcher_hold $key]} {
+          set target [expr {$mean - [dict get $::launcher_hold $key]}]
         }
         foreach candidate [list $name $key] {
           if {[dict exists $arrivals $candidate]} {
@@ -1436,8 +1473,8 @@ proc settle_port_registers {} {
     if {[dict exists $ingress $key]} {
       set target [expr {$mean - $ingress_early}]
     }
-    if {[dict exists $::enable_launchers $key]} {
-      set target [expr {$mean - $::enable_early}]
+    if {[dict exists $::launcher_hold $key]} {
+      set target [expr {$mean - [dict get $::launcher_hold $key]}]
     }
     set off [expr {[dict get $arrivals $name] - $target}]
     set from_mean [expr {[dict get $arrivals $name] - $mean}]
