@@ -9,106 +9,109 @@ Each run that decided something is listed in the next table, with its record.
 Slack is at the SS corner in ps and TNS in ns. Synthesis runs are timed with
 ideal clocks and no wires, and their routing figures do not apply.
 
-========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
-Date       Level       Stage     Cells      WNS    TNS     Hold   Overflow DRC   Area (um2)   Record
-========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
-2026-12-25 rxdec_lane  synthesis 28,300     -126   -30.3   n/a    n/a      n/a   3,696        2026-12-25-lane-synth.rst
-2026-12-25 rxdec_lane  synthesis 27,630     -47    -6.9    n/a    n/a      n/a   3,501        2026-12-25-lane-synth.rst
-2026-12-25 rxdec_lane  synthesis 27,639     -73    n/a     n/a    n/a      n/a   3,493        2026-12-25-lane-synth.rst
-2026-12-25 rxdec_lane  synthesis 44,497     -106   n/a     n/a    n/a      n/a   5,355        2026-12-25-lane-synth.rst
-2026-12-25 rxdec_top   synthesis 49,268     n/a    n/a     n/a    n/a      n/a   6,568        2026-12-25-lane-synth.rst
-2026-12-25 rxdec_lane  floorplan n/a        n/a    n/a     n/a    n/a      n/a   n/a          2026-12-25-lane-floorplan.rst
-2026-12-25 rxdec_lane  placement 32,927     -86    -33.3   -4     n/a      n/a   4,504        2026-12-25-lane-place.rst
-2026-12-25 rxdec_lane  placement 32,521     -33    -5.4    0      n/a      n/a   4,236        2026-12-25-lane-place.rst
-2026-12-25 rxdec_lane  placement 32,399     -51    -17.7   -0.3   n/a      n/a   4,214        2026-12-25-lane-place.rst
-2026-12-25 rxdec_lane  placement 32,551     -4.7   -0.05   -0.3   n/a      n/a   4,238        2026-12-25-lane-place.rst
-2026-12-25 rxdec_lane  placement 32,593     -1.3   -0.01   -0.3   n/a      n/a   4,245        2026-12-25-lane-place.rst
-2026-12-25 rxdec_lane  placement 32,836     -4.1   -0.04   0.3    n/a      n/a   4,253        2026-12-25-lane-place.rst
-2026-12-25 rxdec_top   floorplan n/a        n/a    n/a     n/a    n/a      n/a   n/a          2026-12-25-top-floorplan.rst
-2026-12-25 rxdec_top   placement 57,456     -804   -2,600  -11    n/a      n/a   8,153        2026-12-25-top-place.rst
-2026-12-25 rxdec_top   placement 58,428     -107   -540.2  -12    n/a      n/a   8,263        2026-12-25-top-place.rst
-2026-12-25 rxdec_top   placement 57,958     -61    -207.9  -12    n/a      n/a   8,188        2026-12-25-top-place.rst
-2026-12-25 rxdec_lane  clock     36,936     -5.2   -0.00   10     n/a      n/a   n/a          2026-12-25-lane-route.rst
-2026-12-25 rxdec_lane  glb route 36,936     n/a    n/a     n/a    7        n/a   n/a          2026-12-25-lane-route.rst
-2026-12-25 rxdec_lane  glb route 37,302     -28    -1.0    10     0        n/a   n/a          2026-12-25-lane-route.rst
-2026-12-25 rxdec_lane  final     37,302     -25    -0.8    -1.1   0        0     4,701        2026-12-25-lane-route.rst
-2026-12-26 rxdec_top   placement 58,770     -147   -35.5   n/a    n/a      n/a   8,280        2026-12-25-top-place.rst
-2026-12-26 rxdec_lane  placement n/a        -10.2  n/a     n/a    n/a      n/a   n/a          2026-12-26-lane-eco.rst
-2026-12-26 rxdec_lane  clock     34,755     -19.3  -0.2    9.6    n/a      n/a   n/a          2026-12-26-lane-eco.rst
-2026-12-26 rxdec_lane  glb route 34,938     -38.5  -3.9    8.0    0        n/a   n/a          2026-12-26-lane-eco.rst
-2026-12-26 rxdec_lane  final     35,191     -73.9  -3.5    7.1    0        0     4,587        2026-12-26-lane-eco.rst
-2026-12-26 rxdec_top   clock     65,977     -108   -4.3    -26    n/a      n/a   n/a          2026-12-26-top-cts.rst
-2026-12-26 rxdec_top   glb route n/a        -2,142 n/a     -837   0 (50)   n/a   n/a          2026-12-26-top-cts.rst
-2026-12-26 rxdec_top   placement 58,753     -133   -41.8   n/a    n/a      n/a   8,314        2026-12-25-top-place.rst
-2026-12-26 rxdec_top   clock     64,765     -117   -2.9    -81    n/a      n/a   n/a          2026-12-26-top-cts.rst
-2026-12-26 rxdec_top   glb route n/a        n/a    n/a     n/a    122      n/a   n/a          2026-12-26-top-cts.rst
-2026-12-26 rxdec_top   placement 57,626     -253   -229.7  n/a    n/a      n/a   8,209        2026-12-26-top-route.rst
-2026-12-26 rxdec_top   placement 57,676     -44.8  -0.12   n/a    n/a      n/a   8,228        2026-12-26-top-route.rst
-2026-12-26 rxdec_top   clock     65,453     -70.7  -1.6    -15.5  n/a      n/a   n/a          2026-12-26-top-route.rst
-2026-12-26 rxdec_top   glb route 70,302     -176   -2.8    -7.9   0 (11)   n/a   n/a          2026-12-26-top-route.rst
-2026-12-26 rxdec_top   final     70,302     -102   -2.5    -14.5  0        3     9,512        2026-12-26-top-route.rst
-2026-12-26 rxdec_top   placement 57,899     -3.6   -0.01   n/a    n/a      n/a   8,218        2026-12-26-top-run8.rst
-2026-12-26 rxdec_top   clock     63,885     -16.3  -0.1    -264.7 n/a      n/a   n/a          2026-12-26-top-run8.rst
-2026-12-26 rxdec_top   glb route 65,873     -50.6  -0.7    -124.3 0 (6)    n/a   n/a          2026-12-26-top-run8.rst
-2026-12-26 rxdec_top   final     65,873     -70.2  -0.3    -128.9 0        1     n/a          2026-12-26-top-run8.rst
-2026-12-26 top short   placement 55,451     -181.6 -0.55   n/a    n/a      n/a   7,937        2026-12-26-top-run8.rst
-2026-12-26 top short   clock     64,172     -287.2 -7.2    -49.0  n/a      n/a   n/a          2026-12-26-top-run8.rst
-2026-12-26 rxdec_top   placement 57,798     -9.9   -0.02   n/a    n/a      n/a   n/a          2026-12-26-top-run9.rst
-2026-12-26 rxdec_top   clock     67,857     -86.3  -0.5    -6.4   n/a      n/a   n/a          2026-12-26-top-run9.rst
-2026-12-26 rxdec_top   glb route 69,540     -45.3  -0.6    -1.4   0 (5)    n/a   n/a          2026-12-26-top-run9.rst
-2026-12-26 rxdec_top   final     69,809     -18.8  -0.2    -3.4   0        0     9,413        2026-12-26-top-run9.rst
-2026-12-26 top short   placement 55,754     -2.1   -0.00   n/a    n/a      n/a   n/a          2026-12-26-top-run9.rst
-2026-12-26 top short   clock     63,910     -24.6  -0.3    -18.7  n/a      n/a   n/a          2026-12-26-top-run9.rst
-2026-12-26 top short   glb route n/a        -1,675 n/a     -600   0        n/a   n/a          2026-12-26-top-run9.rst
-2026-12-27 rxdec_lane  placement 32,500     -1.3    -0.01   n/a    n/a      n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_lane  clock     34,081     +2.0    0.0     11.3   n/a      n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_lane  glb route 34,220     -12.2   -0.1    9.2    0        n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_lane  placement 32,271     -2.5    -0.01   -0.0   n/a      n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_lane  clock     33,797     +2.3    0.0     11.2   n/a      n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_lane  glb route 33,971     -12.8   -0.2    5.8    0        n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_lane  final     33,976     +2.4    0.0     7.3    0        0     n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_top   clock     n/a        -74.4   -0.3    -2.3   n/a      n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_top   glb route n/a        -190.6  n/a     -96.7  0 (5)    n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_top   clock     n/a        -176.9  n/a     n/a    n/a      n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_top   clock     66,786     -63.6   -0.3    -36.8  n/a      n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_top   glb route n/a        -89.1   n/a     -74.8  0        n/a   n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_top   routed    n/a        -31.4   -0.12   -47.9  0        0     n/a          2026-12-27-closure.rst
-2026-12-27 rxdec_lane  final     n/a        -10.8   -0.02   8.2    0        0     n/a          2026-12-27-lane5-top11.rst
-2026-12-27 rxdec_lane  final     35,208     +5.7    0.0     8.2    0        0     4,530        2026-12-27-lane5-top11.rst
-2026-12-27 rxdec_top   final     69,380     -19.7   -0.03   -15.0  0        0     9,406        2026-12-27-lane5-top11.rst
-2026-12-27 rxdec_top   placement n/a        -5.3    -0.01   n/a    n/a      n/a   n/a          2026-12-27-top12.rst
-2026-12-27 rxdec_top   clock     68,101     -121.5  -1.1    0.6    n/a      n/a   n/a          2026-12-27-top12.rst
-2026-12-27 rxdec_top   glb route n/a        -267.9  -54.9   -5.5   0        n/a   n/a          2026-12-27-top12.rst
-2026-12-27 rxdec_top   final     69,825     -146.1  -8.73   9.4    0        0     9,479        2026-12-27-top12.rst
-2026-12-27 top short   glb route n/a        -856.5  n/a     -418.4 0        n/a   n/a          2026-12-27-top12.rst
-2026-12-27 top short   glb route n/a        -132.2  -2.3    -32.8  0        n/a   n/a          2026-12-27-top12.rst
-2026-12-27 top short   routed    n/a        -103.1  -0.78   -43.2  0        0     n/a          2026-12-27-top12.rst
-2026-12-27 rxdec_top   placement 58,388     -64.7   -0.12   n/a    n/a      n/a   n/a          2026-12-27-top13.rst
-2026-12-27 rxdec_top   clock     70,009     -191.4  -1.3    -8.9   n/a      n/a   n/a          2026-12-27-top13.rst
-2026-12-27 rxdec_top   glb route n/a        -129.4  -1.0    -2.4   0        n/a   n/a          2026-12-27-top13.rst
-2026-12-27 rxdec_top   final     71,451     +5.6    0.0     8.2    0        0     9,647        2026-12-27-top13.rst
-2026-12-27 top short   placement 56,850     -11.8   -0.02   n/a    n/a      n/a   n/a          2026-12-27-top13.rst
-2026-12-27 top short   clock     67,663     -138.2  -1.0    -6.7   n/a      n/a   n/a          2026-12-27-top13.rst
-2026-12-27 top short   glb route n/a        -122.0  -2.4    -21.1  0        n/a   n/a          2026-12-27-top13.rst
-2026-12-27 top short   final     69,613     -14.5   -0.01   10.0   0        0     9,394        2026-12-27-top13.rst
-2026-12-28 rxdec_top   placement 58,388     -64.7   -0.12   n/a    n/a      n/a   n/a          2026-12-27-top15.rst
-2026-12-28 rxdec_top   clock     69,264     -162.3  -1.2    -20.6  n/a      n/a   n/a          2026-12-27-top15.rst
-2026-12-28 rxdec_top   glb route 70,319     -94.9   -1.2    -6.7   0        n/a   n/a          2026-12-27-top15.rst
-2026-12-28 top short   placement 56,850     -11.8   -0.02   n/a    n/a      n/a   n/a          2026-12-27-top15.rst
-2026-12-28 top short   clock     67,652     -138.2  -1.0    -26.1  n/a      n/a   n/a          2026-12-27-top15.rst
-2026-12-28 top short   glb route 68,977     -113.6  -2.2    -17.6  0        n/a   n/a          2026-12-27-top15.rst
-2026-12-28 rxdec_top   final     71,318     +4.9    0.0     10.0   0        0     n/a          2026-12-27-top15.rst
-2026-12-28 top short   final     69,667     -16.7   -0.03   10.0   0        0     n/a          2026-12-27-top15.rst
-2026-12-28 rxdec_top   clock     69,264     -161.8  -1.2    -20.2  n/a      n/a   n/a          2026-12-28-top17.rst
-2026-12-28 rxdec_top   glb route 70,274     -75.0   n/a     -3.5   0        n/a   n/a          2026-12-28-top17.rst
-2026-12-28 rxdec_top   final     n/a        +5.2    0.0     10.0   0        0     9,604        2026-12-28-top17.rst
-2026-12-28 top short   final     n/a        -9.5    -0.01   -6.5   0        0     n/a          2026-12-28-top17.rst
-2026-12-28 top short   final     n/a        +5.1    0.0     9.9    0        0     9,507        2026-12-28-short19.rst
-2026-12-28 rxdec_top   final     n/a        +3.9    0.0     10.0   0        0     9,612        2026-12-28-short19.rst
-2026-12-28 rxdec_lane  clock     35,049     -6.4    -0.00   10.3   n/a      n/a   n/a          2026-12-28-lane6.rst
-2026-12-28 rxdec_lane  glb route 35,314     -30.1   -0.9    10.3   0        n/a   n/a          2026-12-28-lane6.rst
-2026-12-28 rxdec_lane  final     35,335     +2.2    0.0     6.8    0        0     4,545        2026-12-28-lane6.rst
-========== =========== ========= ========== ====== ======= ====== ======== ===== ============ ===============================
+========== =========== ========= ========== ====== ======= ======= ======== ===== ============ ===============================
+Date       Level       Stage     Cells      WNS    TNS     Hold    Overflow DRC   Area (um2)   Record
+========== =========== ========= ========== ====== ======= ======= ======== ===== ============ ===============================
+2026-12-25 rxdec_lane  synthesis 28,300     -126   -30.3   n/a     n/a      n/a   3,696        2026-12-25-lane-synth.rst
+2026-12-25 rxdec_lane  synthesis 27,630     -47    -6.9    n/a     n/a      n/a   3,501        2026-12-25-lane-synth.rst
+2026-12-25 rxdec_lane  synthesis 27,639     -73    n/a     n/a     n/a      n/a   3,493        2026-12-25-lane-synth.rst
+2026-12-25 rxdec_lane  synthesis 44,497     -106   n/a     n/a     n/a      n/a   5,355        2026-12-25-lane-synth.rst
+2026-12-25 rxdec_top   synthesis 49,268     n/a    n/a     n/a     n/a      n/a   6,568        2026-12-25-lane-synth.rst
+2026-12-25 rxdec_lane  floorplan n/a        n/a    n/a     n/a     n/a      n/a   n/a          2026-12-25-lane-floorplan.rst
+2026-12-25 rxdec_lane  placement 32,927     -86    -33.3   -4      n/a      n/a   4,504        2026-12-25-lane-place.rst
+2026-12-25 rxdec_lane  placement 32,521     -33    -5.4    0       n/a      n/a   4,236        2026-12-25-lane-place.rst
+2026-12-25 rxdec_lane  placement 32,399     -51    -17.7   -0.3    n/a      n/a   4,214        2026-12-25-lane-place.rst
+2026-12-25 rxdec_lane  placement 32,551     -4.7   -0.05   -0.3    n/a      n/a   4,238        2026-12-25-lane-place.rst
+2026-12-25 rxdec_lane  placement 32,593     -1.3   -0.01   -0.3    n/a      n/a   4,245        2026-12-25-lane-place.rst
+2026-12-25 rxdec_lane  placement 32,836     -4.1   -0.04   0.3     n/a      n/a   4,253        2026-12-25-lane-place.rst
+2026-12-25 rxdec_top   floorplan n/a        n/a    n/a     n/a     n/a      n/a   n/a          2026-12-25-top-floorplan.rst
+2026-12-25 rxdec_top   placement 57,456     -804   -2,600  -11     n/a      n/a   8,153        2026-12-25-top-place.rst
+2026-12-25 rxdec_top   placement 58,428     -107   -540.2  -12     n/a      n/a   8,263        2026-12-25-top-place.rst
+2026-12-25 rxdec_top   placement 57,958     -61    -207.9  -12     n/a      n/a   8,188        2026-12-25-top-place.rst
+2026-12-25 rxdec_lane  clock     36,936     -5.2   -0.00   10      n/a      n/a   n/a          2026-12-25-lane-route.rst
+2026-12-25 rxdec_lane  glb route 36,936     n/a    n/a     n/a     7        n/a   n/a          2026-12-25-lane-route.rst
+2026-12-25 rxdec_lane  glb route 37,302     -28    -1.0    10      0        n/a   n/a          2026-12-25-lane-route.rst
+2026-12-25 rxdec_lane  final     37,302     -25    -0.8    -1.1    0        0     4,701        2026-12-25-lane-route.rst
+2026-12-26 rxdec_top   placement 58,770     -147   -35.5   n/a     n/a      n/a   8,280        2026-12-25-top-place.rst
+2026-12-26 rxdec_lane  placement n/a        -10.2  n/a     n/a     n/a      n/a   n/a          2026-12-26-lane-eco.rst
+2026-12-26 rxdec_lane  clock     34,755     -19.3  -0.2    9.6     n/a      n/a   n/a          2026-12-26-lane-eco.rst
+2026-12-26 rxdec_lane  glb route 34,938     -38.5  -3.9    8.0     0        n/a   n/a          2026-12-26-lane-eco.rst
+2026-12-26 rxdec_lane  final     35,191     -73.9  -3.5    7.1     0        0     4,587        2026-12-26-lane-eco.rst
+2026-12-26 rxdec_top   clock     65,977     -108   -4.3    -26     n/a      n/a   n/a          2026-12-26-top-cts.rst
+2026-12-26 rxdec_top   glb route n/a        -2,142 n/a     -837    0 (50)   n/a   n/a          2026-12-26-top-cts.rst
+2026-12-26 rxdec_top   placement 58,753     -133   -41.8   n/a     n/a      n/a   8,314        2026-12-25-top-place.rst
+2026-12-26 rxdec_top   clock     64,765     -117   -2.9    -81     n/a      n/a   n/a          2026-12-26-top-cts.rst
+2026-12-26 rxdec_top   glb route n/a        n/a    n/a     n/a     122      n/a   n/a          2026-12-26-top-cts.rst
+2026-12-26 rxdec_top   placement 57,626     -253   -229.7  n/a     n/a      n/a   8,209        2026-12-26-top-route.rst
+2026-12-26 rxdec_top   placement 57,676     -44.8  -0.12   n/a     n/a      n/a   8,228        2026-12-26-top-route.rst
+2026-12-26 rxdec_top   clock     65,453     -70.7  -1.6    -15.5   n/a      n/a   n/a          2026-12-26-top-route.rst
+2026-12-26 rxdec_top   glb route 70,302     -176   -2.8    -7.9    0 (11)   n/a   n/a          2026-12-26-top-route.rst
+2026-12-26 rxdec_top   final     70,302     -102   -2.5    -14.5   0        3     9,512        2026-12-26-top-route.rst
+2026-12-26 rxdec_top   placement 57,899     -3.6   -0.01   n/a     n/a      n/a   8,218        2026-12-26-top-run8.rst
+2026-12-26 rxdec_top   clock     63,885     -16.3  -0.1    -264.7  n/a      n/a   n/a          2026-12-26-top-run8.rst
+2026-12-26 rxdec_top   glb route 65,873     -50.6  -0.7    -124.3  0 (6)    n/a   n/a          2026-12-26-top-run8.rst
+2026-12-26 rxdec_top   final     65,873     -70.2  -0.3    -128.9  0        1     n/a          2026-12-26-top-run8.rst
+2026-12-26 top short   placement 55,451     -181.6 -0.55   n/a     n/a      n/a   7,937        2026-12-26-top-run8.rst
+2026-12-26 top short   clock     64,172     -287.2 -7.2    -49.0   n/a      n/a   n/a          2026-12-26-top-run8.rst
+2026-12-26 rxdec_top   placement 57,798     -9.9   -0.02   n/a     n/a      n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 rxdec_top   clock     67,857     -86.3  -0.5    -6.4    n/a      n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 rxdec_top   glb route 69,540     -45.3  -0.6    -1.4    0 (5)    n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 rxdec_top   final     69,809     -18.8  -0.2    -3.4    0        0     9,413        2026-12-26-top-run9.rst
+2026-12-26 top short   placement 55,754     -2.1   -0.00   n/a     n/a      n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 top short   clock     63,910     -24.6  -0.3    -18.7   n/a      n/a   n/a          2026-12-26-top-run9.rst
+2026-12-26 top short   glb route n/a        -1,675 n/a     -600    0        n/a   n/a          2026-12-26-top-run9.rst
+2026-12-27 rxdec_lane  placement 32,500     -1.3    -0.01   n/a     n/a      n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_lane  clock     34,081     +2.0    0.0     11.3    n/a      n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_lane  glb route 34,220     -12.2   -0.1    9.2     0        n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_lane  placement 32,271     -2.5    -0.01   -0.0    n/a      n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_lane  clock     33,797     +2.3    0.0     11.2    n/a      n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_lane  glb route 33,971     -12.8   -0.2    5.8     0        n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_lane  final     33,976     +2.4    0.0     7.3     0        0     n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_top   clock     n/a        -74.4   -0.3    -2.3    n/a      n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_top   glb route n/a        -190.6  n/a     -96.7   0 (5)    n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_top   clock     n/a        -176.9  n/a     n/a     n/a      n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_top   clock     66,786     -63.6   -0.3    -36.8   n/a      n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_top   glb route n/a        -89.1   n/a     -74.8   0        n/a   n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_top   routed    n/a        -31.4   -0.12   -47.9   0        0     n/a          2026-12-27-closure.rst
+2026-12-27 rxdec_lane  final     n/a        -10.8   -0.02   8.2     0        0     n/a          2026-12-27-lane5-top11.rst
+2026-12-27 rxdec_lane  final     35,208     +5.7    0.0     8.2     0        0     4,530        2026-12-27-lane5-top11.rst
+2026-12-27 rxdec_top   final     69,380     -19.7   -0.03   -15.0   0        0     9,406        2026-12-27-lane5-top11.rst
+2026-12-27 rxdec_top   placement n/a        -5.3    -0.01   n/a     n/a      n/a   n/a          2026-12-27-top12.rst
+2026-12-27 rxdec_top   clock     68,101     -121.5  -1.1    0.6     n/a      n/a   n/a          2026-12-27-top12.rst
+2026-12-27 rxdec_top   glb route n/a        -267.9  -54.9   -5.5    0        n/a   n/a          2026-12-27-top12.rst
+2026-12-27 rxdec_top   final     69,825     -146.1  -8.73   9.4     0        0     9,479        2026-12-27-top12.rst
+2026-12-27 top short   glb route n/a        -856.5  n/a     -418.4  0        n/a   n/a          2026-12-27-top12.rst
+2026-12-27 top short   glb route n/a        -132.2  -2.3    -32.8   0        n/a   n/a          2026-12-27-top12.rst
+2026-12-27 top short   routed    n/a        -103.1  -0.78   -43.2   0        0     n/a          2026-12-27-top12.rst
+2026-12-27 rxdec_top   placement 58,388     -64.7   -0.12   n/a     n/a      n/a   n/a          2026-12-27-top13.rst
+2026-12-27 rxdec_top   clock     70,009     -191.4  -1.3    -8.9    n/a      n/a   n/a          2026-12-27-top13.rst
+2026-12-27 rxdec_top   glb route n/a        -129.4  -1.0    -2.4    0        n/a   n/a          2026-12-27-top13.rst
+2026-12-27 rxdec_top   final     71,451     +5.6    0.0     8.2     0        0     9,647        2026-12-27-top13.rst
+2026-12-27 top short   placement 56,850     -11.8   -0.02   n/a     n/a      n/a   n/a          2026-12-27-top13.rst
+2026-12-27 top short   clock     67,663     -138.2  -1.0    -6.7    n/a      n/a   n/a          2026-12-27-top13.rst
+2026-12-27 top short   glb route n/a        -122.0  -2.4    -21.1   0        n/a   n/a          2026-12-27-top13.rst
+2026-12-27 top short   final     69,613     -14.5   -0.01   10.0    0        0     9,394        2026-12-27-top13.rst
+2026-12-28 rxdec_top   placement 58,388     -64.7   -0.12   n/a     n/a      n/a   n/a          2026-12-27-top15.rst
+2026-12-28 rxdec_top   clock     69,264     -162.3  -1.2    -20.6   n/a      n/a   n/a          2026-12-27-top15.rst
+2026-12-28 rxdec_top   glb route 70,319     -94.9   -1.2    -6.7    0        n/a   n/a          2026-12-27-top15.rst
+2026-12-28 top short   placement 56,850     -11.8   -0.02   n/a     n/a      n/a   n/a          2026-12-27-top15.rst
+2026-12-28 top short   clock     67,652     -138.2  -1.0    -26.1   n/a      n/a   n/a          2026-12-27-top15.rst
+2026-12-28 top short   glb route 68,977     -113.6  -2.2    -17.6   0        n/a   n/a          2026-12-27-top15.rst
+2026-12-28 rxdec_top   final     71,318     +4.9    0.0     10.0    0        0     n/a          2026-12-27-top15.rst
+2026-12-28 top short   final     69,667     -16.7   -0.03   10.0    0        0     n/a          2026-12-27-top15.rst
+2026-12-28 rxdec_top   clock     69,264     -161.8  -1.2    -20.2   n/a      n/a   n/a          2026-12-28-top17.rst
+2026-12-28 rxdec_top   glb route 70,274     -75.0   n/a     -3.5    0        n/a   n/a          2026-12-28-top17.rst
+2026-12-28 rxdec_top   final     n/a        +5.2    0.0     10.0    0        0     9,604        2026-12-28-top17.rst
+2026-12-28 top short   final     n/a        -9.5    -0.01   -6.5    0        0     n/a          2026-12-28-top17.rst
+2026-12-28 top short   final     n/a        +5.1    0.0     9.9     0        0     9,507        2026-12-28-short19.rst
+2026-12-28 rxdec_top   final     n/a        +3.9    0.0     10.0    0        0     9,612        2026-12-28-short19.rst
+2026-12-28 rxdec_lane  clock     35,049     -6.4    -0.00   10.3    n/a      n/a   n/a          2026-12-28-lane6.rst
+2026-12-28 rxdec_lane  glb route 35,314     -30.1   -0.9    10.3    0        n/a   n/a          2026-12-28-lane6.rst
+2026-12-28 rxdec_lane  final     35,335     +2.2    0.0     6.8     0        0     4,545        2026-12-28-lane6.rst
+2026-12-29 rxdec_top   clock     69,408     -141.7  -2.1    -31.4   n/a      n/a   n/a          2026-12-29-top-tree.rst
+2026-12-29 rxdec_top   final     72,845     -43.3   -0.7    10.0    0        n/a   n/a          2026-12-29-top-tree.rst
+2026-12-29 rxdec_top   clock     69,875     -84.9   -1.7    -25.6   n/a      n/a   n/a          2026-12-29-top-tree.rst
+========== =========== ========= ========== ====== ======= ======= ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
 the lane's fifth run after its first ECO pass and after its second,

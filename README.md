@@ -18,8 +18,8 @@ AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 The lane and the shorter revision are closed on every check, each in a
 run of its own: SIGNOFF PASS, and flat timing, idle power, scan shift,
 combined IR drop, SLVT share and the pin comparison pass. The base top
-has passed sign-off with the previous lane, and is being built again with
-the current one. The release's clean `make signoff` has not run to its end
+has passed sign-off with the previous lane only; its runs on the current
+lane have not closed yet. The release's clean `make signoff` has not run to its end
 (open items). The RTL was frozen at commit
 9a3a012. Five commits changed the RTL after it, each for a failing check:
 aa8395a and 250a69c (top, earlier), 9e7e908 (the lane's round unit registers
@@ -68,10 +68,30 @@ by 18.8 ps with the sixth on the input path from `rst_n` into
 lane's views and flat timing hangs the port budgets on the mean arrival of
 every register, the lanes' included.
 
-Run 22 of the base and run 23 of the shorter revision are being built by
-make in the same empty folder as the sixth lane, on commit 42c4146
-(`build/rxdec_top`, `build/rxdec_top_short`). Until they are signed, the
-figures below come from the runs named in each row.
+The base has no layout yet that signs off with the sixth lane. Run 22
+(`build/rxdec_top`, made by make from an empty folder on commit 42c4146)
+ran to its end once its late clock stage's route stop was fixed (DRT-0222
+on a buffer that the launch moves had left driving nothing, 6e56961), and
+its flow figures read -43.3 ps on `clk` where run 20's read -6.3 ps, so it
+was not signed. Its tree had lifted every early leaf to a hump of late
+gated groups (41 ps more insertion than run 20), and the gating checks of
+the clock gates lost it. Three changes to the tree followed (6e56961,
+7e29ef1, 18f77e9): the lift stops 15 ps over the mean, and each register
+that starts a path into a gate's enable is held back from its target by
+half the difference between its capture and enable slacks. On run 22's
+placement the worst `clk` path after the tree went from -141.7 to -84.9 ps.
+Run 23 of the shorter revision stopped in its first ECO route on `map::at`
+in the global router, cured by computing pin access first (df2677a). Runs
+24 to 27 tried the steps in between and were stopped. Runs 28 (base,
+`build/rxdec_top24`) and 29 (shorter revision, `build/rxdec_top_short`)
+were started from their tree stage on commit 18f77e9 and were still
+running at this commit; nothing of them is signed. The record is
+runs/2026-12-29-top-tree.rst.
+
+The lane was made again from its first ECO route on df2677a (its seventh
+run, since that script is an input of the lane's stages): its DEF, netlist
+and timing models are identical to the sixth run's, and its sign-off
+stands on the sixth run's (runs/2026-12-29-top-tree.rst, section 5).
 
 Runs 17 to 21 and earlier runs are described in runs/2026-12-28-short19.rst,
 runs/2026-12-28-top17.rst, runs/2026-12-27-top15.rst and
@@ -200,19 +220,20 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - The base top has no layout that passes flat timing. Run 20 fails it by
   3.6 ps inside a lane with the fifth lane and by 18.8 ps on the input
   path from `rst_n` into `s_axil_bvalid_reg` with the sixth, whose views
-  it was not balanced against. Run 22 is being built on the sixth lane's
-  views (`build/rxdec_top`, commit 42c4146). Its ECO passes read -40.3 and
-  -65.8 ps of setup at SS in the flow's two-corner session (run 17: -43.6
-  ps), and its late clock stage stopped in its second session's route:
-  `[ERROR DRT-0222] Pin clknet_3_5__leaf__50628__part0/Y is not visited by
-  any guide` (build/rxdec_top/logs/5_4_route_session.log), a clock leaf
-  net that the stage changed without giving it guides. Not yet diagnosed.
+  it was not balanced against. Run 22 on the sixth lane's views ran to its
+  end (flow: -43.3 ps on `clk`, not signed). Run 28 (commit 18f77e9, the
+  tree's enable launchers held back by their slacks) was running at this
+  commit (runs/2026-12-29-top-tree.rst).
+- The shorter revision's clean build has not reached a final layout: run
+  23 stopped on `map::at` in its first ECO route (fixed in df2677a), and
+  run 29 (commit 18f77e9) was running at this commit. Its sign-off with
+  the sixth lane stands on run 21 (`build/short21l6`), which make from this
+  commit does not rebuild.
 - Release 1.0 is not made: `make signoff` has not run to its end from a
-  clean checkout since commit 77fd586. The sixth lane and runs 22 and 23
-  are that clean build's stages (an empty folder, commit 42c4146, each
-  stage started by its own make target so that the base and the shorter
-  revision run side by side); `make signoff` then runs the sign-off and
-  own checks on them.
+  clean checkout since commit 77fd586. The clean build folder holds the
+  sixth lane (its ECO routes made again on df2677a, identical DEF and
+  models) and runs 28 and 29 in progress; `make signoff` then runs the
+  sign-off and own checks on them.
 - Placement reads -64.7 ps at SS on `rst_n` into `egress_hold_reg` and
   `port_rst_n_reg`: the reset port has half a period of input budget and
   enters at x = 232 um on the south edge, about 370 um (Manhattan) from
@@ -222,12 +243,16 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - The start bound of the parser's `push_safe` (its `Start` case) is false
   for every legal input, as a mutant survivor showed (tb/README.rst,
   section 7), so that logic serves no function. The RTL is unchanged.
-- The hand-off views (`make handoff-lane`, `make handoff-base`, `make
-  handoff-short`, `make handoff-compare`) were built on the fifth lane
-  with runs 17 and 19, and doc/integration.rst gives their figures; the
-  comparison's largest difference was -40.5 ps on `scan_in[0]` at SS
-  (base) and -40.4 ps on `scan_in[4]` (shorter revision). They are not yet
-  built on the sixth lane.
+- The hand-off views of the sixth lane (`make handoff-lane`) and of the
+  shorter revision's run 21 with it (`make handoff-short
+  TOP_SHORT_OUT=build/short21l6`) are built; the comparison of the
+  latter's models with flat timing (`make handoff-compare
+  COMPARE_REVISION=short`) gave a largest difference of +26.8 ps (late
+  clock to output, `out_tdata[13]`, SS) against -40.4 ps with the fifth
+  lane, and an early output 104.3 ps before the model's delay on
+  `in_tready` at SS, which a chip's hold check reads optimistically. The
+  base's views are still those of run 17 with the fifth lane, and
+  doc/integration.rst gives the figures of both.
 - The flow's two-corner sessions mix the control clock's latencies up to its
   divider (runs/2026-12-26-top-run9.rst, section 3), so the flow's own
   figures on `ctl_clk` paths are off by up to about 100 ps (run 15: -34.5 ps
