@@ -171,8 +171,24 @@ layout and models.
 Run 28 of the base (``build/rxdec_top24``) and run 29 of the shorter
 revision (``build/rxdec_top_short``) were started by make from their tree
 stage on commit 18f77e9, the base first and the shorter revision once the
-base's make had found the lane up to date. They were running when this
-record was written; their results are not in it.
+base's make had found the lane up to date. Their trees gave:
+
+=============================== ==================== ====================
+Figure                          run 28 (base)        run 29 (shorter)
+=============================== ==================== ====================
+worst path of ``clk``           -84.9 ps             -74.8 ps
+                                ``fm_config_n[2]``   ``merge_rst_n_reg``
+total negative slack            -1.7 ns              -0.7 ns
+clk mean insertion              584.8 ps             534.0 ps
+hold at FF                      -34.9 ps             -13.9 ps
+clock pin slew                  53.0 ps              52.2 ps
+launchers held back             48 of 89             52 of 87
+=============================== ==================== ====================
+
+Run 28's tree is identical, figure for figure, to the session on run 22's
+placement above. Run 21's tree had read -138.2 ps. Both runs were in
+their global route at the last commit of this session; their later stages
+are not in this record.
 
 6. Hand-off views on the sixth lane
 ===================================

@@ -84,8 +84,9 @@ Run 23 of the shorter revision stopped in its first ECO route on `map::at`
 in the global router, cured by computing pin access first (df2677a). Runs
 24 to 27 tried the steps in between and were stopped. Runs 28 (base,
 `build/rxdec_top24`) and 29 (shorter revision, `build/rxdec_top_short`)
-were started from their tree stage on commit 18f77e9 and were still
-running at this commit; nothing of them is signed. The record is
+were started from their tree stage on commit 18f77e9; after their trees
+they read -84.9 and -74.8 ps on `clk` (run 21: -138.2 ps), and they were
+in global route at this commit; nothing of them is signed. The record is
 runs/2026-12-29-top-tree.rst.
 
 The lane was made again from its first ECO route on df2677a (its seventh
@@ -189,7 +190,7 @@ A run from a fresh clone with an empty HOME passed its 8 steps in 16
 minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
 commit 90a0ade, in 13 minutes on commit 13b9f19, in 14 minutes on
 commit 32f9199, in 17 minutes on commit e332e8a and in 13 minutes on
-commit 26fd5ba, beside production runs.
+commits 26fd5ba and c2a6927, beside production runs.
 Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
 from `build/rxdec_lane` (the lane's sixth run, made from an empty folder),
 `build/lane5` (its fifth), the base top of `build/top15` (runs 17 and 20)
