@@ -159,7 +159,7 @@ SIGNOFF_STEPS := signoff-lane signoff-top \
                  check-utilization-lane check-scan-shift check-scan-shift-top \
                  check-four-state check-four-state-netlist \
                  check-flat-timing check-idle-power check-ir-combined \
-                 signoff-top-short check-pins
+                 signoff-top-short check-pins $(SHORT_CHECKS)
 
 # The own checks read the final layouts here, not the placed ones.
 SIGNOFF_CHECK_VARS = LANE_SHIFT_ODB=$(LANE_OUT)/6_final.odb TOP_SHIFT_ODB=$(TOP_OUT)/6_final.odb \
@@ -226,6 +226,20 @@ check-pins:
 	PINS_ODB=$(TOP_SHORT_OUT)/6_final.odb PINS_OUT=$(CHECKS_OUT)/pins_short.tsv \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/pin_list.tcl
 	python3 scripts/compare_pins.py $(CHECKS_OUT)/pins_base.tsv $(CHECKS_OUT)/pins_short.tsv
+
+# The shorter revision's own checks run the base's scripts on its own final
+# layout and scan chains, with outputs of their own, and the combined drop
+# reads its own sign-off report.
+SHORT_CHECKS     := short-check-floorplan-top short-check-slvt-top short-check-scan-shift-top \
+                    short-check-flat-timing short-check-idle-power short-check-ir-combined
+SHORT_CHECK_VARS  = TOP_OUT=$(TOP_SHORT_OUT) CHECKS_OUT=$(CHECKS_OUT)/short SCRIPTS_OUT=$(SCRIPTS_OUT)/short \
+                    TOP_SHIFT_ODB=$(TOP_SHORT_OUT)/6_final.odb TOP_SHARE_ODB=$(TOP_SHORT_OUT)/6_final.odb \
+                    TOP_REPORT=build/signoff/rxdec_top_short/report.json
+
+.PHONY: $(SHORT_CHECKS)
+
+$(SHORT_CHECKS): short-%:
+	$(MAKE) --no-print-directory $* $(SHORT_CHECK_VARS)
 
 # signoff run exits 0 on SIGNOFF OPEN and PARTIAL, so a level counts as
 # passed only when the report.json its run wrote during the step gives PASS.

@@ -65,7 +65,9 @@ divided by two inside the block. The chip's clock controller drives
 register of the divider loads the inverse of ``ctl_phase`` and is never set in
 two successive cycles. A stuck ``ctl_phase`` therefore either stops the
 control clock (stuck high) or leaves it at half the core rate (stuck low),
-and never makes it faster.
+and never makes it faster. ``ctl_phase`` may be held high, which stops the
+control clock, and released again while the AXI4-Lite bus is idle. A running
+install goes on meanwhile.
 
 3. Ingress
 ==========
@@ -75,7 +77,7 @@ Each ingress datagram starts at byte 0 of a beat and ends on the beat with
 and the connection ID length of the datagram. A datagram holds exactly one
 QUIC short-header packet, which runs to the end of the datagram, or one or
 more DTLS 1.3 records in the unified header format. Every DTLS record but the
-last must carry its length field.
+last must carry its length field. A datagram holds at most 1,500 bytes.
 
 3.1 QUIC short header
 ---------------------
@@ -105,7 +107,8 @@ sequence number unmasked.
 A packet fails at header time with status HEADER when its first byte does not
 match its protocol (QUIC: bit 7 clear and bit 6 set; DTLS: bits 7:5 equal to
 001), when it ends before its sample does, or when a DTLS length field runs
-past the datagram's end. A QUIC packet or a DTLS record with a bad first byte
+past the datagram's end. A length overrun gives HEADER even when its number
+would be refused. A QUIC packet or a DTLS record with a bad first byte
 takes the rest of the datagram with it. A datagram whose flow is not valid
 leaves as one record with status FLOW, whatever it holds.
 
@@ -163,7 +166,7 @@ a beat stable while ``out_tvalid`` is high and ``out_tready`` is low.
 Each flow keeps the largest accepted number and a 128-bit window, in which
 bit i set means that number largest - i has been accepted. At header time
 the truncated number is expanded against the committed largest number
-(RFC 9000 Appendix A, with 8 or 16 bits for DTLS) and checked. It is refused
+(RFC 9000 Appendix A, with 8 or 16 bits and a bound of 2^48 for DTLS) and checked. It is refused
 with REPLAY when it lies 128 or more below the largest or its window bit is
 set. Header-time state may lag by the packets still in flight, so the commit
 at the merge repeats the check on the current row, with the number that the
@@ -183,11 +186,13 @@ writes to them are ignored with OKAY.
 Address   Name         Type  Content
 ========= ============ ===== ===================================================================
 0x000     ID           RO    0x52584443 ("RXDC")
-0x004     STATUS       RO    bit 0 install busy, bit 1 last install cancelled
+0x004     STATUS       RO    bit 0 install busy, bit 1 last install cancelled (cleared by the next
+                             accepted INSTALL or REMOVE and by ``rst_n``)
 0x008     INSTALL      WO    bits 7:0 flow index; bit 31 starts an install (SLVERR while busy)
 0x00C     REMOVE       WO    bits 7:0 flow index; bit 31 clears its valid bit (SLVERR while busy)
 0x010     CONFIG       RW    bit 0 suite (0 AES-128, 1 AES-256), bit 1 protocol (0 QUIC, 1 DTLS),
-                             bits 12:8 connection ID length
+                             bits 12:8 connection ID length; other bits read back as written
+                             and have no effect
 0x018     START_LO     RW    largest accepted number, bits 31:0
 0x01C     START_HI     RW    largest accepted number, bits 63:32
 0x020     KEY0..7      WO    AES key, KEY0 bits 7:0 is key byte 0; AES-128 uses KEY0..3
@@ -204,8 +209,13 @@ Address   Name         Type  Content
 0x200     VALID0..7    RO    flow valid bits, VALID0 bit 0 is flow 0
 ========= ============ ===== ===================================================================
 
-Write-only registers read as 0. Counters wrap at 2^32 and are cleared by
-``rst_n`` alone. A counter takes an event in the core cycle after it.
+Write-only registers read as 0. A write to INSTALL or REMOVE with bit 31
+clear or byte 3 unstrobed starts nothing. Byte 0 must be strobed with bit 31.
+
+Counters wrap at 2^32 and are cleared by ``rst_n`` alone. CNT_RX counts a
+packet after its datagram's first beat is accepted and before its record's
+metadata beat leaves. A status counter counts a record before its metadata
+beat leaves.
 
 7. Flow install
 ===============
@@ -221,9 +231,10 @@ WINDOW3) belong to the AXI4-Lite slave; the flow rows belong to the core.
    response on.
 3. The core clears the flow's valid bit. From then on datagrams of the flow
    are refused with FLOW.
-4. The core waits until no packet that was accepted while the flow was valid
-   remains between header read and egress. Packets refused with FLOW do not
-   hold the install back, so a peer that keeps sending never stalls it.
+4. The core waits for every packet that was accepted while the flow was
+   valid, until the last beat of its record has been taken on the egress
+   port. Packets refused with FLOW do not hold the install back, so a peer
+   that keeps sending never stalls it.
 5. The core writes the three flow rows, then writes the number row and the
    window row through the commit port.
 6. The core sets the valid bit and clears STATUS bit 0.
@@ -249,7 +260,8 @@ first beat of a datagram and the edge    a first beat accepted at the edge that 
 that clears or sets the flow's valid bit later, is refused with FLOW; one accepted at the edge that sets it,
                                          or later, is processed with the new keys
 install and packets of the flow in       the install waits for every packet accepted while the flow was
-flight                                   valid to leave the egress; refused packets never hold it back
+flight                                   valid, until the last beat of its record has been taken on the
+                                         egress port; refused packets never hold it back
 two packets of one flow in flight        both leave in arrival order and commit in that order; the header
                                          check of the second reads state that may not hold the first's
                                          commit, and a duplicate of the first is refused at commit (REPLAY)
@@ -274,10 +286,11 @@ Reset              Minimum length   Effect
 ================== ================ ==========================================================
 ``rst_n``          8 core cycles    every control register, the AXI4-Lite slave and its
                                     staging included; all flows become invalid; counters
-                                    cleared
+                                    cleared; the staging registers reset to 0
 ``s_axil_aresetn`` 2 control cycles the AXI4-Lite slave and its staging; an install or
                                     removal not yet complete is cancelled and its flow left
-                                    invalid (STATUS bit 1 set)
+                                    invalid (STATUS bit 1 set); the staging registers reset
+                                    to 0
 ================== ================ ==========================================================
 
 The core reset is 8 cycles so that it spans four control clock edges and the
@@ -364,11 +377,14 @@ A payload beat carries packet bytes from the alignment point on: the packet
 number offset for QUIC, the end of the header for DTLS. The first payload beat
 of a packet goes to row 2 of its slot and the rest follow in order. The top
 starts with four payload credits for each lane and sends a payload beat only
-while it holds one.
+while it holds one. Fields that do not apply to a beat's kind are ignored
+(``rx_index`` on payload beats, ``rx_last`` and ``rx_count`` on descriptor
+words, and bytes past ``rx_count``).
 
 The descriptor words are numbered as in the table below. Words 0 to 3 are
 sent while the header AES runs, words 4 and 5 after header protection is
-removed, and word 6 (the verdict) last.
+removed, and word 6 (the verdict) last. Words 0 to 5 may arrive in any
+order before word 6.
 
 ====== =========================================================================================
 Word   Content
@@ -391,8 +407,10 @@ reports the result on ``verdict_*``. With a bad header verdict it reports a
 failed verdict without decrypting. Rows 0 and 1 of the slot then hold the
 unprotected header.
 
-A record command makes the lane send the header rows (count 16, or the
-header length less 16 for the second), then, when ``tx_cmd_full`` is set, the
-plaintext rows (count 16, the last one short). Each beat needs one
-``tx_credit``. A record of no beats frees its slot at once. The slot is free
+A record command makes the lane send one header row of min(16, header
+length) bytes, and a second of the header length less 16 when the header is
+longer than 16 bytes, then, when ``tx_cmd_full`` is set, the plaintext rows
+(count 16, the last one short). Each beat needs one ``tx_credit``. The top
+gives at most one ``tx_credit`` a cycle and no more than the record has
+beats. Any number of them may be outstanding. A record of no beats frees its slot at once. The slot is free
 again after the command's last beat has been sent.

@@ -235,8 +235,10 @@ window row, and a commit starts only after the previous one has written. It
 uses the expanded number that the packet was decrypted with and never expands
 again. The commit checks the window again, so a duplicate of a packet still
 in flight is refused there with REPLAY. The header-time check reads committed
-state only and can lag by the at most 8 packets in flight, which is inside
-half the expansion window for any number length. No header read is bypassed
+state only. A header read sees every commit whose record's metadata beat left
+before its datagram's first beat was accepted, and can miss the commits of at
+most 7 earlier packets, which is inside half the expansion window for any
+number length. No header read is bypassed
 from a pending commit. The protocol was model-checked in Murphi before the
 replay RTL was written (``make model``), and the decisions that the models
 forced are listed in section 9.
