@@ -319,15 +319,13 @@ module rxdec_parse (
   logic         cfg_suite;
   logic         cfg_dtls;
   logic [4:0]   cfg_cidlen;
-  logic [15:0]  cfg_epoch;
 
   assign cfg_suite  = ~fm_config_n[0];
   assign cfg_dtls   = ~fm_config_n[1];
   assign cfg_cidlen = ~fm_config_n[6:2];
-  assign cfg_epoch  = fm_ivh[255:240];
 
   logic         unused_config;
-  assign unused_config = ^fm_ivh[239:224];
+  assign unused_config = ^fm_ivh[255:224];
 
   // ---------------------------------------------------------------------------
   // Header decode at the packet start
@@ -533,8 +531,16 @@ module rxdec_parse (
   logic         pop_last;
 
   assign step_read  = (cstate == Idle) & w0_valid & early_idle & ~job_wait;
-  assign step_start = (cstate == Start) & first_ready & w0_valid & ((window_bytes >= 6'd16) | end_in_window) & ~job_wait;
-  assign step_head1 = (cstate == Head1) & w0_valid & ((window_bytes >= 6'd16) | end_in_window) & ~job_wait;
+  // A header step waits for its header bytes only, not for a full chunk,
+  // because the ingress hold admits no beat past the header of a DTLS record
+  // whose length field is still unread.
+  logic [5:0]   head1_need;
+
+  assign head1_need = pkt_align - 6'd16;
+
+  assign step_start = (cstate == Start) & first_ready & w0_valid
+                    & ((window_bytes >= 6'd16) | (window_bytes >= align_point) | end_in_window) & ~job_wait;
+  assign step_head1 = (cstate == Head1) & w0_valid & ((window_bytes >= head1_need) | end_in_window) & ~job_wait;
   // The job registers are read until the engine is done, so a further
   // sample waits for that cycle.
   assign step_pay   = (cstate == Pay) & granted & (pq_fill != 3'd4) & ~job_wait
@@ -555,6 +561,8 @@ module rxdec_parse (
   logic [4:0]   head1_consume;
   logic         head1_short;
 
+  // A datagram that ends exactly after the first 16 bytes of a longer header
+  // is short too, because Head1 would read the next datagram's bytes.
   always_comb begin
     start_consume = 5'd0;
     start_short   = 1'b0;
@@ -562,13 +570,13 @@ module rxdec_parse (
       start_consume = 5'd0;
     end else if (align_point > 6'd16) begin
       start_consume = start_take[4:0];
-      start_short   = (start_take != 6'd16);
+      start_short   = end_in_window & (window_bytes <= 6'd16);
     end else begin
       start_consume = (start_take < align_point) ? start_take[4:0] : align_point[4:0];
       start_short   = (start_take < align_point);
     end
-    head1_consume = (start_take < (pkt_align - 6'd16)) ? start_take[4:0] : 5'(pkt_align - 6'd16);
-    head1_short   = (start_take < (pkt_align - 6'd16));
+    head1_consume = (start_take < head1_need) ? start_take[4:0] : head1_need[4:0];
+    head1_short   = (start_take < head1_need);
   end
 
   always_comb begin
@@ -922,7 +930,6 @@ module rxdec_parse (
   logic [7:0]   job_flow;
   logic         job_dtls;
   logic         job_suite;
-  logic [15:0]  job_epoch;
   logic [5:0]   job_align;
   logic [4:0]   job_target;
   logic         job_seq16;
@@ -973,7 +980,6 @@ module rxdec_parse (
       job_slot    <= pkt_slot;
       job_flow    <= dgram_flow;
       job_dtls    <= cfg_dtls;
-      job_epoch   <= cfg_epoch;
       job_align   <= pkt_align;
       job_target  <= cfg_dtls ? seq_at : pkt_align[4:0];
       job_seq16   <= hbuf[3];
@@ -1059,8 +1065,6 @@ module rxdec_parse (
   logic [1:0]   post_keyphase;
   logic [1:0]   post_lane;
   logic         post_slot;
-  logic         post_dtls;
-  logic [15:0]  post_epoch;
   logic [1:0]   post_step;
 
   always_ff @(posedge clk) begin
@@ -1085,8 +1089,6 @@ module rxdec_parse (
       post_keyphase <= job_dtls ? job_hbuf[1:0] : {1'b0, first_plain[2]};
       post_lane     <= job_lane;
       post_slot     <= job_slot;
-      post_dtls     <= job_dtls;
-      post_epoch    <= job_epoch;
       rp_trunc      <= truncated;
       rp_pnlen      <= 2'(mark_bytes - 3'd1);
       rp_dtls       <= job_dtls;
@@ -1097,13 +1099,11 @@ module rxdec_parse (
   // Descriptor words
   // ---------------------------------------------------------------------------
 
-  logic [63:0]  nonce_number;
   logic         send_post;
   logic         send_verdict;
   logic         send_early;
   logic         send_bad;
 
-  assign nonce_number = post_dtls ? {post_epoch, rp_res_pn[47:0]} : rp_res_pn;
   assign send_verdict = rp_res_valid;
   assign send_post    = (post_step == 2'd1) | (post_step == 2'd2);
   assign send_early   = ~send_verdict & ~send_post & ~early_idle;
@@ -1168,7 +1168,7 @@ module rxdec_parse (
         desc_lane    <= post_lane;
         desc_slot    <= post_slot;
         desc_index   <= 3'd6;
-        desc_data    <= {54'd0, ~rp_res_replay, post_offset, post_hlen, nonce_number};
+        desc_data    <= {54'd0, ~rp_res_replay, post_offset, post_hlen, rp_res_pn};
         hdr_lane     <= post_lane;
         hdr_slot     <= post_slot;
         hdr_status   <= rp_res_replay ? 4'd2 : StatusOk;
@@ -1240,10 +1240,15 @@ module rxdec_parse (
   // Packet limits for the ingress check
   // The limits are registered from the cursor a cycle late. They change only
   // when the cursor changes state, so the check treats that cycle as unsafe,
-  // and also the cycle after, when pkt_start was loaded late.
+  // and also the cycle after, when pkt_start was loaded late. In Start the
+  // limit moves from the first two bytes to the end of the header once the
+  // first byte is read, and the late copy is the smaller one.
   logic [16:0]  start_limit;
   logic [16:0]  sample_start;
+  logic [16:0]  header_limit;
   cursor_state_t limit_state;
+
+  assign header_limit = {11'd0, align_point} + (cfg_dtls ? 17'd0 : 17'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1254,7 +1259,10 @@ module rxdec_parse (
     end else begin
       sample_end   <= {1'b0, pkt_start} + {11'd0, pkt_align} + (cfg_dtls ? 17'd16 : 17'd20);
       sample_start <= {1'b0, pkt_start} + {11'd0, pkt_align} + (cfg_dtls ? 17'd0 : 17'd4);
-      start_limit  <= {1'b0, pkt_start} + 17'd2;
+      if (cstate == Start && first_ready)
+        start_limit <= {1'b0, pkt_start} + header_limit;
+      else
+        start_limit <= {1'b0, pkt_start} + 17'd2;
       if (start_pending)
         limit_state <= Idle;
       else
@@ -1262,6 +1270,22 @@ module rxdec_parse (
     end
   end
   assign hp_soon    = (hp_left <= 5'd3) & ~job_wait & ~hp_start;
+
+  // Record at the cursor still owns the next sample
+  // A DTLS record with a length field qualifies only once the field has
+  // been read and covers the sample. A beat admitted for a shorter record
+  // would complete a later record's sample, which is loaded only after that
+  // record's start and allocation and so misses the verdict deadline.
+  logic         sample_owned;
+
+  always_comb begin
+    case (cstate)
+      Start:   sample_owned = first_ready & ~(cfg_dtls & first_byte[2]);
+      Head1:   sample_owned = ~(cfg_dtls & hbuf[2]);
+      Pay:     sample_owned = ~pkt_bad & ~sampled & need_full;
+      default: sample_owned = 1'b0;
+    endcase
+  end
 
   // A beat may complete a sample only if the engine is free by the time the
   // sample can be loaded. Beats that cannot complete one pass freely.
@@ -1274,8 +1298,7 @@ module rxdec_parse (
     input logic [16:0]   start_at,
     input logic [16:0]   first_sample,
     input logic [16:0]   last_sample,
-    input logic          bad,
-    input logic          done,
+    input logic          owned,
     input logic          known,
     input logic          free,
     input logic [16:0]   segment_end
@@ -1286,7 +1309,7 @@ module rxdec_parse (
         Start: beat_safe = start_at > {1'b0, beat_pos};
         Head1: beat_safe = first_sample > {1'b0, beat_pos};
         Pay: begin
-          if (!bad && !done && last_sample > {1'b0, beat_pos}) begin
+          if (owned && last_sample > {1'b0, beat_pos}) begin
             beat_safe = first_sample > {1'b0, beat_pos};
           end else if (known) begin
             beat_safe = free & (segment_end > {1'b0, beat_pos});
@@ -1304,8 +1327,7 @@ module rxdec_parse (
     input logic [2:0]    count,
     input logic [2:0]    tag,
     input cursor_state_t state,
-    input logic          bad,
-    input logic          done,
+    input logic          owned,
     input logic          engine_granted,
     input logic          engine_soon,
     input logic [2:0]    queue_fill,
@@ -1313,7 +1335,7 @@ module rxdec_parse (
   );
     beat_sample = (beat_tag == tag)
                 & ((state == Start) | (state == Head1) | (state == Pay))
-                & ~bad & ~done & engine_granted & engine_soon & (queue_fill <= 3'd1)
+                & owned & engine_granted & engine_soon & (queue_fill <= 3'd1)
                 & (count <= 3'd2) & (wait_left == 3'd0);
   endfunction
 
@@ -1324,12 +1346,12 @@ module rxdec_parse (
   always_comb begin
     hold_safe   = port_first
                 | beat_safe(port_pos, port_tag, cursor_tag, cstate, limit_state, start_limit,
-                            sample_start, sample_end, pkt_bad, sampled, seg_known, seg_ready, seg_end);
-    hold_sample = beat_sample(port_tag, buf_count, cursor_tag, cstate, pkt_bad, sampled,
+                            sample_start, sample_end, sample_owned, seg_known, seg_ready, seg_end);
+    hold_sample = beat_sample(port_tag, buf_count, cursor_tag, cstate, sample_owned,
                               granted, hp_soon, pq_fill, cooldown);
     push_safe   = beat_safe(push_pos, push_tag, cursor_tag, cstate, limit_state, start_limit,
-                            sample_start, sample_end, pkt_bad, sampled, seg_known, seg_ready, seg_end);
-    push_sample = beat_sample(push_tag, buf_count + 3'd1, cursor_tag, cstate, pkt_bad, sampled,
+                            sample_start, sample_end, sample_owned, seg_known, seg_ready, seg_end);
+    push_sample = beat_sample(push_tag, buf_count + 3'd1, cursor_tag, cstate, sample_owned,
                               granted, hp_soon, pq_fill, cooldown)
                 & ~admit_unsafe;
   end

@@ -538,6 +538,7 @@ module tb_rxdec_parse;
   initial begin
     bytes_t  datagram;
     bytes_t  record;
+    bytes_t  none;
     expect_t e;
     errors         = 0;
     packets_done   = 0;
@@ -568,11 +569,15 @@ module tb_rxdec_parse;
     rst_n = 1'b1;
 
     // flows: 1 QUIC AES-128 cid 8, 2 DTLS AES-128 cid 4 epoch 3,
-    // 3 DTLS AES-256 no cid, 4 QUIC AES-256 cid 0; 9 never installed
+    // 3 DTLS AES-256 no cid epoch 7, 4 QUIC AES-256 cid 0,
+    // 5 DTLS AES-128 cid 12, 6 DTLS AES-128 no cid; 9 never installed.
+    // The epoch in CONFIG bits 31:16 must not reach the nonce.
     install(1, 1'b0, 1'b0, 8, 16'd0, {HpKey128, 128'd0}, 64'h1000, 128'h3);
     install(2, 1'b0, 1'b1, 4, 16'd3, {HpKey128, 128'd0}, 64'h0000_0001_0000_00f0, 128'h1);
     install(3, 1'b1, 1'b1, 0, 16'd7, HpKey256, 64'h40, 128'h1);
     install(4, 1'b1, 1'b0, 0, 16'd0, HpKey256, 64'hffff_fff0, 128'h1);
+    install(5, 1'b0, 1'b1, 12, 16'd0, {HpKey128, 128'd0}, 64'h200, 128'h1);
+    install(6, 1'b0, 1'b1, 0, 16'd0, {HpKey128, 128'd0}, 64'h100, 128'h1);
 
     // QUIC, 2-byte number, key phase 1
     datagram = quic_packet(1, 8, Mask128, Sample128, 2, 32'h1005, 1'b1, 100, e);
@@ -589,15 +594,15 @@ module tb_rxdec_parse;
     // Three DTLS records at odd offsets, the last without a length field
     datagram.delete();
     record = dtls_record(2, 4, 1'b1, 1'b1, 1'b1, 2'd3, Mask128, Sample128, 16'h00f5, 40, 40, e);
-    e.name = "DTLS record 1 of 3"; e.pn = 64'h1_0000_00f5; e.nonce = {16'd3, 48'h1_0000_00f5};
+    e.name = "DTLS record 1 of 3"; e.pn = 64'h1_0000_00f5; e.nonce = 64'h1_0000_00f5;
     expect_packet(e);
     foreach (record[i]) datagram.push_back(record[i]);
     record = dtls_record(2, 4, 1'b0, 1'b0, 1'b1, 2'd3, Mask128, Sample128, 16'h00f7, 17, 17, e);
-    e.name = "DTLS record 2 of 3"; e.pn = 64'h1_0000_00f7; e.nonce = {16'd3, 48'h1_0000_00f7};
+    e.name = "DTLS record 2 of 3"; e.pn = 64'h1_0000_00f7; e.nonce = 64'h1_0000_00f7;
     expect_packet(e);
     foreach (record[i]) datagram.push_back(record[i]);
     record = dtls_record(2, 4, 1'b1, 1'b1, 1'b0, 2'd3, Mask128, Sample128, 16'h0102, 30, 0, e);
-    e.name = "DTLS record 3 of 3"; e.pn = 64'h1_0000_0102; e.nonce = {16'd3, 48'h1_0000_0102};
+    e.name = "DTLS record 3 of 3"; e.pn = 64'h1_0000_0102; e.nonce = 64'h1_0000_0102;
     expect_packet(e);
     foreach (record[i]) datagram.push_back(record[i]);
     send_datagram(2, datagram);
@@ -630,7 +635,7 @@ module tb_rxdec_parse;
 
     // DTLS length field past the datagram end
     record = dtls_record(2, 4, 1'b0, 1'b1, 1'b1, 2'd1, Mask128, Sample128, 16'h0100, 30, 200, e);
-    e.name = "DTLS length past the datagram"; e.pn = 64'h1_0000_0100; e.nonce = {16'd3, 48'h1_0000_0100};
+    e.name = "DTLS length past the datagram"; e.pn = 64'h1_0000_0100; e.nonce = 64'h1_0000_0100;
     e.trunc = 1'b1;
     expect_packet(e);
     send_datagram(2, record);
@@ -651,7 +656,7 @@ module tb_rxdec_parse;
     for (int k = 0; k < 12; k++) begin
       record = dtls_record(3, 0, 1'b0, 1'b1, 1'b1, 2'd2, Mask256, Sample256, 16'(16'h41 + k), 43, 43, e);
       e.name = $sformatf("DTLS AES-256 48 bytes, %0d", k);
-      e.pn = 64'(64'h41 + k); e.nonce = {16'd7, 48'(48'h41 + k)};
+      e.pn = 64'(64'h41 + k); e.nonce = 64'(64'h41 + k);
       expect_packet(e);
       fork
         send_datagram(3, record);
@@ -688,6 +693,65 @@ module tb_rxdec_parse;
       end
     end
     wait_drained(2000);
+
+    // Datagrams cut exactly after the first 16 bytes of a longer header,
+    // each followed at once by a good datagram of another flow
+    record = dtls_record(5, 12, 1'b1, 1'b1, 1'b1, 2'd0, Mask128, Sample128, 16'h0201, 30, 30, e);
+    datagram = record[0:15];
+    e = refused("DTLS cut after 16 of 17 header bytes", none, 3, 5);
+    expect_packet(e);
+    send_datagram(5, datagram);
+    record = dtls_record(2, 4, 1'b1, 1'b1, 1'b1, 2'd3, Mask128, Sample128, 16'h0103, 30, 30, e);
+    e.name = "DTLS after a cut datagram"; e.pn = 64'h1_0000_0103; e.nonce = 64'h1_0000_0103;
+    expect_packet(e);
+    send_datagram(2, record);
+
+    datagram = dtls_record(5, 12, 1'b0, 1'b1, 1'b1, 2'd0, Mask128, Sample128, 16'h0202, 20, 20, e);
+    e.name = "DTLS record before a cut record"; e.pn = 64'h202; e.nonce = 64'h202;
+    expect_packet(e);
+    record = dtls_record(5, 12, 1'b1, 1'b1, 1'b1, 2'd0, Mask128, Sample128, 16'h0203, 30, 30, e);
+    for (int i = 0; i < 16; i++) datagram.push_back(record[i]);
+    e = refused("DTLS record cut after 16 header bytes", none, 3, 5);
+    expect_packet(e);
+    send_datagram(5, datagram);
+    record = dtls_record(2, 4, 1'b0, 1'b1, 1'b1, 2'd3, Mask128, Sample128, 16'h0104, 30, 30, e);
+    e.name = "DTLS after a cut record"; e.pn = 64'h1_0000_0104; e.nonce = 64'h1_0000_0104;
+    expect_packet(e);
+    send_datagram(2, record);
+
+    record = quic_packet(32 + 17, 17, Mask128, Sample128, 2, 32'h1006, 1'b0, 60, e);
+    datagram = record[0:15];
+    e = refused("QUIC cid 17 cut after 16 bytes", none, 3, 32 + 17);
+    expect_packet(e);
+    send_datagram(32 + 17, datagram);
+    datagram = quic_packet(1, 8, Mask128, Sample128, 2, 32'h1011, 1'b0, 60, e);
+    e.name = "QUIC after a cut datagram"; e.pn = 64'h1011; e.nonce = 64'h1011;
+    expect_packet(e);
+    send_datagram(1, datagram);
+    wait_drained(2000);
+
+    // A record whose length field ends it before its sample, then a record
+    // whose sample ends in the next beat. The deadline check in the header
+    // path fires if that beat is taken while the first record is at the
+    // cursor.
+    for (int k = 0; k < 2; k++) begin
+      bit aes256;
+      int flow;
+      aes256 = (k == 1);
+      flow = aes256 ? 3 : 6;
+      datagram = '{8'h2f, 8'h5f, 8'hb4, 8'h00, 8'h01, 8'he9};
+      e = refused($sformatf("DTLS length 1, AES-%0d", aes256 ? 256 : 128), '{8'he9}, 3, flow);
+      expect_packet(e);
+      record = dtls_record(flow, 0, 1'b0, 1'b1, 1'b0, 2'd0, aes256 ? Mask256 : Mask128,
+                           aes256 ? Sample256 : Sample128, aes256 ? 16'h0050 : 16'h0105, 25, 0, e);
+      e.name = $sformatf("DTLS after a record shorter than its sample, AES-%0d", aes256 ? 256 : 128);
+      e.pn = aes256 ? 64'h50 : 64'h105;
+      e.nonce = e.pn;
+      expect_packet(e);
+      foreach (record[i]) datagram.push_back(record[i]);
+      send_datagram(flow, datagram);
+      wait_drained(2000);
+    end
 
     repeat (20) @(negedge clk);
     if (cnt_rx != 32'(packets_sent)) begin
