@@ -76,7 +76,8 @@ module rxdec_dispatch (
 
   input  logic         record_done,
   input  logic [1:0]   record_lane,
-  input  logic         record_slot
+  input  logic         record_slot,
+  input  logic         record_sent
 );
 
   localparam int unsigned CREDITS   = 4;
@@ -358,14 +359,74 @@ module rxdec_dispatch (
   // Install hold-off
   // -----------------------------------------------------------------------------
 
-  always_comb begin
-    inst_pending = 1'b0;
-    for (int e = 0; e < 8; e++) begin
-      if (slot_busy[e] && entry_valid_seen[e] && entry_flow[e] == inst_query_flow) begin
-        inst_pending = 1'b1;
+  // A record frees its slot once its last beat is in the merge's beat queue,
+  // but the install must wait until that beat has left the egress port. The
+  // slot's flow and valid mark move to the egress queue on record_done, and
+  // record_sent drops the oldest entry. The queue holds at most 13 records:
+  // eight in the beat queue, one each in the front, residue, skid and output
+  // registers, and one whose record_sent is still on its way.
+  localparam int unsigned EGRESS_DEPTH = 16;
+  localparam int unsigned EGRESS_BITS  = $clog2(EGRESS_DEPTH);
+
+  logic [7:0]              egress_flow [EGRESS_DEPTH];
+  logic [EGRESS_DEPTH-1:0] egress_seen;
+  logic [EGRESS_BITS:0]    egress_write;
+  logic [EGRESS_BITS:0]    egress_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_seen  <= '0;
+      egress_write <= '0;
+      egress_read  <= '0;
+    end else begin
+      if (record_sent) begin
+        egress_seen[egress_read[EGRESS_BITS-1:0]] <= 1'b0;
+        egress_read                               <= egress_read + 1'b1;
+      end
+      if (record_done) begin
+        egress_seen[egress_write[EGRESS_BITS-1:0]] <= entry_valid_seen[record_index];
+        egress_write                               <= egress_write + 1'b1;
       end
     end
   end
+
+  // Qualified by egress_seen, so no reset
+  always_ff @(posedge clk) begin
+    if (record_done) begin
+      egress_flow[egress_write[EGRESS_BITS-1:0]] <= entry_flow[record_index];
+    end
+  end
+
+  // Flow match
+  // The egress part is registered. A record moving from its slot to the
+  // egress queue is counted from the slot in the same cycle, so the two
+  // parts never leave a gap. For one cycle after the queried flow changes
+  // the registered part belongs to the old flow, so pending is forced then.
+  logic [7:0]              slot_match;
+  logic [EGRESS_DEPTH-1:0] egress_match;
+  logic                    egress_pending;
+  logic [7:0]              query_flow_seen;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      slot_match[e] = slot_busy[e] && entry_valid_seen[e] && entry_flow[e] == inst_query_flow;
+    end
+    for (int t = 0; t < EGRESS_DEPTH; t++) begin
+      egress_match[t] = egress_seen[t] && egress_flow[t] == inst_query_flow;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_pending  <= 1'b0;
+      query_flow_seen <= '0;
+    end else begin
+      egress_pending  <= egress_match != '0 || (record_done && slot_match[record_index]);
+      query_flow_seen <= inst_query_flow;
+    end
+  end
+
+  assign inst_pending = slot_match != 8'd0 || egress_pending || inst_query_flow != query_flow_seen;
 
   // -----------------------------------------------------------------------------
   // Receive bus and payload credits
@@ -484,6 +545,10 @@ module rxdec_dispatch (
       end
       if (record_done) begin
         record_for_busy_slot : assert (slot_busy[record_index]);
+        egress_queue_room : assert (egress_write - egress_read != (EGRESS_BITS+1)'(EGRESS_DEPTH) || record_sent);
+      end
+      if (record_sent) begin
+        sent_record_queued : assert (egress_write != egress_read);
       end
       for (int lane = 0; lane < 4; lane++) begin
         assert (credit_count[lane] <= 3'(CREDITS));

@@ -28,6 +28,7 @@ module rxdec_merge #(
   output logic         record_done,
   output logic [1:0]   record_lane,
   output logic         record_slot,
+  output logic         record_sent,
 
   output logic         commit_req,
   output logic [7:0]   commit_flow,
@@ -97,11 +98,15 @@ module rxdec_merge #(
   assign head_pop  = head_ready && verdict_state == VERDICT_IDLE;
   assign head_good = head_status == STATUS_OK && !head_trunc && head_verdict_ok;
 
+  // A length overrun is HEADER even when the header check refused its
+  // number, so head_trunc ranks above a REPLAY status
   always_comb begin
-    if (head_status != STATUS_OK) begin
-      head_first_failure = head_status;
+    if (head_status == STATUS_FLOW) begin
+      head_first_failure = STATUS_FLOW;
     end else if (head_trunc) begin
       head_first_failure = STATUS_HEADER;
+    end else if (head_status != STATUS_OK) begin
+      head_first_failure = head_status;
     end else if (!head_verdict_ok) begin
       head_first_failure = STATUS_TAG;
     end else begin
@@ -554,6 +559,16 @@ module rxdec_merge #(
       skid_keep  <= emit_keep;
       skid_last  <= emit_last;
       skid_user  <= emit_user;
+    end
+  end
+
+  // Last beat taken
+  // The dispatch holds an install of the record's flow until this pulse
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_sent <= 1'b0;
+    end else begin
+      record_sent <= out_tvalid && out_tready && out_tlast;
     end
   end
 

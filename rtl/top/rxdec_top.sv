@@ -182,6 +182,7 @@ module rxdec_top (
   logic         record_done;
   logic [1:0]   record_lane;
   logic         record_slot;
+  logic         record_sent;
 
   logic         commit_req;
   logic [7:0]   commit_flow;
@@ -498,7 +499,8 @@ module rxdec_top (
     .head_pop           (head_pop),
     .record_done        (record_done),
     .record_lane        (record_lane),
-    .record_slot        (record_slot)
+    .record_slot        (record_slot),
+    .record_sent        (record_sent)
   );
 
   rxdec_merge u_merge (
@@ -523,6 +525,7 @@ module rxdec_top (
     .record_done        (record_done),
     .record_lane        (record_lane),
     .record_slot        (record_slot),
+    .record_sent        (record_sent),
     .commit_req         (commit_req),
     .commit_flow        (commit_flow),
     .commit_pn          (commit_pn),

@@ -72,6 +72,7 @@ module tb_rxdec_dispatch;
   logic         record_done;
   logic [1:0]   record_lane;
   logic         record_slot;
+  logic         record_sent;
 
   int errors;
   int checks;
@@ -176,6 +177,17 @@ module tb_rxdec_dispatch;
   int         pending_free;
   int         recent_free;
 
+  // Records between record_done and record_sent, as the merge holds them
+  localparam int EGRESS_HELD = 12;
+
+  logic [7:0] egress_flow [$];
+  logic       egress_seen [$];
+  int         egress_done [$];
+  int         egress_sent [$];
+  int         egress_due  [$];
+  int         egress_unsent;
+  logic [7:0] query_before;
+
   // -----------------------------------------------------------------------------
   // Parser stand-in
   // -----------------------------------------------------------------------------
@@ -209,6 +221,7 @@ module tb_rxdec_dispatch;
     verdict_valid   = '0;
     head_pop        = 1'b0;
     record_done     = 1'b0;
+    record_sent     = 1'b0;
   endtask
 
   task automatic step();
@@ -342,14 +355,43 @@ module tb_rxdec_dispatch;
       pop_next++;
       done_due.push_back(cycle + 1 + int'(random_below(12)));
     end
-    if (done_due.size() != 0 && done_due[0] <= cycle) begin
+    if (done_due.size() != 0 && done_due[0] <= cycle && egress_unsent < EGRESS_HELD) begin
       int done_packet;
+      int sent_time;
       void'(done_due.pop_front());
       done_packet = grant_order[pop_next - done_due.size() - 1];
       record_done = 1'b1;
       record_lane = 2'(pk_lane[done_packet]);
       record_slot = 1'(pk_slot[done_packet]);
       pending_free = int'({record_lane, record_slot});
+      sent_time = cycle + 2 + int'(random_below(random_below(4) == 0 ? 60 : 8));
+      if (egress_due.size() != 0 && egress_due[$] >= sent_time) sent_time = egress_due[$] + 1;
+      egress_flow.push_back(pk_flow[done_packet]);
+      egress_seen.push_back(pk_valid_seen[done_packet]);
+      egress_done.push_back(cycle);
+      egress_sent.push_back(-1);
+      egress_due.push_back(sent_time);
+      egress_unsent++;
+    end
+
+    // Egress stand-in: each record's last beat leaves in order, at least two
+    // cycles after its record_done
+    while (egress_sent.size() != 0 && egress_sent[0] >= 0 && egress_sent[0] < cycle - 2) begin
+      void'(egress_flow.pop_front());
+      void'(egress_seen.pop_front());
+      void'(egress_done.pop_front());
+      void'(egress_sent.pop_front());
+      void'(egress_due.pop_front());
+    end
+    for (int r = 0; r < egress_sent.size(); r++) begin
+      if (egress_sent[r] < 0) begin
+        if (egress_due[r] <= cycle) begin
+          record_sent    = 1'b1;
+          egress_sent[r] = cycle;
+          egress_unsent--;
+        end
+        break;
+      end
     end
 
     // Descriptor words, at most one a cycle, and the header result with word 6
@@ -398,14 +440,23 @@ module tb_rxdec_dispatch;
     end
 
     // Install query against the reference
-    inst_query_flow = 8'(random_below(6));
+    // The egress part is registered against the previous cycle's query, and
+    // a changed query counts as pending for that cycle.
+    query_before = inst_query_flow;
+    if (random_below(8) == 0) inst_query_flow = 8'(random_below(6));
     #1;
     begin
       logic want_pending;
-      want_pending = 1'b0;
+      want_pending = inst_query_flow != query_before;
       for (int entry = 0; entry < 8; entry++) begin
         p = slot_packet[entry];
         if (model_busy[entry] && pk_valid_seen[p] && pk_flow[p] == inst_query_flow) want_pending = 1'b1;
+      end
+      for (int r = 0; r < egress_done.size(); r++) begin
+        if (egress_done[r] <= cycle - 1 && (egress_sent[r] < 0 || egress_sent[r] >= cycle - 1)
+            && egress_seen[r] && egress_flow[r] == query_before) begin
+          want_pending = 1'b1;
+        end
       end
       check("inst_pending", 128'(inst_pending), 128'(want_pending));
     end
@@ -447,6 +498,12 @@ module tb_rxdec_dispatch;
     pay_packet      = -1;
     grant_order.delete();
     done_due.delete();
+    egress_flow.delete();
+    egress_seen.delete();
+    egress_done.delete();
+    egress_sent.delete();
+    egress_due.delete();
+    egress_unsent = 0;
     desc_queue_packet.delete();
     desc_queue_index.delete();
     desc_queue_time.delete();
@@ -462,9 +519,10 @@ module tb_rxdec_dispatch;
     end
     rst_n = 1'b1;
     while (pop_next < PACKETS && cycle < 400000) step();
-    repeat (40) step();
+    repeat (100) step();
     check("all packets popped", 128'(pop_next), 128'(PACKETS));
     check("all slots free", 128'(model_busy), 128'd0);
+    check("all records sent", 128'(egress_unsent), 128'd0);
     $display("run gaps %0d%%: %0d packets by cycle %0d", gaps, pop_next, cycle);
   endtask
 

@@ -26,6 +26,7 @@ module tb_rxdec_merge;
   logic         record_done;
   logic [1:0]   record_lane;
   logic         record_slot;
+  logic         record_sent;
   logic         commit_req;
   logic [7:0]   commit_flow;
   logic [63:0]  commit_pn;
@@ -76,6 +77,7 @@ module tb_rxdec_merge;
     .record_done        (record_done),
     .record_lane        (record_lane),
     .record_slot        (record_slot),
+    .record_sent        (record_sent),
     .commit_req         (commit_req),
     .commit_flow        (commit_flow),
     .commit_pn          (commit_pn),
@@ -168,7 +170,7 @@ module tb_rxdec_merge;
       pk.trunc      = 1'b0;
       pk.verdict_ok = 1'b1;
       pk.commit_ok  = 1'b1;
-      kind = int'(random_word() % 10);
+      kind = int'(random_word() % 11);
       case (kind)
         0 : begin pk.status = 4'd4; pk.hlen = 6'd0; pk.verdict_ok = 1'b0; pk.pn = '0; end
         1 : begin pk.status = 4'd3; pk.hlen = 6'd0; pk.verdict_ok = 1'b0; pk.pn = '0; end
@@ -177,12 +179,16 @@ module tb_rxdec_merge;
         4 : pk.verdict_ok = 1'b0;
         5 : pk.commit_ok = 1'b0;
         6 : pk.trunc = 1'b1;
+        7 : begin pk.status = 4'd2; pk.trunc = 1'b1; pk.verdict_ok = 1'b0; end
         default : ;
       endcase
-      if (pk.status != 4'd0) begin
+      // A length overrun gives HEADER even when its number was refused
+      if (pk.status == 4'd4) begin
         pk.final_status = pk.status;
       end else if (pk.trunc) begin
         pk.final_status = 4'd3;
+      end else if (pk.status != 4'd0) begin
+        pk.final_status = pk.status;
       end else if (!pk.verdict_ok) begin
         pk.final_status = 4'd1;
       end else if (!pk.commit_ok) begin
@@ -465,6 +471,25 @@ module tb_rxdec_merge;
     held_user  <= out_tuser;
   end
 
+  // record_sent follows each record's last beat by one cycle
+  int   sent_seen;
+  logic last_taken;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sent_seen  <= 0;
+      last_taken <= 1'b0;
+    end else begin
+      checks++;
+      if (record_sent !== last_taken) begin
+        errors++;
+        $display("FAIL record_sent %b after last beat taken %b at %0t", record_sent, last_taken, $time);
+      end
+      if (record_sent) sent_seen <= sent_seen + 1;
+      last_taken <= out_tvalid && out_tready && out_tlast;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       done_seen <= 0;
@@ -507,6 +532,7 @@ module tb_rxdec_merge;
     $display("run stall %0d%% ready %0d%%: %0d records in %0d cycles", stall, ready, records_seen, cycles);
     check_value("records", records_seen, PACKETS);
     check_value("record_done pulses", done_seen, PACKETS);
+    check_value("record_sent pulses", sent_seen, PACKETS);
     check_value("cnt_ok", int'(cnt_ok), expected_count[0]);
     check_value("cnt_tag", int'(cnt_tag), expected_count[1]);
     check_value("cnt_replay", int'(cnt_replay), expected_count[2]);
