@@ -398,35 +398,44 @@ module rxdec_dispatch (
   end
 
   // Flow match
-  // The egress part is registered. A record moving from its slot to the
-  // egress queue is counted from the slot in the same cycle, so the two
-  // parts never leave a gap. For one cycle after the queried flow changes
-  // the registered part belongs to the old flow, so pending is forced then.
+  // The egress part compares a local copy of the queried flow and is
+  // registered, so it answers for the flow of two cycles before and keeps
+  // the queue's compares off the path from the flow table. A record moving
+  // from its slot to the egress queue is counted from its entry in the same
+  // cycle, so the two parts never leave a gap. Pending is forced while the
+  // queried flow has changed within the last two cycles.
   logic [7:0]              slot_match;
   logic [EGRESS_DEPTH-1:0] egress_match;
+  logic                    handover_match;
   logic                    egress_pending;
   logic [7:0]              query_flow_seen;
+  logic [7:0]              query_flow_held;
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
       slot_match[e] = slot_busy[e] && entry_valid_seen[e] && entry_flow[e] == inst_query_flow;
     end
     for (int t = 0; t < EGRESS_DEPTH; t++) begin
-      egress_match[t] = egress_seen[t] && egress_flow[t] == inst_query_flow;
+      egress_match[t] = egress_seen[t] && egress_flow[t] == query_flow_seen;
     end
   end
+
+  assign handover_match = record_done && entry_valid_seen[record_index] && entry_flow[record_index] == query_flow_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egress_pending  <= 1'b0;
       query_flow_seen <= '0;
+      query_flow_held <= '0;
     end else begin
-      egress_pending  <= egress_match != '0 || (record_done && slot_match[record_index]);
+      egress_pending  <= egress_match != '0 || handover_match;
       query_flow_seen <= inst_query_flow;
+      query_flow_held <= query_flow_seen;
     end
   end
 
-  assign inst_pending = slot_match != 8'd0 || egress_pending || inst_query_flow != query_flow_seen;
+  assign inst_pending = slot_match != 8'd0 || egress_pending
+                     || inst_query_flow != query_flow_seen || query_flow_seen != query_flow_held;
 
   // -----------------------------------------------------------------------------
   // Receive bus and payload credits

@@ -563,14 +563,23 @@ module rxdec_merge #(
   end
 
   // Last beat taken
-  // The dispatch holds an install of the record's flow until this pulse
+  // The dispatch holds an install of the record's flow until this pulse.
+  // out_tready is registered alone, beside the port, since it arrives late
+  // in the cycle and the dispatch sits far from the east edge.
+  logic sent_ready;
+  logic sent_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      record_sent <= 1'b0;
+      sent_ready <= 1'b0;
+      sent_last  <= 1'b0;
     end else begin
-      record_sent <= out_tvalid && out_tready && out_tlast;
+      sent_ready <= out_tready;
+      sent_last  <= out_tvalid && out_tlast;
     end
   end
+
+  assign record_sent = sent_ready && sent_last;
 
   // -----------------------------------------------------------------------------
   // Status counters

@@ -187,6 +187,7 @@ module tb_rxdec_dispatch;
   int         egress_due  [$];
   int         egress_unsent;
   logic [7:0] query_before;
+  logic [7:0] query_two_before;
 
   // -----------------------------------------------------------------------------
   // Parser stand-in
@@ -440,21 +441,22 @@ module tb_rxdec_dispatch;
     end
 
     // Install query against the reference
-    // The egress part is registered against the previous cycle's query, and
-    // a changed query counts as pending for that cycle.
-    query_before = inst_query_flow;
+    // The egress part is registered against the query of two cycles before,
+    // and a query changed within the last two cycles counts as pending.
+    query_two_before = query_before;
+    query_before     = inst_query_flow;
     if (random_below(8) == 0) inst_query_flow = 8'(random_below(6));
     #1;
     begin
       logic want_pending;
-      want_pending = inst_query_flow != query_before;
+      want_pending = inst_query_flow != query_before || query_before != query_two_before;
       for (int entry = 0; entry < 8; entry++) begin
         p = slot_packet[entry];
         if (model_busy[entry] && pk_valid_seen[p] && pk_flow[p] == inst_query_flow) want_pending = 1'b1;
       end
       for (int r = 0; r < egress_done.size(); r++) begin
         if (egress_done[r] <= cycle - 1 && (egress_sent[r] < 0 || egress_sent[r] >= cycle - 1)
-            && egress_seen[r] && egress_flow[r] == query_before) begin
+            && egress_seen[r] && egress_flow[r] == query_two_before) begin
           want_pending = 1'b1;
         end
       end
@@ -532,6 +534,8 @@ module tb_rxdec_dispatch;
     cycle  = 0;
     rst_n  = 1'b0;
     inst_query_flow = '0;
+    query_before     = '0;
+    query_two_before = '0;
     verdict_slot = '0;
     verdict_ok   = '0;
     pay_data = '0;
