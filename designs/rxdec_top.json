@@ -20,14 +20,14 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=kat",
+      "+cases=kat,epoch_config,overrun_replay",
       "+case=mixed_1 +out_ready_pct=60 +axi_delay=4 +seed=11",
       "+case=mixed_2 +in_gap_pct=30 +seed=12",
       "+case=workload128 +idle_window=5000",
       "+case=workload256",
       "+case=cycles256",
-      "+cases=reinstall,midconn,replay_r9,window,empty,carries",
-      "+cases=race,race_slots",
+      "+cases=reinstall,midconn,replay_r9,window,empty,carries,cut16,short_length",
+      "+cases=race,race_slots,egress_wait",
       "+case=mixed_1 +burst=8 +idle_gap=200 +seed=13",
       "+case=kat +test=reset_core",
       "+case=race +test=reset_axil +cancel_install=5",

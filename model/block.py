@@ -44,7 +44,6 @@ REG_CNT_FLOW   = 0x114
 REG_VALID      = 0x200
 
 ID_VALUE    = 0x52584443
-CONFIG_MASK = 0xFFFF1F03
 START_BIT   = 1 << 31
 
 RESP_OKAY   = 0
@@ -125,7 +124,6 @@ class FlowRow:
     suite: int = AES128
     protocol: int = QUIC
     cid_length: int = 0
-    epoch: int = 0
     key: bytes = bytes(32)
     hp_key: bytes = bytes(32)
     iv: bytes = bytes(12)
@@ -202,7 +200,7 @@ class Block:
             if value & START_BIT:
                 self._start_operation(address, value & 0xFF)
         elif address == REG_CONFIG:
-            self.config = merge(self.config) & CONFIG_MASK
+            self.config = merge(self.config)
         elif address in (REG_START_LO, REG_START_HI):
             index = (address - REG_START_LO) // 4
             self.start[index] = merge(self.start[index])
@@ -249,7 +247,7 @@ class Block:
             return b"".join(word.to_bytes(4, "little") for word in words)
 
         return FlowRow(valid=True, suite=self.config & 1, protocol=(self.config >> 1) & 1,
-                       cid_length=(self.config >> 8) & 0x1F, epoch=self.config >> 16,
+                       cid_length=(self.config >> 8) & 0x1F,
                        key=join(self.key), hp_key=join(self.hp_key), iv=join(self.iv),
                        subkey=join(self.hash), largest=(self.start[1] << 32) | self.start[0],
                        window=sum(word << (32 * i) for i, word in enumerate(self.window)))
@@ -377,7 +375,7 @@ class Block:
                 return packets.expand_number(state[0], truncated, bits, packets.DTLS_NUMBER_LIMIT)
 
             def nonce(number):
-                return packets.dtls_nonce(row.iv, row.epoch, number)
+                return packets.dtls_nonce(row.iv, number)
 
             if end > len(record):
                 # length runs past the datagram: header protection is already removed

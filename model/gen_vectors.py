@@ -12,7 +12,8 @@ import block
 import packets
 from block import FLOW, HEADER, OK, REPLAY, TAG, LagSensitive, STATUS_NAMES
 from packets import AES128, AES256, DTLS, QUIC, FlowConfig, build_dtls, build_quic
-from vectors import Case, check_case
+from vectors import (EGRESS_HOLD, EGRESS_OFFERED, EGRESS_PASS, EGRESS_RELEASE, Case,
+                     check_case)
 
 CASES_DIR    = Path(__file__).resolve().parents[1] / "tests" / "cases"
 SIZE_LIMIT   = 2 * 1024 * 1024
@@ -30,7 +31,7 @@ def random_flow(rng, index, protocol, suite, cid_length=None, start=0, window=0,
     if cid_length is None:
         cid_length = rng.randint(0, 20)
     if epoch is None:
-        epoch = rng.randint(0, 0xFFFF) if protocol == DTLS else 0
+        epoch = rng.randint(1, 0xFFFF) if protocol == DTLS else 0
     return FlowConfig(index=index, suite=suite, protocol=protocol, key=rng.randbytes(size),
                       hp_key=rng.randbytes(size), iv=rng.randbytes(12),
                       cid=rng.randbytes(cid_length), epoch=epoch, start=start, window=window)
@@ -778,6 +779,7 @@ def case_race_slots():
     case.end()
     return case
 
+
 def case_carries():
     rng = random.Random(64)
     case = Case("carries")
@@ -818,6 +820,296 @@ def case_carries():
 
 
 # -----------------------------------------------------------------------------
+# Parser edges, egress hold and CONFIG
+# -----------------------------------------------------------------------------
+
+class Numbers:
+    """Next number of each flow."""
+
+    def __init__(self):
+        self.next = {}
+
+    def take(self, flow):
+        number = self.next.get(flow.index, flow.start + 1 if flow.start else 0)
+        self.next[flow.index] = number + 1
+        return number
+
+
+def case_cut16():
+    rng = random.Random(1616)
+    case = Case("cut16")
+    dtls = random_flow(rng, 21, DTLS, AES128, cid_length=12)
+    quic16 = random_flow(rng, 22, QUIC, AES128, cid_length=16)
+    quic20 = random_flow(rng, 24, QUIC, AES256, cid_length=20)
+    followers = [random_flow(rng, 23, QUIC, AES128, cid_length=8),
+                 random_flow(rng, 25, DTLS, AES256, cid_length=4)]
+    for flow in (dtls, quic16, quic20, *followers):
+        case.install(flow)
+    numbers = Numbers()
+
+    def long_header(flow):
+        # C, S and L set: 1 + 12 + 2 + 2 = 17 header bytes
+        return build_dtls(flow, numbers.take(flow), rng.randbytes(40), long_sequence=1,
+                          with_length=1, with_cid=1)[0]
+
+    def good_record(size):
+        return build_dtls(dtls, numbers.take(dtls), rng.randbytes(size), long_sequence=1,
+                          with_length=1, with_cid=0)[0]
+
+    def quic_head(flow):
+        return build_quic(flow, numbers.take(flow), 2, rng.randbytes(30))[0]
+
+    def follower(position):
+        flow = followers[position % 2]
+        if flow.protocol == QUIC:
+            return flow.index, build_quic(flow, numbers.take(flow), 2, rng.randbytes(rng.randint(20, 80)))[0]
+        return flow.index, build_dtls(flow, numbers.take(flow), rng.randbytes(rng.randint(20, 80)))[0]
+
+    # The cut datagram ends exactly 16 bytes into a header or before a QUIC
+    # sample, and the next datagram follows 0 to 5 cycles later.
+    shapes = [(21, lambda: ([], long_header(dtls)[:16])),
+              (22, lambda: ([], quic_head(quic16)[:16])),
+              (24, lambda: ([], quic_head(quic20)[:16])),
+              (21, lambda: ([good_record(0)], long_header(dtls)[:16])),
+              (21, lambda: ([good_record(11)], long_header(dtls)[:16])),
+              (21, lambda: ([good_record(16)], long_header(dtls)[:16]))]
+    position = 0
+    for index, shape in shapes:
+        for gap in range(6):
+            prefix, cut = shape()
+            case.queue(index, b"".join(prefix) + cut, expect=[OK] * len(prefix) + [HEADER])
+            case.flush()
+            case.queue(*follower(position), expect=[OK])
+            case.flush(space=gap)
+            position += 1
+    case.drain()
+
+    # every cut length from 1 to 48 bytes of the DTLS header, and the QUIC
+    # cuts next to each beat edge and the sample's end, back to back
+    for cut in range(1, 49):
+        case.queue(21, long_header(dtls)[:cut])
+        case.queue(*follower(position), expect=[OK])
+        position += 1
+    for cut in (15, 16, 17, 31, 32, 33, 40, 41):
+        case.queue(24, quic_head(quic20)[:cut])
+        case.queue(*follower(position), expect=[OK])
+        position += 1
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_short_length():
+    rng = random.Random(34)
+    case = Case("short_length")
+    flows = [random_flow(rng, 30, DTLS, AES128, cid_length=0),
+             random_flow(rng, 31, DTLS, AES256, cid_length=0)]
+    for flow in flows:
+        case.install(flow)
+    numbers = Numbers()
+
+    # A record whose length field ends it before its sample, then a good
+    # record without a length field whose sample ends one or two beats on.
+    # Each datagram meets an idle header AES and is offered in every cycle.
+    for flow in flows:
+        for prefix_size in (0, 26, 30):
+            for body in (1, 4, 12):
+                if prefix_size == 0 and body == 1:
+                    short = H("2f5fb40001e9")
+                else:
+                    short = bytes([0x2F]) + rng.randbytes(2) + body.to_bytes(2, "big") \
+                        + rng.randbytes(body)
+                records = []
+                if prefix_size:
+                    records.append(build_dtls(flow, numbers.take(flow), rng.randbytes(prefix_size - 21),
+                                              long_sequence=1, with_cid=0)[0])
+                records.append(short)
+                records.append(build_dtls(flow, numbers.take(flow), rng.randbytes(9), long_sequence=1,
+                                          with_length=0, with_cid=0)[0])
+                expect = [OK] * (len(records) - 2) + [HEADER, OK]
+                case.queue(flow.index, b"".join(records), expect=expect)
+                case.drain()
+                case.delay(32)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_egress_wait():
+    rng = random.Random(99)
+    case = Case("egress_wait")
+    flow = random_flow(rng, 9, QUIC, AES128, cid_length=8)
+    other = random_flow(rng, 23, QUIC, AES256, cid_length=4)
+    for target in (flow, other):
+        case.install(target)
+    numbers = Numbers()
+
+    def packet(target):
+        return build_quic(target, numbers.take(target), 2, rng.randbytes(30))[0]
+
+    def held(count):
+        records = []
+        case.egress(EGRESS_HOLD)
+        for _ in range(count):
+            records += case.queue(flow.index, packet(flow))
+        case.flush()
+        case.delay(300)
+        case.egress(EGRESS_OFFERED)
+        return records
+
+    def fresh_copy():
+        return FlowConfig(index=flow.index, suite=flow.suite, protocol=flow.protocol,
+                          key=flow.key, hp_key=flow.hp_key, iv=flow.iv, cid=flow.cid)
+
+    # Install over one and two records held at the egress. STATUS bit 0 must
+    # stay set until the last beat of the last record has been taken.
+    for count in (1, 2):
+        records = held(count)
+        assert all(record.status == OK for record in records)
+        flow = fresh_copy()
+        numbers.next[flow.index] = 0
+        case.stage(flow)
+        case.write(block.REG_INSTALL, block.START_BIT | flow.index)
+        case.read(block.REG_STATUS, 1)
+        case.read(block.REG_VALID, 1 << 23)
+        case.delay(200)
+        case.read(block.REG_STATUS, 1)
+        beats = sum(len(record.beats()) for record in records)
+        case.egress(EGRESS_PASS, beats - 1)
+        case.delay(100)
+        case.read(block.REG_STATUS, 1)
+        case.egress(EGRESS_RELEASE)
+        case.wait_idle()
+        case.read(block.REG_STATUS, 0)
+        case.read(block.REG_VALID, (1 << 9) | (1 << 23))
+        case.queue(flow.index, packet(flow), expect=[OK])
+        case.drain()
+
+    # removal over one and three held records
+    for count in (1, 3):
+        held(count)
+        case.write(block.REG_REMOVE, block.START_BIT | flow.index)
+        case.read(block.REG_STATUS, 1)
+        case.delay(200)
+        case.read(block.REG_STATUS, 1)
+        case.read(block.REG_VALID, 1 << 23)
+        case.egress(EGRESS_RELEASE)
+        case.wait_idle()
+        case.read(block.REG_STATUS, 0)
+        case.queue(flow.index, packet(flow), expect=[FLOW])
+        case.drain()
+        flow = fresh_copy()
+        numbers.next[flow.index] = 0
+        if count == 1:
+            case.install(flow)
+
+    # FLOW records of the flow and records of another flow, held at the
+    # egress, never hold the install back
+    case.egress(EGRESS_HOLD)
+    case.queue(flow.index, packet(flow), expect=[FLOW])
+    case.queue(other.index, packet(other), expect=[OK])
+    case.queue(flow.index, packet(flow), expect=[FLOW])
+    case.flush()
+    case.delay(300)
+    case.egress(EGRESS_OFFERED)
+    numbers.next[flow.index] = 0
+    case.install(flow)
+    case.read(block.REG_STATUS, 0)
+    case.read(block.REG_VALID, (1 << 9) | (1 << 23))
+    case.egress(EGRESS_RELEASE)
+    case.drain()
+    case.queue(flow.index, packet(flow), expect=[OK])
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_overrun_replay():
+    rng = random.Random(797)
+    case = Case("overrun_replay")
+    full = (1 << 128) - 1
+    flows = [random_flow(rng, 12, DTLS, AES128, cid_length=6, start=1000, window=full),
+             random_flow(rng, 13, DTLS, AES256, cid_length=0, start=1000, window=full)]
+    for flow in flows:
+        case.install(flow)
+    numbers = Numbers()
+
+    # The length field covers 30 to 230 bytes of plaintext, and the datagram
+    # ends 0 to 5 bytes after the sample. Numbers below the window, on a set
+    # window bit and equal to the largest are refused at header time, and
+    # the fresh one is not.
+    for flow in flows:
+        for number in (797, 990, 1000, 1050):
+            for with_prefix in (0, 1):
+                payload = rng.randbytes(rng.randint(30, 230))
+                record, header = build_dtls(flow, number, payload, long_sequence=1,
+                                            with_cid=rng.randint(0, 1))
+                cut = record[:len(header) + 16 + rng.randint(0, 5)]
+                records = []
+                if with_prefix:
+                    records.append(build_dtls(flow, numbers.take(flow), rng.randbytes(40),
+                                              long_sequence=1)[0])
+                results = case.queue(flow.index, b"".join(records) + cut,
+                                     expect=[OK] * with_prefix + [HEADER])
+                assert results[-1].number == number and results[-1].header == header
+        case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_epoch_config():
+    rng = random.Random(3)
+    case = Case("epoch_config")
+    flows = [FlowConfig(index=5, suite=AES128, protocol=DTLS, key=rng.randbytes(16),
+                        hp_key=rng.randbytes(16), iv=rng.randbytes(12), cid=rng.randbytes(12),
+                        epoch=3),
+             FlowConfig(index=6, suite=AES256, protocol=DTLS, key=rng.randbytes(32),
+                        hp_key=rng.randbytes(32), iv=rng.randbytes(12), epoch=0xFFFF),
+             FlowConfig(index=7, suite=AES128, protocol=DTLS, key=rng.randbytes(16),
+                        hp_key=rng.randbytes(16), iv=rng.randbytes(12), cid=rng.randbytes(4))]
+    assert flows[0].config_word == 0x00030C02
+    for flow in flows:
+        case.install(flow, check=True)
+    numbers = Numbers()
+
+    def records(flow):
+        built = []
+        for long_sequence in (0, 1):
+            for with_cid in ((0, 1) if flow.cid else (0,)):
+                built.append(build_dtls(flow, numbers.take(flow), rng.randbytes(rng.randint(0, 60)),
+                                        long_sequence=long_sequence, with_cid=with_cid)[0])
+        return built
+
+    # every form of the header, alone and coalesced
+    for flow in flows:
+        for record in records(flow):
+            case.queue(flow.index, record, expect=[OK])
+        coalesced = records(flow)
+        coalesced.append(build_dtls(flow, numbers.take(flow), rng.randbytes(33), long_sequence=1,
+                                    with_length=0)[0])
+        case.queue(flow.index, b"".join(coalesced), expect=[OK] * len(coalesced))
+    case.drain()
+
+    # the same keys installed again with other bits 31:16 and the spare bits
+    for flow, epoch, spare in ((flows[0], 0x8002, 0), (flows[2], 0x0001, 0xE0FC)):
+        row = case.model.flows[flow.index]
+        again = FlowConfig(index=flow.index, suite=flow.suite, protocol=DTLS, key=flow.key,
+                           hp_key=flow.hp_key, iv=flow.iv, cid=flow.cid, epoch=epoch,
+                           start=row.largest, window=row.window, spare=spare)
+        case.install(again, check=True)
+        numbers.next[flow.index] = row.largest + 1
+        for record in records(again):
+            case.queue(flow.index, record, expect=[OK])
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -836,6 +1128,11 @@ CASES = {
     "empty": case_empty,
     "race_slots": case_race_slots,
     "carries": case_carries,
+    "cut16": case_cut16,
+    "short_length": case_short_length,
+    "egress_wait": case_egress_wait,
+    "overrun_replay": case_overrun_replay,
+    "epoch_config": case_epoch_config,
 }
 
 
@@ -861,7 +1158,7 @@ def main():
         for file_name, size in sizes.items():
             if size > SIZE_LIMIT:
                 problems.append(f"{file_name} is {size} bytes")
-        beats = sizes["ingress.mem"] // 41
+        beats = sum((len(datagram) + 15) // 16 for _, datagram in case.datagrams)
         print(f"{name}: {len(case.datagrams)} datagrams, {len(case.records)} records, "
               f"{beats} ingress beats, {status_counts(case)}")
         for note in case.notes:

@@ -50,8 +50,8 @@ def quic_nonce(iv, number):
     return xor_bytes(iv, number.to_bytes(12, "big"))
 
 
-def dtls_nonce(iv, epoch, sequence):
-    return xor_bytes(iv, ((epoch << 48) | sequence).to_bytes(12, "big"))
+def dtls_nonce(iv, sequence):
+    return xor_bytes(iv, sequence.to_bytes(12, "big"))
 
 
 # -----------------------------------------------------------------------------
@@ -91,6 +91,7 @@ class FlowConfig:
     start: int = 0
     window: int = 0
     subkey: bytes = field(default=None)
+    spare: int = 0
 
     def __post_init__(self):
         size = 16 if self.suite == AES128 else 32
@@ -101,10 +102,13 @@ class FlowConfig:
         if self.subkey is None:
             self.subkey = Aes(self.key).encrypt_block(bytes(16))
 
+    # CONFIG bits other than 0, 1 and 12:8 have no effect. The epoch goes
+    # into bits 31:16, so that every DTLS case shows that the nonce ignores
+    # them, and spare sets any of bits 15:13 and 7:2.
     @property
     def config_word(self):
         return (self.suite | (self.protocol << 1) | (len(self.cid) << 8)
-                | ((self.epoch & 0xFFFF) << 16))
+                | ((self.epoch & 0xFFFF) << 16) | (self.spare & 0xE0FC))
 
 
 # -----------------------------------------------------------------------------
@@ -166,7 +170,7 @@ def build_dtls(flow, sequence, payload, long_sequence=1, with_length=1, with_cid
     if with_length:
         header += ciphertext_length.to_bytes(2, "big")
 
-    nonce = dtls_nonce(flow.iv, flow.epoch, sequence)
+    nonce = dtls_nonce(flow.iv, sequence)
     ciphertext, tag = aead(flow.key).encrypt(nonce, payload, header)
     record = bytearray(header + ciphertext + tag)
 

@@ -13,7 +13,13 @@ OP_DRAIN    = 0x05
 OP_DELAY    = 0x06
 OP_WRITEERR = 0x07
 OP_MARK     = 0x08
+OP_EGRESS   = 0x09
 OP_END      = 0xFF
+
+EGRESS_RELEASE = 0
+EGRESS_HOLD    = 1
+EGRESS_OFFERED = 2
+EGRESS_PASS    = 3
 
 INGRESS_END   = (1 << 160) - 1
 EGRESS_END    = (1 << 160) - 1
@@ -48,14 +54,18 @@ def egress_words(record, refusable=False):
     return words
 
 
+GENERATED_NOTE = "// Written by model/gen_vectors.py. Do not edit; run make vectors.\n"
+
+
 def write_mem(path, words, digits):
-    text = "".join(f"{word:0{digits}x}\n" for word in words)
+    text = GENERATED_NOTE + "".join(f"{word:0{digits}x}\n" for word in words)
     path.write_text(text)
     return len(text)
 
 
 def read_mem(path):
-    return [int(line, 16) for line in path.read_text().split()]
+    lines = path.read_text().splitlines()
+    return [int(line, 16) for line in lines if line.strip() and not line.startswith("//")]
 
 
 # -----------------------------------------------------------------------------
@@ -106,6 +116,9 @@ class Case:
 
     def mark(self, number):
         self.ops.append(op_word(OP_MARK, data=number))
+
+    def egress(self, mode, beats=0):
+        self.ops.append(op_word(OP_EGRESS, data=mode | (beats << 8)))
 
     def end(self):
         self.flush()
@@ -158,10 +171,12 @@ class Case:
         self.pending.append((flow, bytes(datagram), records, refusable))
         return records
 
-    def flush(self):
+    def flush(self, space=0):
+        """SEND the held datagrams, each offered at least space cycles after
+        the last beat of the one before it was accepted."""
         if not self.pending:
             return
-        self.ops.append(op_word(OP_SEND, data=len(self.pending)))
+        self.ops.append(op_word(OP_SEND, data=len(self.pending) | (space << 16)))
         for flow, datagram, records, refusable in self.pending:
             self.datagrams.append((flow, datagram))
             self.records.extend((record, refusable) for record in records)
@@ -278,6 +293,7 @@ def check_case(directory):
         elif opcode == OP_DRAIN:
             model.drain()
         elif opcode == OP_SEND:
+            data &= 0xFFFF
             for flow, datagram in datagrams[next_datagram:next_datagram + data]:
                 position = len(produced)
                 wanted = [record for record, _ in expected[position:]]
@@ -290,7 +306,7 @@ def check_case(directory):
             next_datagram += data
         elif opcode == OP_END:
             break
-        elif opcode not in (OP_WRITE, OP_WRITEERR, OP_READ, OP_DELAY, OP_MARK):
+        elif opcode not in (OP_WRITE, OP_WRITEERR, OP_READ, OP_DELAY, OP_MARK, OP_EGRESS):
             problems.append(f"op {step}: unknown opcode 0x{opcode:02x}")
     else:
         problems.append("ops.mem has no END")

@@ -26,7 +26,13 @@ module rxdec_tb;
   localparam logic [7:0] OP_DELAY    = 8'h06;
   localparam logic [7:0] OP_WRITEERR = 8'h07;
   localparam logic [7:0] OP_MARK     = 8'h08;
+  localparam logic [7:0] OP_EGRESS   = 8'h09;
   localparam logic [7:0] OP_END      = 8'hFF;
+
+  localparam int EGRESS_RELEASE = 0;
+  localparam int EGRESS_HOLD    = 1;
+  localparam int EGRESS_OFFERED = 2;
+  localparam int EGRESS_PASS    = 3;
 
   localparam int STATUS_OK     = 0;
   localparam int STATUS_TAG    = 1;
@@ -316,6 +322,7 @@ module rxdec_tb;
   int dg_beats   [MAX_DATAGRAMS];
   int dg_bytes   [MAX_DATAGRAMS];
   int dg_flow    [MAX_DATAGRAMS];
+  int dg_space   [MAX_DATAGRAMS];
   int rec_first  [MAX_RECORDS];
   int rec_beats  [MAX_RECORDS];
 
@@ -366,22 +373,28 @@ module rxdec_tb;
     for (int i = 0; i < MAX_OPS; i++)
       if (op_count < 0 && ops_mem[i][63:56] == OP_END)
         op_count = i + 1;
-    if (op_count < 0)
+    if (op_count < 0) begin
       bench_fail($sformatf("%s/ops.mem has no END", path));
+      return;
+    end
 
     // datagrams
     datagram_count = 0;
     beat = 0;
     while (ingress_mem[beat] != END_WORD) begin
-      if (beat >= MAX_BEATS - 1 || datagram_count >= MAX_DATAGRAMS)
+      if (beat >= MAX_BEATS - 1 || datagram_count >= MAX_DATAGRAMS) begin
         bench_fail($sformatf("%s/ingress.mem has no end word", path));
+        return;
+      end
       first = beat;
       dg_first[datagram_count] = beat;
       dg_flow[datagram_count] = int'(ingress_mem[beat][151:144]);
       dg_bytes[datagram_count] = 0;
       forever begin
-        if (ingress_mem[beat] == END_WORD)
+        if (ingress_mem[beat] == END_WORD || beat >= MAX_BEATS - 1) begin
           bench_fail($sformatf("%s/ingress.mem: datagram %0d has no last beat", path, datagram_count));
+          return;
+        end
         if (int'(ingress_mem[beat][151:144]) != dg_flow[datagram_count])
           bench_fail($sformatf("%s/ingress.mem: flow changes inside datagram %0d", path, datagram_count));
         dg_bytes[datagram_count] += keep_bytes(ingress_mem[beat][143:128]);
@@ -397,13 +410,17 @@ module rxdec_tb;
     record_count = 0;
     beat = 0;
     while (egress_mem[beat] != END_WORD) begin
-      if (beat >= MAX_BEATS - 1 || record_count >= MAX_RECORDS)
+      if (beat >= MAX_BEATS - 1 || record_count >= MAX_RECORDS) begin
         bench_fail($sformatf("%s/egress.mem has no end word", path));
+        return;
+      end
       first = beat;
       rec_first[record_count] = beat;
       forever begin
-        if (egress_mem[beat] == END_WORD)
+        if (egress_mem[beat] == END_WORD || beat >= MAX_BEATS - 1) begin
           bench_fail($sformatf("%s/egress.mem: record %0d has no last beat", path, record_count));
+          return;
+        end
         beat++;
         if (egress_mem[beat - 1][156])
           break;
@@ -496,6 +513,16 @@ module rxdec_tb;
   bit     ingress_active = 1'b0;
   bit     record_open    = 1'b0;
 
+  // egress held by the script, and beats still let through
+  bit     egress_hold    = 1'b0;
+  int     egress_pass    = 0;
+
+  // flow of a running install or removal, and the records it must wait for
+  int     settle_flow    = -1;
+  longint settle_target  = 0;
+  longint settle_left    = -1;
+  int     settle_count   = 0;
+
   // traffic cut by core resets
   int     dropped_in_beats  = 0;
   int     cut_datagrams     = 0;
@@ -513,7 +540,7 @@ module rxdec_tb;
 
   // Negative entries stand for a one-beat datagram of flow -1 - entry, sent by
   // the bench to a flow that is not valid.
-  task automatic queue_datagrams(input int count);
+  task automatic queue_datagrams(input int count, input int space);
     int records;
     int flow;
     for (int n = 0; n < count; n++) begin
@@ -532,6 +559,7 @@ module rxdec_tb;
         next_record++;
         records_queued++;
       end
+      dg_space[next_datagram] = space;
       send_queue.push_back(next_datagram);
       next_datagram++;
     end
@@ -550,6 +578,20 @@ module rxdec_tb;
   task automatic drain();
     while (!traffic_done())
       @(posedge clk);
+  endtask
+
+  task automatic check_settle(input logic [31:0] status);
+    if (settle_flow < 0 || status[0])
+      return;
+    if (records_received < settle_target) begin
+      bench_fail($sformatf("STATUS bit 0 clear before the last of %0d records of flow %0d accepted while it was valid was taken at the egress (%0d records due up to it)",
+                           settle_count, settle_flow, settle_target - records_received));
+      return;
+    end
+    if (settle_count > 0)
+      $display("flow %0d: STATUS bit 0 read clear at cycle %0d, the last of its %0d waiting records taken at cycle %0d",
+               settle_flow, cycle, settle_count, settle_left);
+    settle_flow = -1;
   endtask
 
   // Lane order
@@ -593,6 +635,9 @@ module rxdec_tb;
     records_queued = 0;
     records_started = 0;
     records_received = 0;
+    egress_hold = 1'b0;
+    egress_pass = 0;
+    settle_flow = -1;
     clear_tally();
   endtask
 
@@ -603,6 +648,7 @@ module rxdec_tb;
   int     ingress_beat     = 0;
   int     ingress_started  = 0;
   longint quiet_cycles     = 0;
+  longint last_tlast_cycle = -1000;
 
   // lone datagram timing
   bit     lone_armed       = 1'b0;
@@ -625,7 +671,9 @@ module rxdec_tb;
     return word;
   endfunction
 
-  function automatic bit burst_hold();
+  function automatic bit start_held();
+    if (send_queue.size() > 0 && send_queue[0] >= 0 && cycle - last_tlast_cycle < dg_space[send_queue[0]])
+      return 1'b1;
     if (burst_size == 0 || send_queue.size() == 0 || send_queue[0] < 0)
       return 1'b0;
     if (ingress_started == 0 || ingress_started % burst_size != 0)
@@ -650,6 +698,7 @@ module rxdec_tb;
       if (accepted) begin
         progress_cycle = cycle;
         if (in_tlast) begin
+          last_tlast_cycle = cycle;
           if (ingress_datagram >= 0) begin
             accept_cycle[ingress_datagram] = cycle;
             accept_time[ingress_datagram] = $realtime;
@@ -675,14 +724,14 @@ module rxdec_tb;
       else
         quiet_cycles = 0;
 
-      if (!ingress_active && send_queue.size() > 0 && !burst_hold()) begin
+      if (!ingress_active && send_queue.size() > 0 && !start_held()) begin
         ingress_datagram = send_queue.pop_front();
         ingress_beat = 0;
         ingress_active = 1'b1;
 
         // A datagram that meets a quiet block with no random stalls is timed.
         lone_armed = ingress_datagram >= 0 && quiet_cycles >= LONE_QUIET_CYCLES
-                     && in_gap_pct == 0 && out_ready_pct >= 100;
+                     && in_gap_pct == 0 && out_ready_pct >= 100 && !egress_hold;
         lone_datagram = ingress_datagram;
         lone_accept = -1;
         records_started += (ingress_datagram >= 0) ? dg_records[ingress_datagram] : 1;
@@ -898,6 +947,8 @@ module rxdec_tb;
       record_offer = -1;
       record_end = cycle;
       records_received++;
+      if (settle_flow >= 0 && records_received == settle_target)
+        settle_left = cycle;
     end
   endtask
 
@@ -916,9 +967,14 @@ module rxdec_tb;
         progress_cycle = cycle;
         check_beat();
         egress_beats++;
+        if (egress_pass > 0)
+          egress_pass--;
       end
     end
-    out_tready <= (out_ready_pct >= 100) || ($urandom_range(0, 99) < out_ready_pct);
+    if (egress_hold)
+      out_tready <= egress_pass > 0;
+    else
+      out_tready <= (out_ready_pct >= 100) || ($urandom_range(0, 99) < out_ready_pct);
   end
 
   // ---------------------------------------------------------------------------
@@ -1217,6 +1273,8 @@ module rxdec_tb;
   task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
     logic [31:0] data;
     axi_read(address, data);
+    if (address == ADDR_STATUS)
+      check_settle(data);
     if ((data & mask) != (expected & mask))
       bench_fail($sformatf("read of %03h: %08h, expected %08h under mask %08h", address, data, expected, mask));
   endtask
@@ -1252,6 +1310,32 @@ module rxdec_tb;
   int     install_flow      = -1;
   int     install_number    = 0;
 
+  // An install or removal waits for the records of its flow accepted while
+  // the flow was valid: those due with a status other than FLOW, racing ones
+  // aside, and the record being received if it is of the flow and not FLOW.
+  task automatic note_settle(input int flow);
+    logic [159:0] meta;
+    int ahead;
+    settle_flow = flow;
+    settle_target = -1;
+    settle_left = -1;
+    settle_count = 0;
+    ahead = record_open ? 1 : 0;
+    if (record_open && int'(record_tuser[7:0]) == flow && int'(record_tuser[11:8]) != STATUS_FLOW) begin
+      settle_target = records_received + 1;
+      settle_count++;
+    end
+    for (int p = 0; p < expect_queue.size(); p++) begin
+      if (expect_queue[p] >= 0) begin
+        meta = egress_mem[rec_first[expect_queue[p]]];
+        if (int'(meta[111:104]) == flow && int'(meta[103:100]) != STATUS_FLOW && !meta[157]) begin
+          settle_target = records_received + ahead + p + 1;
+          settle_count++;
+        end
+      end
+    end
+  endtask
+
   function automatic longint install_bound();
     return longint'(INSTALL_BOUND_CYCLES) * 100 / ((out_ready_pct < 1) ? 1 : out_ready_pct);
   endfunction
@@ -1261,6 +1345,7 @@ module rxdec_tb;
     longint elapsed;
     forever begin
       axi_read(ADDR_STATUS, status);
+      check_settle(status);
       if (!status[0])
         break;
       if (cycle - install_start > 2 * install_bound())
@@ -1520,6 +1605,7 @@ module rxdec_tb;
     end
     s_axil_aresetn = 1'b0;
     master_idle();
+    settle_flow = -1;
     repeat (AXIL_RESET_CYCLES) master_step();
     progress_cycle = cycle;
     s_axil_aresetn = 1'b1;
@@ -1538,6 +1624,7 @@ module rxdec_tb;
     axi_read(ADDR_STATUS, status);
     if (!status[0])
       bench_fail($sformatf("install of flow %0d finished before the AXI4-Lite reset could cancel it", flow));
+    settle_flow = -1;
     s_axil_aresetn = 1'b0;
     master_idle();
     repeat (AXIL_RESET_CYCLES) master_step();
@@ -1554,6 +1641,7 @@ module rxdec_tb;
     drain();
     replay_install_staging();
     expect_write(ADDR_INSTALL, 32'h8000_0000 | 32'(flow), RESP_OKAY);
+    note_settle(flow);
     install_start = cycle;
     install_flow = flow;
     install_traffic = 1'b0;
@@ -1707,10 +1795,44 @@ module rxdec_tb;
   // ---------------------------------------------------------------------------
   int reset_iteration = 0;
 
+  // out_tready follows the hold from the next core edge
+  task automatic egress_op(input logic [31:0] data);
+    case (int'(data[7:0]))
+      EGRESS_RELEASE: begin
+        egress_hold = 1'b0;
+        egress_pass = 0;
+      end
+      EGRESS_HOLD: begin
+        egress_hold = 1'b1;
+        egress_pass = 0;
+        lone_armed = 1'b0;
+      end
+      EGRESS_OFFERED:
+        if (!out_tvalid)
+          bench_fail("no beat offered at the held egress");
+      EGRESS_PASS: begin
+        egress_hold = 1'b1;
+        egress_pass = int'(data[31:8]);
+        for (int waited = 0; egress_pass > 0; waited++) begin
+          if (waited > AXI_TIMEOUT)
+            bench_fail($sformatf("%0d of %0d beats let through the held egress", data[31:8] - egress_pass, data[31:8]));
+          core_wait(1);
+        end
+        core_wait(2);
+        if (!out_tvalid)
+          bench_fail($sformatf("no beat offered at the held egress after %0d beats were let through", data[31:8]));
+      end
+      default:
+        bench_fail($sformatf("unknown egress mode %0d", data[7:0]));
+    endcase
+  endtask
+
   task automatic directed_event(output bit restart);
     int waited;
     string axil_note;
     restart = 1'b0;
+    if (test_name == "normal")
+      return;
     core_wait($urandom_range(1, event_delay));
     if (test_name == "reset_core" && reset_iteration < 2 * reset_offsets) begin
       axil_note = "";
@@ -1783,6 +1905,7 @@ module rxdec_tb;
             end else begin
               install_flow = -1;
             end
+            note_settle(int'(data[7:0]));
             install_address = staging_address;
             install_data = staging_data;
             staging_address.delete();
@@ -1799,7 +1922,7 @@ module rxdec_tb;
           wait_idle();
         end
         OP_SEND: begin
-          queue_datagrams(int'(data));
+          queue_datagrams(int'(data[15:0]), int'(data[23:16]));
           sends++;
           if (sends == event_send) begin
             directed_event(restart);
@@ -1811,6 +1934,8 @@ module rxdec_tb;
           drain();
         OP_DELAY:
           core_wait(int'(data));
+        OP_EGRESS:
+          egress_op(data);
         OP_MARK: begin
           $display("MARK %0d at %0.3f ns", data, $realtime);
           if (mark_count == 0)

@@ -107,6 +107,44 @@ class Traffic(unittest.TestCase):
         self.assertEqual([r.status for r in records], [OK, HEADER])
         self.assertEqual(records[1].header, b"")
 
+    def test_dtls_nonce_ignores_config_upper_bits(self):
+        # RFC 9147 section 4.2.2: IV xor the 64-bit left-padded sequence number
+        flow = make_flow(5, DTLS, AES128, cid=bytes(12), epoch=3)
+        self.assertEqual(flow.config_word, 0x00030C02)
+        payload = b"nonce" * 6
+        header = bytes([0x3C | 3]) + flow.cid + (7).to_bytes(2, "big") + (46).to_bytes(2, "big")
+        nonce = bytes(a ^ b for a, b in zip(flow.iv, (7).to_bytes(12, "big")))
+        ciphertext, tag = packets.aead(flow.key).encrypt(nonce, payload, header)
+        record = bytearray(header + ciphertext + tag)
+        mask = packets.hp_mask(flow.hp_key, record[17:33])
+        record[13] ^= mask[0]
+        record[14] ^= mask[1]
+        self.assertEqual(build_dtls(flow, 7, payload)[0], bytes(record))
+        for upper in (0, 3, 0xFFFF):
+            flow.epoch = upper
+            model = installed(flow)
+            [result] = model.receive(5, bytes(record))
+            self.assertEqual((result.status, result.number, result.plaintext), (OK, 7, payload))
+
+    def test_length_below_sample_resumes(self):
+        flow = make_flow(4, DTLS, AES128)
+        model = installed(flow)
+        good, header = build_dtls(flow, 0, b"y" * 9, with_length=0)
+        records = model.receive(4, bytes.fromhex("2f5fb40001e9") + good)
+        self.assertEqual([r.status for r in records], [HEADER, OK])
+        self.assertEqual((records[0].header, records[0].number), (b"", 0))
+        self.assertEqual(records[1].header, header)
+
+    def test_overrun_with_refused_number(self):
+        flow = make_flow(4, DTLS, AES128, start=1000, window=(1 << 128) - 1)
+        model = installed(flow)
+        for number in (797, 990, 1000):
+            record, header = build_dtls(flow, number, b"z" * 100)
+            [result] = model.receive(4, record[:len(header) + 19])
+            self.assertEqual((result.status, result.number, result.header), (HEADER, number, header))
+            [result] = model.receive(4, record)
+            self.assertEqual(result.status, REPLAY)
+
     def test_overrun_keeps_header(self):
         flow = make_flow(4, DTLS, AES128)
         model = installed(flow)
@@ -193,6 +231,15 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.read(block.REG_KEY), 0)
         self.assertEqual(model.read(0x300), 0)
 
+    def test_config_reads_back_as_written(self):
+        model = Block()
+        model.write(block.REG_CONFIG, 0xFFFFFFFF)
+        self.assertEqual(model.read(block.REG_CONFIG), 0xFFFFFFFF)
+        model.write(block.REG_INSTALL, block.START_BIT | 1)
+        model.complete()
+        row = model.flows[1]
+        self.assertEqual((row.suite, row.protocol, row.cid_length), (1, 1, 31))
+
     def test_strobes(self):
         model = Block()
         model.write(block.REG_START_LO, 0xAABBCCDD)
@@ -245,8 +292,9 @@ class VectorFormat(unittest.TestCase):
             self.assertEqual(vectors.check_case(directory), [])
 
             # one plaintext byte changed in the expected records
-            lines = (directory / "egress.mem").read_text().split()
-            lines[3] = lines[3][:-1] + ("0" if lines[3][-1] != "0" else "1")
+            lines = (directory / "egress.mem").read_text().splitlines()
+            self.assertTrue(lines[0].startswith("//"))
+            lines[4] = lines[4][:-1] + ("0" if lines[4][-1] != "0" else "1")
             (directory / "egress.mem").write_text("\n".join(lines) + "\n")
             self.assertNotEqual(vectors.check_case(directory), [])
         finally:
@@ -258,7 +306,8 @@ class VectorFormat(unittest.TestCase):
 # -----------------------------------------------------------------------------
 
 CASE_NAMES = ("kat", "mixed_1", "mixed_2", "workload128", "workload256", "cycles256",
-              "reinstall", "midconn", "replay_r9", "race")
+              "reinstall", "midconn", "replay_r9", "race", "window", "empty", "race_slots",
+              "carries", "cut16", "short_length", "egress_wait", "overrun_replay", "epoch_config")
 
 
 class CommittedCases(unittest.TestCase):
