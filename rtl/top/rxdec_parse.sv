@@ -1245,10 +1245,10 @@ module rxdec_parse (
   // first byte is read, and the late copy is the smaller one.
   logic [16:0]  start_limit;
   logic [16:0]  sample_start;
-  logic [16:0]  header_limit;
+  logic [6:0]   start_reach;
   cursor_state_t limit_state;
 
-  assign header_limit = {11'd0, align_point} + (cfg_dtls ? 17'd0 : 17'd4);
+  assign start_reach = (cstate == Start && first_ready) ? {1'b0, align_point} + (cfg_dtls ? 7'd0 : 7'd4) : 7'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1259,10 +1259,7 @@ module rxdec_parse (
     end else begin
       sample_end   <= {1'b0, pkt_start} + {11'd0, pkt_align} + (cfg_dtls ? 17'd16 : 17'd20);
       sample_start <= {1'b0, pkt_start} + {11'd0, pkt_align} + (cfg_dtls ? 17'd0 : 17'd4);
-      if (cstate == Start && first_ready)
-        start_limit <= {1'b0, pkt_start} + header_limit;
-      else
-        start_limit <= {1'b0, pkt_start} + 17'd2;
+      start_limit  <= {1'b0, pkt_start} + {10'd0, start_reach};
       if (start_pending)
         limit_state <= Idle;
       else
