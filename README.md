@@ -15,123 +15,78 @@ AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 
 ## Status
 
-The lane and the shorter revision are closed on every check, each in a
-run of its own: SIGNOFF PASS, and flat timing, idle power, scan shift,
-combined IR drop, SLVT share and the pin comparison pass. The base top
-has passed sign-off with the previous lane only; its runs on the current
-lane have not closed yet. The release's clean `make signoff` has not run to its end
-(open items). The RTL was frozen at commit
-9a3a012. Five commits changed the RTL after it, each for a failing check:
-aa8395a and 250a69c (top, earlier), 9e7e908 (the lane's round unit registers
-its selects, for the lane's setup miss of 73.9 ps), 69ae2d5 (the parser's
-beat checks take their inputs as arguments) and 78ebe37 (the merge pushes
-its metadata beat from registers of its own, for run 12's setup miss of
-146.1 ps); e049328 keeps the round unit's decode assertions off until the
-first reset.
+The RTL was frozen at commit 9a3a012 and has changed since only for
+failing checks. The latest changes (659ff24, afd845d, 09d59b4, eb0d135)
+mend five faults that directed cases found at the ports: a datagram cut
+after exactly 16 bytes of a longer header, a late header verdict after a
+DTLS record whose length ends it before its sample, an install that ended
+while records of its flow still waited at the egress, a length overrun
+with a refused number leaving as REPLAY, and CONFIG bits 31:16 in the
+DTLS nonce. Each has a case in the testbench that fails on the earlier
+RTL (runs/2026-12-29-faults.rst). Earlier RTL changes after the freeze:
+aa8395a and 250a69c (top), 9e7e908 (the lane's round unit registers its
+selects), 69ae2d5 (the parser's beat checks take their inputs as
+arguments), 78ebe37 (the merge's metadata beat from registers of its own)
+and e049328 (the round unit's decode assertions off until the first
+reset).
 
-The lane is **signed off**: its sixth run (`build/rxdec_lane`, made by
-make from an empty folder on commit 42c4146, which puts one clock buffer
-at the lane's `clk` pin ahead of every root of its tree) gave SIGNOFF
-PASS, 30 checks, in `make signoff-lane` (`build/signoff/rxdec_lane`):
-setup +2.2 ps at SS, hold +6.8 ps at FF, clock pin slew 46.4 ps at TT,
-utilization 54.02%, SLVT 16.5% (runs/2026-12-28-lane6.rst). With it, flat
-timing reads the same slack inside the lanes as the lane alone. The fifth
-run (`build/lane5`, setup +5.7 ps, signed in `build/signoff/lane5b`) is the
-lane that runs 17 to 21 of the top were built against; flat timing failed
-inside it by 3.6 to 4.1 ps, because its tree's branches parted at the
-port.
+The lane is **signed off**. Its RTL is unchanged by the mends. Its eighth
+run (`build/rxdec_lane`, made by make from an empty folder on commit
+c8fae46, whose lane inputs are those of this commit) gave SIGNOFF PASS,
+30 checks, in `signoff run signoff/rxdec_lane.toml -D lane=build/rxdec_lane`
+(`build/signoff/rxdec_lane`): setup +2.2 ps at SS, hold +6.8 ps at FF,
+utilization 54.02%, SLVT 16.5%. Every figure of its flow equals the
+sixth run's, which was signed off the same way on commit 42c4146
+(runs/2026-12-28-lane6.rst).
 
-The shorter revision is **signed off with the sixth lane**: the final
-layout of its run 21 (`build/short15`, made by make from the late clock
-stage with commits 3ca305d and c391562), with its GDS merged again with
-the sixth lane's (`build/short21l6`), gave SIGNOFF PASS, 31 checks, in
-`signoff run signoff/rxdec_top_short.toml -D top=build/short21l6 -D
-base=build/top15 -D lane=build/rxdec_lane` (`build/signoff/short21l6`):
-setup +4.3 ps at SS, hold +9.9 ps at FF, port register skew 29.3 ps at SS,
-clock pin slew 49.3 ps, static drop 0.73% / 0.78%, die area 99,655.7 um2.
-Its own checks with the sixth lane all pass: flat timing (setup +2.2 ps,
-hold +6.8 ps, both inside a lane), idle power 4.99%, scan shift through 8
-chains, combined drop 0.90% / 0.96%, SLVT 2.3%, pins against run 20. The
-same layout with the fifth lane gave SIGNOFF PASS as well
-(`build/signoff/short21`, recorded in runs/signoff.csv) and failed flat
-timing by 4.1 ps inside a lane.
-
-The base top is **signed off with the fifth lane**: run 17 (`build/top15`,
-`build/signoff/top17b`, setup +5.2 ps, hold +10.0 ps) and run 20 (the same
-folder made again from the late clock stage with commit 04d6d1b,
-`build/signoff/top20c`, setup +3.9 ps, hold +10.0 ps, port register skew
-34.4 ps, static drop 0.72% / 0.74%) gave SIGNOFF PASS
-(runs/2026-12-28-top17.rst, runs/2026-12-28-short19.rst). Flat timing of
-run 20 fails with either lane: by 3.6 ps inside a lane with the fifth, and
-by 18.8 ps with the sixth on the input path from `rst_n` into
-`s_axil_bvalid_reg`, since run 20's tree was balanced against the fifth
-lane's views and flat timing hangs the port budgets on the mean arrival of
-every register, the lanes' included.
-
-The base has no layout yet that signs off with the sixth lane. Run 22
-(`build/rxdec_top`, made by make from an empty folder on commit 42c4146)
-ran to its end once its late clock stage's route stop was fixed (DRT-0222
-on a buffer that the launch moves had left driving nothing, 6e56961), and
-its flow figures read -43.3 ps on `clk` where run 20's read -6.3 ps, so it
-was not signed. Its tree had lifted every early leaf to a hump of late
-gated groups (41 ps more insertion than run 20), and the gating checks of
-the clock gates lost it. Three changes to the tree followed (6e56961,
-7e29ef1, 18f77e9): the lift stops 15 ps over the mean, and each register
-that starts a path into a gate's enable is held back from its target by
-half the difference between its capture and enable slacks. On run 22's
-placement the worst `clk` path after the tree went from -141.7 to -84.9 ps.
-Run 23 of the shorter revision stopped in its first ECO route on `map::at`
-in the global router, cured by computing pin access first (df2677a). Runs
-24 to 27 tried the steps in between and were stopped. Runs 28 (base,
-`build/rxdec_top24`) and 29 (shorter revision, `build/rxdec_top_short`)
-were started from their tree stage on commit 18f77e9; after their trees
-they read -84.9 and -74.8 ps on `clk` (run 21: -138.2 ps), and they were
-in global route at this commit; nothing of them is signed. The record is
-runs/2026-12-29-top-tree.rst.
-
-The lane was made again from its first ECO route on df2677a (its seventh
-run, since that script is an input of the lane's stages): its DEF, netlist
-and timing models are identical to the sixth run's, and its sign-off
-stands on the sixth run's (runs/2026-12-29-top-tree.rst, section 5).
-
-Runs 17 to 21 and earlier runs are described in runs/2026-12-28-short19.rst,
-runs/2026-12-28-top17.rst, runs/2026-12-27-top15.rst and
-runs/2026-12-27-top13.rst.
+Neither revision of the top is signed off on the mended RTL. Runs 30
+(base) and 31 (shorter revision) were started by make on commit eb0d135
+against lane run 8 and had not reached a final layout at this commit
+(runs/2026-12-29-faults.rst, section 5). The earlier sign-offs of the top,
+listed below with their runs, are of layouts of the RTL before the mends:
+the base's runs 17 and 20 (commit 04d6d1b, fifth lane) and the shorter
+revision's run 21 (with the sixth lane). Their build folders were lost
+with the machine they were made on, and `make` from this commit rebuilds
+neither.
 
 ## Targets and results
 
 Each figure names the run that produced it; the run records are in `runs/`.
-Bench figures come from the twelve bench runs on commit 9a3a012 (Verilator,
-RTL). Placement figures are at SS (0.63 V, 100 C) in the functional mode
+Bench figures come from the twelve bench runs on commit eb0d135 (Verilator,
+RTL, with the RTL's assertions active); they equal those of the freeze at
+9a3a012. The rows of the top's layout, from placement to sign-off, are of
+the RTL before the mends (runs 13 to 21, commits as named) and are not
+signed off for the current RTL; runs 30 and 31 will replace them.
+Placement figures are at SS (0.63 V, 100 C) in the functional mode
 with scan flops, clock gates, 5% derates and uncertainty, on placement
 parasitics with ideal clocks; the routed lane figures are on extracted
 parasitics with its clock tree built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `aes128_gbps` | at least 52 | 52.86 | bench `case=workload128,idle_window=5000`, 9a3a012 |
-| `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, 9a3a012 |
-| `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, 9a3a012 |
-| header verdict | 33 / 41 cycles | assertion silent in every run (worst case L+30 / L+38 by design) | every bench run |
+| `aes128_gbps` | at least 52 | 52.86 | bench `case=workload128,idle_window=5000`, eb0d135 |
+| `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, eb0d135 |
+| `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, eb0d135 |
+| header verdict | 33 / 41 cycles | assertion silent in every run, the `short_length` case included (worst case L+30 / L+38 by design) | the twelve bench runs on eb0d135 |
 | mutants, top (all / control) | 85% / 70% | 86.7% / 90% (26 of 30, 18 of 20) | `make ci-top-function` on commit 78ebe37; `make ci` from a fresh clone of 90a0ade |
 | mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make ci` from a fresh clone of commit 394a7d3 |
 | coverage, top (lines / branches) | 90% / 90% | 99.15% / 98.58% | `make ci` from a fresh clone of commit 394a7d3 |
 | coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make ci` from a fresh clone of commit 394a7d3 |
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
-| top cells (synthesis) | 36,000 planned, 54,000 size check | 53,560 (53,548 in sign-off's count) | synthesis of 78ebe37 (run 13) |
+| top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 53,843 synthesized, 48,845 judged by the size check | synthesis of eb0d135 (runs 30 and 31), `signoff run --only size` (build/signoff/size-top) |
 | lane placed WNS at SS | at least -44 ps | -2.5 ps | lane run 4, runs/2026-12-27-closure.rst |
 | top placed WNS at SS, func | at least -44 ps | **-64.7 ps** (TNS -0.12 ns; `rst_n` into `egress_hold_reg`, half a period of input budget; met after the later repairs); run 12: -5.3 ps | placement of runs 13 and 15 (the same), runs/2026-12-27-top13.rst, section 5 |
-| lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift; lane run 5: +5.7 / +8.2 ps | sign-off of lane run 6 (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2026-12-28-lane6.rst |
-| lane utilization, final | 53% within 2 points | 54.02% (lane run 5: 53.88%) | `scripts/utilization.tcl` on build/rxdec_lane |
-| lane clock pin slew at TT | at most 60 ps | 46.4 ps (lane run 5: 44.1 ps) | sign-off of lane run 6 |
-| SLVT share | at most 25% | lane 16.5%, top 4.3%, shorter revision 2.3% | `scripts/slvt_share.tcl` on lane run 6, run 20 and run 21 |
+| lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift | sign-off of lane run 8 (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2026-12-29-faults.rst; lane run 6 gave the same (runs/2026-12-28-lane6.rst) |
+| lane utilization, final | 53% within 2 points | 54.02% | `scripts/utilization.tcl` on lane run 8 (and run 6) |
+| lane clock pin slew at TT | at most 60 ps | 46.4 ps | sign-off of lane run 8 (and run 6) |
+| SLVT share | at most 25% | lane 16.5%; top 4.3% and shorter revision 2.3% before the mends | `scripts/slvt_share.tcl` on lane runs 6 and 8, run 20 and run 21 |
 | top clock tree, setup at SS / hold at FF | 0 / 0 | -162.3 ps / -20.6 ps, on placement parasitics after the stage's repairs (run 13: -191.4 / -8.9 ps) | run 15, runs/2026-12-27-top15.rst, section 5 |
 | top port registers after the tree | within 44.4 ps | 0 of 772 over, 27.5 ps worst (placement parasitics); shorter revision: 0 of 771 over, 40.5 ps worst | trees of runs 15 and 16, runs/2026-12-27-top15.rst, sections 3 and 5 |
 | top global route | no overflow | 0 gcells; -94.9 ps setup at SS and -6.7 ps hold at FF after repair (run 13: -129.4 / -2.4 ps); shorter revision 0 gcells, -113.6 / -17.6 ps | runs 15 and 16, runs/2026-12-27-top15.rst, section 5 |
 | top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-26-outline.rst |
-| lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off of lane run 6 |
+| lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off of lane runs 6 and 8 |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
-| lane static IR drop | 1% (lane share) | 0.17% VDD / 0.18% VSS | sign-off of lane run 6 |
+| lane static IR drop | 1% (lane share) | 0.17% VDD / 0.18% VSS | sign-off of lane run 8 (and run 6) |
 | top routed setup at SS / hold | 0 / 0 | +5.2 ps in func (`u_parse.job_dtls_reg` into `post_head[22]`) / +10.0 ps at FF, both modes; run 20: +3.9 / +10.0 ps | sign-off of run 17 (build/signoff/top17b, SIGNOFF PASS); run 20 (build/signoff/top20c, SIGNOFF PASS) |
 | top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 13 and 15 |
 | top static IR drop | 1% (top share) | 0.72% VDD / 0.74% VSS (at `wire19302`); run 15: 1.29% / 1.24% | sign-off of run 17 |
@@ -191,12 +146,11 @@ minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
 commit 90a0ade, in 13 minutes on commit 13b9f19, in 14 minutes on
 commit 32f9199, in 17 minutes on commit e332e8a and in 13 minutes on
 commits 26fd5ba and c2a6927, beside production runs.
-Every target takes `LANE_OUT` and `TOP_OUT`; the results in this README come
-from `build/rxdec_lane` (the lane's sixth run, made from an empty folder),
-`build/lane5` (its fifth), the base top of `build/top15` (runs 17 and 20)
-and the shorter revision of `build/short15` (run 21, with its GDS merged
-with the sixth lane's in `build/short21l6`), with earlier runs where named.
-Other targets:
+Every target takes `LANE_OUT` and `TOP_OUT`. The lane's results in this
+README come from `build/rxdec_lane` (the lane's eighth run, made from an
+empty folder). The top's come from the folders of runs 17 to 21 on an
+earlier machine, before the mends, as each row names; runs 30 and 31 are
+made in `build/rxdec_top` and `build/rxdec_top_short`. Other targets:
 
 | Target | Action |
 |---|---|
@@ -209,7 +163,7 @@ Other targets:
 | `make top-views` | the top's Liberty views at SS, TT and FF, each in a session of its own, and its LEF abstract |
 | `make top-short-place`, `make top-short-cts`, `make top-short-route`, `make top-short` | the shorter revision's stages, from the base floorplan, in `build/rxdec_top_short`, on 6 threads and with M6 and M7 unadjusted in the global route |
 | `make signoff-top-short`, `make check-pins` | `signoff run signoff/rxdec_top_short.toml` on the shorter revision, and the comparison of both revisions' pins on their final layouts |
-| `make signoff` | both levels from a clean checkout to GDS with `signoff run` on each, then the own checks: floorplan, SLVT share, lane utilization, scan shift through every chain, four-state reset, flat timing, idle power and combined IR drop, and last the shorter revision and its pin comparison; the last line counts the steps that passed and failed. It ran once to its end on commit 77fd586 (runs/2026-12-26-top-run9.rst, section 9). `SIGNOFF_RECORD=--record` writes the figures into `runs/signoff.csv`. |
+| `make signoff` | both levels from a clean checkout to GDS with `signoff run` on each, then the own checks: floorplan, SLVT share, lane utilization, scan shift through every chain, four-state reset, flat timing, idle power and combined IR drop, and last the shorter revision, its pin comparison and its own checks (`short-check-*`: floorplan, SLVT share, scan shift, flat timing, idle power and combined IR drop on its own layout and sign-off report); the last line counts the steps that passed and failed. It ran once to its end on commit 77fd586 (runs/2026-12-26-top-run9.rst, section 9). `SIGNOFF_RECORD=--record` writes the figures into `runs/signoff.csv`. |
 | `make check-flat-timing-trial`, `make check-idle-power-trial` | the two scripts on the placed top; they never print PASS |
 
 `build/` holds every result and is not committed.
@@ -218,23 +172,18 @@ Other targets:
 
 Each miss below is also listed, with its figure, in `tb/pending`.
 
-- The base top has no layout that passes flat timing. Run 20 fails it by
-  3.6 ps inside a lane with the fifth lane and by 18.8 ps on the input
-  path from `rst_n` into `s_axil_bvalid_reg` with the sixth, whose views
-  it was not balanced against. Run 22 on the sixth lane's views ran to its
-  end (flow: -43.3 ps on `clk`, not signed). Run 28 (commit 18f77e9, the
-  tree's enable launchers held back by their slacks) was running at this
-  commit (runs/2026-12-29-top-tree.rst).
-- The shorter revision's clean build has not reached a final layout: run
-  23 stopped on `map::at` in its first ECO route (fixed in df2677a), and
-  run 29 (commit 18f77e9) was running at this commit. Its sign-off with
-  the sixth lane stands on run 21 (`build/short21l6`), which make from this
-  commit does not rebuild.
+- Neither revision of the top is signed off on the mended RTL. Runs 30
+  and 31 (commit eb0d135, lane run 8) were in progress at this commit
+  (runs/2026-12-29-faults.rst, section 5), and their sign-off, own checks
+  (both revisions) and pin comparison have not run.
+- Flat timing of the base has not passed on any layout. On the RTL before
+  the mends, run 20 failed it by 3.6 ps inside a lane with the fifth lane
+  and by 18.8 ps on the input path from `rst_n` into `s_axil_bvalid_reg`
+  with the sixth, whose views it was not balanced against. Runs 22 to 29
+  changed the tree for the sixth lane (runs/2026-12-29-top-tree.rst); none
+  reached sign-off.
 - Release 1.0 is not made: `make signoff` has not run to its end from a
-  clean checkout since commit 77fd586. The clean build folder holds the
-  sixth lane (its ECO routes made again on df2677a, identical DEF and
-  models) and runs 28 and 29 in progress; `make signoff` then runs the
-  sign-off and own checks on them.
+  clean checkout since commit 77fd586.
 - Placement reads -64.7 ps at SS on `rst_n` into `egress_hold_reg` and
   `port_rst_n_reg`: the reset port has half a period of input budget and
   enters at x = 232 um on the south edge, about 370 um (Manhattan) from
@@ -244,11 +193,11 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - The start bound of the parser's `push_safe` (its `Start` case) is false
   for every legal input, as a mutant survivor showed (tb/README.rst,
   section 7), so that logic serves no function. The RTL is unchanged.
-- The hand-off views of the sixth lane (`make handoff-lane`) and of the
-  shorter revision's run 21 with it (`make handoff-short
-  TOP_SHORT_OUT=build/short21l6`) are built; the comparison of the
-  latter's models with flat timing (`make handoff-compare
-  COMPARE_REVISION=short`) gave a largest difference of +26.8 ps (late
+- The hand-off views were built on the earlier machine, of the sixth lane
+  (`make handoff-lane`) and of the shorter revision's run 21 with it
+  (`make handoff-short TOP_SHORT_OUT=build/short21l6`), and none has been
+  built of runs 30 and 31. The comparison of run 21's models with flat
+  timing (`make handoff-compare COMPARE_REVISION=short`) gave a largest difference of +26.8 ps (late
   clock to output, `out_tdata[13]`, SS) against -40.4 ps with the fifth
   lane, and an early output 104.3 ps before the model's delay on
   `in_tready` at SS, which a chip's hold check reads optimistically. The
