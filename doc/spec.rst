@@ -224,7 +224,11 @@ cycles on each round. The limits are 33 and 41 cycles, so the worst case
 (L+30 and L+38) keeps 3 cycles of margin. An assertion in ``rxdec_top``
 checks every verdict against the limits. The parser holds ``in_tready`` low
 before a beat that would complete a sample while the header AES is busy, so
-the count never includes a wait for the engine. The next sample is loaded in
+the count never includes a wait for the engine. A beat that would complete
+the sample of a record beyond the one at the parser's cursor also waits,
+until the cursor reaches that record. Otherwise a record whose DTLS length
+field ends it before its sample would let the next record's sample wait for
+that record's start and lane grant. The next sample is loaded in
 the cycle that the engine finishes at the earliest, so the engine starts at
 most once in 23 cycles (AES-128) or 31 cycles (AES-256), inside the 32-cycle
 acceptance interval.
