@@ -40,9 +40,11 @@ sixth run's, which was signed off the same way on commit 42c4146
 (runs/2026-12-28-lane6.rst).
 
 Neither revision of the top is signed off on the mended RTL. Runs 30
-(base) and 31 (shorter revision) were started by make on commit eb0d135
-against lane run 8 and had not reached a final layout at this commit
-(runs/2026-12-29-faults.rst, section 5). The earlier sign-offs of the top,
+(base) and 31 (shorter revision), made by make on commit eb0d135 against
+lane run 8, were stopped after global route at -160.8 and -292.0 ps of
+setup at SS, on paths that the install hold-off's new logic lengthened
+(runs/2026-12-29-faults.rst, section 5); those paths need RTL work before
+the next layout. The earlier sign-offs of the top,
 listed below with their runs, are of layouts of the RTL before the mends:
 the base's runs 17 and 20 (commit 04d6d1b, fifth lane) and the shorter
 revision's run 21 (with the sixth lane). Their build folders were lost
@@ -56,7 +58,7 @@ Bench figures come from the twelve bench runs on commit eb0d135 (Verilator,
 RTL, with the RTL's assertions active); they equal those of the freeze at
 9a3a012. The rows of the top's layout, from placement to sign-off, are of
 the RTL before the mends (runs 13 to 21, commits as named) and are not
-signed off for the current RTL; runs 30 and 31 will replace them.
+signed off for the current RTL; runs 30 and 31 did not reach a final layout.
 Placement figures are at SS (0.63 V, 100 C) in the functional mode
 with scan flops, clock gates, 5% derates and uncertainty, on placement
 parasitics with ideal clocks; the routed lane figures are on extracted
@@ -149,7 +151,7 @@ commits 26fd5ba and c2a6927, beside production runs.
 Every target takes `LANE_OUT` and `TOP_OUT`. The lane's results in this
 README come from `build/rxdec_lane` (the lane's eighth run, made from an
 empty folder). The top's come from the folders of runs 17 to 21 on an
-earlier machine, before the mends, as each row names; runs 30 and 31 are
+earlier machine, before the mends, as each row names; runs 30 and 31 were
 made in `build/rxdec_top` and `build/rxdec_top_short`. Other targets:
 
 | Target | Action |
@@ -173,9 +175,11 @@ made in `build/rxdec_top` and `build/rxdec_top_short`. Other targets:
 Each miss below is also listed, with its figure, in `tb/pending`.
 
 - Neither revision of the top is signed off on the mended RTL. Runs 30
-  and 31 (commit eb0d135, lane run 8) were in progress at this commit
-  (runs/2026-12-29-faults.rst, section 5), and their sign-off, own checks
-  (both revisions) and pin comparison have not run.
+  and 31 (commit eb0d135, lane run 8) were stopped after global route at
+  -160.8 ps (`record_done` into the dispatch's egress queue) and -292.0 ps
+  (the lane choice and the hold-off's `drained` path); sign-off, own checks
+  of both revisions and the pin comparison have not run on the mended RTL
+  (runs/2026-12-29-faults.rst, section 5).
 - Flat timing of the base has not passed on any layout. On the RTL before
   the mends, run 20 failed it by 3.6 ps inside a lane with the fifth lane
   and by 18.8 ps on the input path from `rst_n` into `s_axil_bvalid_reg`
