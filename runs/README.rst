@@ -111,6 +111,15 @@ Date       Level       Stage     Cells      WNS    TNS     Hold    Overflow DRC 
 2026-12-29 rxdec_top   clock     69,408     -141.7  -2.1    -31.4   n/a      n/a   n/a          2026-12-29-top-tree.rst
 2026-12-29 rxdec_top   final     72,845     -43.3   -0.7    10.0    0        n/a   n/a          2026-12-29-top-tree.rst
 2026-12-29 rxdec_top   clock     69,875     -84.9   -1.7    -25.6   n/a      n/a   n/a          2026-12-29-top-tree.rst
+2026-12-29 rxdec_lane  clock     35,049     -6.4    -0.00   10.3    n/a      n/a   n/a          2026-12-29-faults.rst
+2026-12-29 rxdec_lane  glb route 35,314     -30.1   -0.9    10.3    0        n/a   n/a          2026-12-29-faults.rst
+2026-12-29 rxdec_lane  final     35,335     +2.2    0.0     6.8     0        0     4,545        2026-12-29-faults.rst
+2026-12-29 rxdec_top   placement 58,600     -83.3   -0.20   n/a     n/a      n/a   n/a          2026-12-29-faults.rst
+2026-12-29 rxdec_top   clock     71,537     -128.4  -1.3    -8.9    n/a      n/a   n/a          2026-12-29-faults.rst
+2026-12-29 rxdec_top   glb route 71,951     -160.8  -1.8    1.6     0        n/a   n/a          2026-12-29-faults.rst
+2026-12-29 top short   placement 57,098     -260.1  -0.65   n/a     n/a      n/a   n/a          2026-12-29-faults.rst
+2026-12-29 top short   clock     67,189     -291.0  -1.1    -3.8    n/a      n/a   n/a          2026-12-29-faults.rst
+2026-12-29 top short   glb route 67,991     -292.0  -2.2    -9.7    0        n/a   n/a          2026-12-29-faults.rst
 ========== =========== ========= ========== ====== ======= ======= ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
@@ -190,7 +199,14 @@ all corners, area the cell area of the sign-off run). Run 19 gave SIGNOFF
 PASS; run 20's first sign-off ended with an error in the fault check
 (disk full), and its third gave SIGNOFF PASS (build/signoff/top20c).
 
-The last three rows are the lane's sixth run, made by make from an empty
-folder on commit 42c4146 (clock and global route as the flow reports them,
-setup at SS and hold at FF; final as sign-off reads it, area the cell area
-of the sign-off run).
+The three rows marked 2026-12-28-lane6.rst are the lane's sixth run, made
+by make from an empty folder on commit 42c4146 (clock and global route as
+the flow reports them, setup at SS and hold at FF; final as sign-off reads
+it, area the cell area of the sign-off run).
+The three rows of 2026-12-29 before the last six are the lane's eighth run,
+made by make from an empty folder on commit c8fae46 (clock and global
+route as the flow reports them, setup at SS and hold at FF; final as
+sign-off reads it, area the cell area of the sign-off run), equal to the
+sixth run's. The last six rows are runs 30 and 31 on the mended RTL
+(commit eb0d135), stopped after global route; hold at placement is with
+ideal clocks and not given.
