@@ -70,9 +70,9 @@ parasitics with its clock tree built.
 | `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, eb0d135 |
 | `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, eb0d135 |
 | header verdict | 33 / 41 cycles | assertion silent in every run, the `short_length` case included (worst case L+30 / L+38 by design) | the twelve bench runs on eb0d135 |
-| mutants, top (all / control) | 85% / 70% | 86.7% / 90% (26 of 30, 18 of 20) | `make ci-top-function` on commit 78ebe37; `make ci` from a fresh clone of 90a0ade |
+| mutants, top (all / control) | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20; survivors listed in tb/README.rst, section 7, and below) | `make ci-top-function` on commit eb0d135 (build/signoff/function-top) |
 | mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make ci` from a fresh clone of commit 394a7d3 |
-| coverage, top (lines / branches) | 90% / 90% | 99.15% / 98.58% | `make ci` from a fresh clone of commit 394a7d3 |
+| coverage, top (lines / branches) | 90% / 90% | 99.17% / 98.61% | `make ci-top-function` on commit eb0d135 |
 | coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make ci` from a fresh clone of commit 394a7d3 |
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
 | top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 53,843 synthesized, 48,845 judged by the size check | synthesis of eb0d135 (runs 30 and 31), `signoff run --only size` (build/signoff/size-top) |
@@ -215,5 +215,9 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - A mutant of the dispatch's `last_lane` (its third candidate only)
   survives the top bench, which checks the lane order at the ports; the
   candidate is reached only when every lane is full.
+- A new mutant survives on eb0d135: the parser's `sample_owned` held at 0
+  in its `Pay` case (control). No test catches it yet, and what it changes
+  at the ports has not been settled; the start bound survivor of
+  `push_safe` was not checked again against the new Start limit.
 - Flat timing's fault entry cannot pass while the script fails on the base's
   real layouts.
