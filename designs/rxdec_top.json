@@ -26,7 +26,7 @@
       "+case=workload128 +idle_window=5000",
       "+case=workload256",
       "+case=cycles256",
-      "+cases=reinstall,midconn,replay_r9,window,empty,carries,cut16,short_length",
+      "+cases=reinstall,midconn,replay_r9,window,empty,carries,cut16,short_length,sample_edge",
       "+cases=race,race_slots,egress_wait",
       "+case=mixed_1 +burst=8 +idle_gap=200 +seed=13",
       "+case=kat +test=reset_core",

@@ -936,6 +936,37 @@ def case_short_length():
     return case
 
 
+def case_sample_edge():
+    rng = random.Random(288)
+    case = Case("sample_edge")
+    shapes = [(40, AES256, 16), (41, AES128, 16), (42, AES256, 13), (43, AES256, 20), (44, AES128, 20)]
+    flows = [random_flow(rng, index, DTLS, suite, cid_length=cid) for index, suite, cid in shapes]
+    for flow in flows:
+        case.install(flow)
+    numbers = Numbers()
+
+    # A short record, then one with a header of 17 bytes or more whose sample
+    # starts exactly on a beat edge 3 to 6 beats in. The second record starts
+    # while the header AES still runs the first one's sample.
+    for flow in flows:
+        for long_sequence in (0, 1):
+            for with_length in (0, 1):
+                header = 1 + len(flow.cid) + (2 if long_sequence else 1) + (2 if with_length else 0)
+                if header < 17:
+                    continue
+                for sample_start in (48, 64, 80, 96):
+                    first = build_dtls(flow, numbers.take(flow), rng.randbytes(sample_start - 21 - header),
+                                       long_sequence=1, with_length=1, with_cid=0)[0]
+                    second = build_dtls(flow, numbers.take(flow), rng.randbytes(rng.randint(0, 40)),
+                                        long_sequence=long_sequence, with_length=with_length, with_cid=1)[0]
+                    case.queue(flow.index, first + second, expect=[OK, OK])
+        case.flush()
+    case.drain()
+    case.read_counters()
+    case.end()
+    return case
+
+
 def case_egress_wait():
     rng = random.Random(99)
     case = Case("egress_wait")
@@ -1130,6 +1161,7 @@ CASES = {
     "carries": case_carries,
     "cut16": case_cut16,
     "short_length": case_short_length,
+    "sample_edge": case_sample_edge,
     "egress_wait": case_egress_wait,
     "overrun_replay": case_overrun_replay,
     "epoch_config": case_epoch_config,

@@ -69,6 +69,10 @@ module rxdec_tb;
   localparam int  VERDICT_128_CYCLES  = 33;
   localparam int  VERDICT_256_CYCLES  = 41;
 
+  // least spacing of two completed samples, after an AES-128 or AES-256 one
+  localparam int  SAMPLE_128_SPACING  = 19;
+  localparam int  SAMPLE_256_SPACING  = 27;
+
   localparam logic [159:0] END_WORD = {160{1'b1}};
 
   // ---------------------------------------------------------------------------
@@ -549,6 +553,7 @@ module rxdec_tb;
       records = datagram_records(next_datagram);
       flow = dg_flow[next_datagram];
       dg_records[next_datagram] = records;
+      note_samples(next_datagram, next_record, records);
       for (int r = 0; r < records; r++) begin
         if (next_record >= record_count)
           bench_fail($sformatf("datagram %0d needs more records than egress.mem holds", next_datagram));
@@ -624,7 +629,69 @@ module rxdec_tb;
     order_work[entry] = (bytes + 15) / 16 * (wide ? BLOCK_256_CYCLES : BLOCK_128_CYCLES) + RECORD_MARGIN;
   endtask
 
+  // Sample spacing
+  // The beat that completes each packet's sample is found from the bytes and
+  // the flow as the script installed it. The suite is read when that beat
+  // is accepted, and a flow under install counts as AES-128, the shorter
+  // spacing.
+  int     dg_record_base   [MAX_DATAGRAMS];
+  int     rec_sample_beat  [MAX_RECORDS];
+  longint rec_sample_cycle [MAX_RECORDS];
+  bit     rec_sample_wide  [MAX_RECORDS];
+  longint sample_previous      = -1;
+  bit     sample_previous_wide = 1'b0;
+  int     sample_checked       = 0;
+  int     sample_margin        = 1 << 30;
+
+  task automatic note_samples(input int datagram, input int base, input int records);
+    int flow;
+    int length;
+    int position;
+    int header;
+    int sample_end;
+    logic [7:0] first_byte;
+    flow = dg_flow[datagram];
+    length = dg_bytes[datagram];
+    position = 0;
+    dg_record_base[datagram] = base;
+    for (int r = 0; r < records; r++) begin
+      rec_sample_beat[base + r] = -1;
+      rec_sample_cycle[base + r] = -1;
+      rec_sample_wide[base + r] = 1'b0;
+      if (!flow_valid[flow] || position >= length)
+        continue;
+      if (!flow_dtls[flow]) begin
+        sample_end = 1 + flow_cid[flow] + 4 + 16;
+        if (sample_end <= length)
+          rec_sample_beat[base + r] = (sample_end - 1) / 16;
+        continue;
+      end
+      first_byte = datagram_byte(datagram, position);
+      header = 1 + (first_byte[4] ? flow_cid[flow] : 0) + (first_byte[3] ? 2 : 1) + (first_byte[2] ? 2 : 0);
+      sample_end = position + header + 16;
+      if (first_byte[7:5] == 3'b001 && sample_end <= length)
+        rec_sample_beat[base + r] = (sample_end - 1) / 16;
+      if (first_byte[7:5] != 3'b001 || !first_byte[2] || position + header > length)
+        break;
+      position += header + int'({datagram_byte(datagram, position + header - 2), datagram_byte(datagram, position + header - 1)});
+    end
+  endtask
+
+  task automatic note_sample_beat(input int datagram, input int beat);
+    int flow;
+    int base;
+    flow = dg_flow[datagram];
+    base = dg_record_base[datagram];
+    for (int r = 0; r < dg_records[datagram]; r++) begin
+      if (rec_sample_beat[base + r] == beat) begin
+        rec_sample_cycle[base + r] = cycle;
+        rec_sample_wide[base + r] = flow_valid[flow] && flow_aes256[flow];
+      end
+    end
+  endtask
+
   task automatic flush_traffic();
+    sample_previous = -1;
     send_queue.delete();
     expect_queue.delete();
     order_accept.delete();
@@ -697,6 +764,8 @@ module rxdec_tb;
     end else begin
       if (accepted) begin
         progress_cycle = cycle;
+        if (ingress_datagram >= 0)
+          note_sample_beat(ingress_datagram, ingress_beat);
         if (in_tlast) begin
           last_tlast_cycle = cycle;
           if (ingress_datagram >= 0) begin
@@ -880,6 +949,32 @@ module rxdec_tb;
                            record_offer - due, record_offer - accept, record_offer - earlier));
   endtask
 
+  // A record with header bytes has been through the header AES, which takes
+  // the samples in arrival order. A racing record, whose configuration is
+  // not known, ends the chain.
+  task automatic check_sample_spacing(input logic [159:0] expected, input int header_bytes);
+    longint sample;
+    int spacing;
+    if (header_bytes == 0)
+      return;
+    if (record_expected < 0 || expected[157] || rec_sample_cycle[record_expected] < 0) begin
+      sample_previous = -1;
+      return;
+    end
+    sample = rec_sample_cycle[record_expected];
+    if (sample_previous >= 0) begin
+      spacing = sample_previous_wide ? SAMPLE_256_SPACING : SAMPLE_128_SPACING;
+      sample_checked++;
+      if (int'(sample - sample_previous) - spacing < sample_margin)
+        sample_margin = int'(sample - sample_previous) - spacing;
+      if (sample - sample_previous < spacing)
+        bench_fail($sformatf("samples of two header jobs completed %0d cycles apart (after %s), at least %0d needed to meet the header verdict limit",
+                             sample - sample_previous, sample_previous_wide ? "AES-256" : "AES-128", spacing));
+    end
+    sample_previous = sample;
+    sample_previous_wide = rec_sample_wide[record_expected];
+  endtask
+
   task automatic check_beat();
     logic [159:0] expected;
     logic [159:0] refusal;
@@ -904,6 +999,7 @@ module rxdec_tb;
       record_tuser = {out_tdata[103:100], out_tdata[111:104]};
       record_loose = expected[157] && status != STATUS_OK;
       check_lane_order();
+      check_sample_spacing(expected, int'(out_tdata[69:64]));
       if (lone_armed && lone_accept >= 0)
         time_lone_datagram(expected);
       lone_armed = 1'b0;
@@ -2043,6 +2139,10 @@ module rxdec_tb;
       $display("lane order: %0d records judged, least margin %0d cycles", order_checked, order_margin);
     else
       $display("lane order: no record judged");
+    if (sample_checked > 0)
+      $display("sample spacing: %0d pairs judged, least margin %0d cycles", sample_checked, sample_margin);
+    else
+      $display("sample spacing: no pair judged");
 
     if (!bench_failed)
       $display("BENCH PASS");
