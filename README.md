@@ -194,9 +194,6 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   both registers at (450, 151) and (433, 166) um. The later repairs meet
   it (+4.9 ps at SS in sign-off), but it sets the placement figure past
   the -44 ps target.
-- The start bound of the parser's `push_safe` (its `Start` case) is false
-  for every legal input, as a mutant survivor showed (tb/README.rst,
-  section 7), so that logic serves no function. The RTL is unchanged.
 - The hand-off views were built on the earlier machine, of the sixth lane
   (`make handoff-lane`) and of the shorter revision's run 21 with it
   (`make handoff-short TOP_SHORT_OUT=build/short21l6`), and none has been
@@ -215,9 +212,11 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - A mutant of the dispatch's `last_lane` (its third candidate only)
   survives the top bench, which checks the lane order at the ports; the
   candidate is reached only when every lane is full.
-- A new mutant survives on eb0d135: the parser's `sample_owned` held at 0
-  in its `Pay` case (control). No test catches it yet, and what it changes
-  at the ports has not been settled; the start bound survivor of
-  `push_safe` was not checked again against the new Start limit.
+- Two parser mutants survived the sign-off draw on eb0d135 (`sample_owned`
+  held at 0 in `Pay`, and the start bound of `push_safe`), since only the
+  RTL's header verdict assertion caught them. The bench's sample spacing
+  check and the `sample_edge` case catch both in hand-built mutants
+  (tb/README.rst, section 3.7); the sign-off mutant run has not been
+  repeated with them.
 - Flat timing's fault entry cannot pass while the script fails on the base's
   real layouts.
