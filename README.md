@@ -70,9 +70,9 @@ parasitics with its clock tree built.
 | `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, eb0d135 |
 | `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, eb0d135 |
 | header verdict | 33 / 41 cycles | assertion silent in every run, the `short_length` case included (worst case L+30 / L+38 by design) | the twelve bench runs on eb0d135 |
-| mutants, top (all / control) | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20; survivors listed in tb/README.rst, section 7, and below) | `make ci-top-function` on commit eb0d135 (build/signoff/function-top) |
+| mutants, top (all / control) | 85% / 70% | 90% / 90% (27 of 30, 18 of 20; survivors listed in tb/README.rst, section 7) | `make ci` from a fresh clone of commit afcbba3 (on eb0d135, before the spacing check: 86.7% / 85%) |
 | mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make ci` from a fresh clone of commit 394a7d3 |
-| coverage, top (lines / branches) | 90% / 90% | 99.17% / 98.61% | `make ci-top-function` on commit eb0d135 |
+| coverage, top (lines / branches) | 90% / 90% | 99.17% / 98.61% | `make ci` from a fresh clone of commit afcbba3 |
 | coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make ci` from a fresh clone of commit 394a7d3 |
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
 | top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 53,843 synthesized, 48,845 judged by the size check | synthesis of eb0d135 (runs 30 and 31), `signoff run --only size` (build/signoff/size-top) |
@@ -147,7 +147,8 @@ A run from a fresh clone with an empty HOME passed its 8 steps in 16
 minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
 commit 90a0ade, in 13 minutes on commit 13b9f19, in 14 minutes on
 commit 32f9199, in 17 minutes on commit e332e8a and in 13 minutes on
-commits 26fd5ba and c2a6927, beside production runs.
+commits 26fd5ba and c2a6927, beside production runs, and in 15 minutes on
+commit afcbba3 on an otherwise idle machine.
 Every target takes `LANE_OUT` and `TOP_OUT`. The lane's results in this
 README come from `build/rxdec_lane` (the lane's eighth run, made from an
 empty folder). The top's come from the folders of runs 17 to 21 on an
@@ -216,7 +217,7 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   held at 0 in `Pay`, and the start bound of `push_safe`), since only the
   RTL's header verdict assertion caught them. The bench's sample spacing
   check and the `sample_edge` case catch both in hand-built mutants
-  (tb/README.rst, section 3.7); the sign-off mutant run has not been
-  repeated with them.
+  (tb/README.rst, section 3.7), and neither survives the sign-off draw in
+  `make ci` on afcbba3.
 - Flat timing's fault entry cannot pass while the script fails on the base's
   real layouts.
