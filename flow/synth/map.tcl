@@ -19,6 +19,17 @@ opt_clean -purge
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 -cell {$_SDFF_???_} 01 -cell {$_SDFFCE_???P_} 01
 opt_merge
 opt_clean
+
+# A level may keep registers off the clock gates (gate_excluded in its
+# script). Their enables become muxes, so that they are placed by their
+# logic rather than beside the gate's other registers.
+if {![info exists gate_excluded]} {
+  set gate_excluded {}
+}
+foreach register $gate_excluded {
+  select -assert-min 1 w:$register %ci1 t:* %i
+  dffunmap -ce-only w:$register %ci1
+}
 clockgate -pos $kit_icg_cell ENA:CLK:GCLK -tie_lo SE -min_net_size 8
 
 # -----------------------------------------------------------------------------

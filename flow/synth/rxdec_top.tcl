@@ -50,5 +50,11 @@ read_slang --top $top {*}$sources
 chformal -remove
 hierarchy -check -top $top
 
+# The lane search's start register shares the grant's enable with the
+# allocation registers, which sit beside the parser. Gated with them it was
+# placed 330 um from the search that reads it (run 31, -292 ps at global
+# route).
+set gate_excluded {u_dispatch.last_lane}
+
 set abc_script flow/synth/abc_speed.abc
 source flow/synth/map.tcl

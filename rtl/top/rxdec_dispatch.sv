@@ -111,10 +111,13 @@ module rxdec_dispatch (
   // used, and the lower free slot within the lane. The choice is registered
   // from the previous cycle's table. No grant directly follows a grant, so
   // it never names a slot taken since, and a freed slot waits one cycle more.
+  // The search runs from every start lane at once and last_lane only selects
+  // the result, since last_lane is loaded on the grant beside the parser.
   logic [1:0] last_lane;
-  logic       search_found;
-  logic [1:0] search_lane;
-  logic       search_slot;
+  logic [3:0] rotation_found;
+  logic [1:0] rotation_lane  [4];
+  logic [3:0] rotation_slot;
+  logic [7:0] rotation_entry [4];
   logic       choice_found;
   logic [1:0] choice_lane;
   logic       choice_slot;
@@ -124,16 +127,19 @@ module rxdec_dispatch (
   always_comb begin
     logic [1:0] candidate;
 
-    search_found = 1'b0;
-    search_lane  = '0;
-    search_slot  = 1'b0;
-    for (int step = 1; step <= 4; step++) begin
-      candidate = last_lane + 2'(step);
-      if (!search_found && !(slot_busy[2*candidate] && slot_busy[2*candidate+1])) begin
-        search_found = 1'b1;
-        search_lane  = candidate;
-        search_slot  = slot_busy[2*candidate];
+    for (int start = 0; start < 4; start++) begin
+      rotation_found[start] = 1'b0;
+      rotation_lane[start]  = '0;
+      rotation_slot[start]  = 1'b0;
+      for (int step = 1; step <= 4; step++) begin
+        candidate = 2'(start + step);
+        if (!rotation_found[start] && !(slot_busy[2*candidate] && slot_busy[2*candidate+1])) begin
+          rotation_found[start] = 1'b1;
+          rotation_lane[start]  = candidate;
+          rotation_slot[start]  = slot_busy[2*candidate];
+        end
       end
+      rotation_entry[start] = rotation_found[start] ? 8'b1 << {rotation_lane[start], rotation_slot[start]} : 8'd0;
     end
   end
 
@@ -144,10 +150,10 @@ module rxdec_dispatch (
       choice_slot  <= 1'b0;
       choice_entry <= '0;
     end else begin
-      choice_found <= search_found;
-      choice_lane  <= search_lane;
-      choice_slot  <= search_slot;
-      choice_entry <= search_found ? 8'b1 << {search_lane, search_slot} : 8'd0;
+      choice_found <= rotation_found[last_lane];
+      choice_lane  <= rotation_lane[last_lane];
+      choice_slot  <= rotation_slot[last_lane];
+      choice_entry <= rotation_entry[last_lane];
     end
   end
 
@@ -398,15 +404,16 @@ module rxdec_dispatch (
   end
 
   // Flow match
-  // The egress part compares a local copy of the queried flow and is
-  // registered, so it answers for the flow of two cycles before and keeps
-  // the queue's compares off the path from the flow table. A record moving
-  // from its slot to the egress queue is counted from its entry in the same
-  // cycle, so the two parts never leave a gap. Pending is forced while the
+  // Both parts are registered, so they answer for the table of the cycle
+  // before. The slot part compares the queried flow of that cycle, and the
+  // egress part a local copy of it, which keeps the queue's compares off
+  // the path from the flow table and answers for the flow of two cycles
+  // before. A record leaves its slot on the edge that writes its egress
+  // entry, so the two parts never leave a gap. Pending is forced while the
   // queried flow has changed within the last two cycles.
   logic [7:0]              slot_match;
   logic [EGRESS_DEPTH-1:0] egress_match;
-  logic                    handover_match;
+  logic                    slot_pending;
   logic                    egress_pending;
   logic [7:0]              query_flow_seen;
   logic [7:0]              query_flow_held;
@@ -420,21 +427,21 @@ module rxdec_dispatch (
     end
   end
 
-  assign handover_match = record_done && entry_valid_seen[record_index] && entry_flow[record_index] == query_flow_seen;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slot_pending    <= 1'b0;
       egress_pending  <= 1'b0;
       query_flow_seen <= '0;
       query_flow_held <= '0;
     end else begin
-      egress_pending  <= egress_match != '0 || handover_match;
+      slot_pending    <= slot_match != 8'd0;
+      egress_pending  <= egress_match != '0;
       query_flow_seen <= inst_query_flow;
       query_flow_held <= query_flow_seen;
     end
   end
 
-  assign inst_pending = slot_match != 8'd0 || egress_pending
+  assign inst_pending = slot_pending || egress_pending
                      || inst_query_flow != query_flow_seen || query_flow_seen != query_flow_held;
 
   // -----------------------------------------------------------------------------

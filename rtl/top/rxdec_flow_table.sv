@@ -75,15 +75,20 @@ module rxdec_flow_table (
   // Install and removal sequence
   // ---------------------------------------------------------------------------
 
-  // The pending checks of the dispatch and the parser are registered before
-  // the drain decision. Once the valid bit is cleared pending can only fall,
-  // so a value one cycle old is safe. In the first drain cycle the flop
-  // still holds the answer for the previous flow and is not used.
+  // The dispatch and the parser register their pending answers, and the
+  // drain decision is registered again. Once the valid bit is cleared
+  // pending can only fall, so an answer one or two cycles old is safe. In
+  // the first drain cycle both answers still describe the cycle before the
+  // valid bit was cleared, so drained waits for a second drain cycle.
+  logic drain_settled;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drained <= 1'b0;
+      drain_settled <= 1'b0;
+      drained       <= 1'b0;
     end else begin
-      drained <= (state == Drain) & ~inst_pending & ~hdr_pending;
+      drain_settled <= state == Drain;
+      drained       <= (state == Drain) & drain_settled & ~inst_pending & ~hdr_pending;
     end
   end
 

@@ -90,6 +90,8 @@ module rxdec_merge #(
   logic [10:0] packet_payload_bytes;
   logic [2:0]  packet_cipher_offset;
   logic [10:0] packet_plain_bytes;
+  logic [2:0]  packet_head_beats;
+  logic [6:0]  packet_full_beats;
   logic        handoff_take;
   logic        head_good;
   logic        head_good_seen;
@@ -133,6 +135,7 @@ module rxdec_merge #(
       packet_keyphase      <= '0;
       packet_payload_bytes <= '0;
       packet_cipher_offset <= '0;
+      packet_head_beats    <= '0;
     end else begin
       head_good_seen <= head_good;
       case (verdict_state)
@@ -147,6 +150,7 @@ module rxdec_merge #(
           packet_keyphase      <= head_first_failure == STATUS_FLOW ? 2'b00 : head_keyphase;
           packet_payload_bytes <= head_payload_bytes;
           packet_cipher_offset <= head_cipher_offset;
+          packet_head_beats    <= 3'((7'(head_hlen) + 7'd15) >> 4);
           commit_req           <= head_pop && head_good_seen;
           if (head_pop) begin
             if (head_good_seen) begin
@@ -179,6 +183,7 @@ module rxdec_merge #(
   // several cycles in the commit, so it is formed a cycle after the pop.
   always_ff @(posedge clk) begin
     packet_plain_bytes <= packet_payload_bytes - 11'(packet_cipher_offset) - 11'd16;
+    packet_full_beats  <= 7'(packet_head_beats) + 7'((packet_plain_bytes + 11'd15) >> 4);
   end
 
   assign commit_flow = packet_flow;
@@ -193,9 +198,12 @@ module rxdec_merge #(
   logic [6:0]   record_beats;
   logic [127:0] metadata;
 
+  // The beat count of a good packet is summed during its commit, which
+  // takes more than the two cycles that the sum needs, so the handoff only
+  // selects between the two counts.
   assign packet_full        = packet_status == STATUS_OK;
   assign record_plain_bytes = packet_full ? packet_plain_bytes : 11'd0;
-  assign record_beats       = 7'((7'(packet_hlen) + 7'd15) >> 4) + 7'((record_plain_bytes + 11'd15) >> 4);
+  assign record_beats       = packet_full ? packet_full_beats : 7'(packet_head_beats);
 
   always_comb begin
     metadata          = '0;
@@ -639,6 +647,10 @@ module rxdec_merge #(
       end
       if (handoff_take && packet_full) begin
         plain_bytes_settled : assert (packet_plain_bytes == packet_payload_bytes - 11'(packet_cipher_offset) - 11'd16);
+        beats_settled : assert (packet_full_beats == 7'((7'(packet_hlen) + 7'd15) >> 4) + 7'((packet_plain_bytes + 11'd15) >> 4));
+      end
+      if (handoff_take) begin
+        head_beats_agree : assert (packet_head_beats == 3'((7'(packet_hlen) + 7'd15) >> 4));
       end
       if (head_pop) begin
         head_good_settled : assert (head_good_seen == head_good);

@@ -1387,12 +1387,25 @@ module rxdec_parse (
   // Install hold
   // ---------------------------------------------------------------------------
 
+  // Registered here, since the flow table sits apart from the parser. The
+  // flow table skips its first drain cycle, which still sees the answer for
+  // the cycle before the valid bit was cleared.
+  logic hdr_match;
+
   always_comb begin
-    hdr_pending = (cstate != Idle) & dgram_seen & (dgram_flow == inst_query_flow);
+    hdr_match = (cstate != Idle) & dgram_seen & (dgram_flow == inst_query_flow);
     for (int i = 0; i < 4; i++) begin
       if ({1'b0, 2'(i) - read_slot} < buf_count && buf_first[i] && seen_now[i] && buf_flow[i] == inst_query_flow) begin
-        hdr_pending = 1'b1;
+        hdr_match = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_pending <= 1'b0;
+    end else begin
+      hdr_pending <= hdr_match;
     end
   end
 

@@ -188,6 +188,7 @@ module tb_rxdec_dispatch;
   int         egress_unsent;
   logic [7:0] query_before;
   logic [7:0] query_two_before;
+  logic       slot_want_before;
 
   // -----------------------------------------------------------------------------
   // Parser stand-in
@@ -441,7 +442,8 @@ module tb_rxdec_dispatch;
     end
 
     // Install query against the reference
-    // The egress part is registered against the query of two cycles before,
+    // Both parts are registered. The slot part answers for the query of the
+    // cycle before and the egress part for the query of two cycles before,
     // and a query changed within the last two cycles counts as pending.
     query_two_before = query_before;
     query_before     = inst_query_flow;
@@ -449,10 +451,12 @@ module tb_rxdec_dispatch;
     #1;
     begin
       logic want_pending;
-      want_pending = inst_query_flow != query_before || query_before != query_two_before;
+      logic slot_want;
+      want_pending = inst_query_flow != query_before || query_before != query_two_before || slot_want_before;
+      slot_want    = 1'b0;
       for (int entry = 0; entry < 8; entry++) begin
         p = slot_packet[entry];
-        if (model_busy[entry] && pk_valid_seen[p] && pk_flow[p] == inst_query_flow) want_pending = 1'b1;
+        if (model_busy[entry] && pk_valid_seen[p] && pk_flow[p] == inst_query_flow) slot_want = 1'b1;
       end
       for (int r = 0; r < egress_done.size(); r++) begin
         if (egress_done[r] <= cycle - 1 && (egress_sent[r] < 0 || egress_sent[r] >= cycle - 1)
@@ -461,6 +465,7 @@ module tb_rxdec_dispatch;
         end
       end
       check("inst_pending", 128'(inst_pending), 128'(want_pending));
+      slot_want_before = slot_want;
     end
     if (pay_valid && pay_ready) pay_beat++;
 
@@ -536,6 +541,7 @@ module tb_rxdec_dispatch;
     inst_query_flow = '0;
     query_before     = '0;
     query_two_before = '0;
+    slot_want_before = 1'b0;
     verdict_slot = '0;
     verdict_ok   = '0;
     pay_data = '0;
