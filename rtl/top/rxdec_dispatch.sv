@@ -404,23 +404,20 @@ module rxdec_dispatch (
   end
 
   // Flow match
-  // Both parts are registered, so they answer for the table of the cycle
-  // before. The slot part compares the queried flow of that cycle, and the
-  // egress part a local copy of it, which keeps the queue's compares off
-  // the path from the flow table and answers for the flow of two cycles
-  // before. A record leaves its slot on the edge that writes its egress
-  // entry, so the two parts never leave a gap. Pending is forced while the
-  // queried flow has changed within the last two cycles.
+  // Both parts compare a local copy of the queried flow and are registered,
+  // so inst_pending answers for the flow of two cycles before and for the
+  // table of the cycle before. The flow table waits two drain cycles before
+  // it reads the answer. A record leaves its slot on the edge that writes
+  // its egress entry, so the two parts never leave a gap.
   logic [7:0]              slot_match;
   logic [EGRESS_DEPTH-1:0] egress_match;
   logic                    slot_pending;
   logic                    egress_pending;
   logic [7:0]              query_flow_seen;
-  logic [7:0]              query_flow_held;
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      slot_match[e] = slot_busy[e] && entry_valid_seen[e] && entry_flow[e] == inst_query_flow;
+      slot_match[e] = slot_busy[e] && entry_valid_seen[e] && entry_flow[e] == query_flow_seen;
     end
     for (int t = 0; t < EGRESS_DEPTH; t++) begin
       egress_match[t] = egress_seen[t] && egress_flow[t] == query_flow_seen;
@@ -432,17 +429,14 @@ module rxdec_dispatch (
       slot_pending    <= 1'b0;
       egress_pending  <= 1'b0;
       query_flow_seen <= '0;
-      query_flow_held <= '0;
     end else begin
       slot_pending    <= slot_match != 8'd0;
       egress_pending  <= egress_match != '0;
       query_flow_seen <= inst_query_flow;
-      query_flow_held <= query_flow_seen;
     end
   end
 
-  assign inst_pending = slot_pending || egress_pending
-                     || inst_query_flow != query_flow_seen || query_flow_seen != query_flow_held;
+  assign inst_pending = slot_pending || egress_pending;
 
   // -----------------------------------------------------------------------------
   // Receive bus and payload credits

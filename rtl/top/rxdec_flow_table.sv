@@ -75,20 +75,24 @@ module rxdec_flow_table (
   // Install and removal sequence
   // ---------------------------------------------------------------------------
 
-  // The dispatch and the parser register their pending answers, and the
-  // drain decision is registered again. Once the valid bit is cleared
-  // pending can only fall, so an answer one or two cycles old is safe. In
-  // the first drain cycle both answers still describe the cycle before the
-  // valid bit was cleared, so drained waits for a second drain cycle.
-  logic drain_settled;
+  // The dispatch answers for the flow of two cycles before and the parser
+  // for that of the cycle before, both from the table of the cycle before.
+  // Once the valid bit is cleared pending can only fall, so the drain
+  // decision reads them from the third drain cycle on, when both describe
+  // the flow being drained after its valid bit was cleared.
+  logic [1:0] drain_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_settled <= 1'b0;
-      drained       <= 1'b0;
+      drain_age <= '0;
+      drained   <= 1'b0;
     end else begin
-      drain_settled <= state == Drain;
-      drained       <= (state == Drain) & drain_settled & ~inst_pending & ~hdr_pending;
+      if (state != Drain) begin
+        drain_age <= '0;
+      end else if (drain_age != 2'd2) begin
+        drain_age <= drain_age + 2'd1;
+      end
+      drained <= (state == Drain) & (drain_age == 2'd2) & ~inst_pending & ~hdr_pending;
     end
   end
 

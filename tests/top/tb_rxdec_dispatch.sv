@@ -442,9 +442,9 @@ module tb_rxdec_dispatch;
     end
 
     // Install query against the reference
-    // Both parts are registered. The slot part answers for the query of the
-    // cycle before and the egress part for the query of two cycles before,
-    // and a query changed within the last two cycles counts as pending.
+    // Both parts are registered against a registered copy of the query, so
+    // they answer for the query of two cycles before and the state of the
+    // cycle before.
     query_two_before = query_before;
     query_before     = inst_query_flow;
     if (random_below(8) == 0) inst_query_flow = 8'(random_below(6));
@@ -452,11 +452,11 @@ module tb_rxdec_dispatch;
     begin
       logic want_pending;
       logic slot_want;
-      want_pending = inst_query_flow != query_before || query_before != query_two_before || slot_want_before;
+      want_pending = slot_want_before;
       slot_want    = 1'b0;
       for (int entry = 0; entry < 8; entry++) begin
         p = slot_packet[entry];
-        if (model_busy[entry] && pk_valid_seen[p] && pk_flow[p] == inst_query_flow) slot_want = 1'b1;
+        if (model_busy[entry] && pk_valid_seen[p] && pk_flow[p] == query_before) slot_want = 1'b1;
       end
       for (int r = 0; r < egress_done.size(); r++) begin
         if (egress_done[r] <= cycle - 1 && (egress_sent[r] < 0 || egress_sent[r] >= cycle - 1)
