@@ -443,20 +443,32 @@ module rxdec_dispatch (
   // -----------------------------------------------------------------------------
 
   logic [2:0] credit_count [4];
+  logic [3:0] credit_one;
+  logic [3:0] credit_two;
+  logic [3:0] beat_taken;
   logic       pay_take;
 
   // Descriptor words always win the bus, so a payload beat waits for a
-  // cycle without one
-  assign pay_ready = !desc_valid && credit_count[pay_lane] != 3'd0;
+  // cycle without one. The lane's credit is read from flags registered
+  // from the counters before the last cycle's take, and that take selects
+  // between them, so that the payload's lane select does not run to the
+  // counters and back in one cycle.
+  assign pay_ready = !desc_valid && (beat_taken[pay_lane] ? credit_two[pay_lane] : credit_one[pay_lane]);
   assign pay_take  = pay_valid && pay_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_one <= '1;
+      credit_two <= '1;
+      beat_taken <= '0;
       for (int lane = 0; lane < 4; lane++) begin
         credit_count[lane] <= 3'(CREDITS);
       end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
+        credit_one[lane]   <= 4'(credit_count[lane]) + 4'(rx_credit[lane]) >= 4'd1;
+        credit_two[lane]   <= 4'(credit_count[lane]) + 4'(rx_credit[lane]) >= 4'd2;
+        beat_taken[lane]   <= pay_take && pay_lane == 2'(lane);
         credit_count[lane] <= credit_count[lane]
                             + 3'(rx_credit[lane])
                             - 3'(pay_take && pay_lane == 2'(lane));
@@ -563,6 +575,7 @@ module rxdec_dispatch (
       for (int lane = 0; lane < 4; lane++) begin
         assert (credit_count[lane] <= 3'(CREDITS));
       end
+      pay_ready_agrees : assert (pay_ready == (!desc_valid && credit_count[pay_lane] != 3'd0));
     end
   end
 

@@ -1,0 +1,46 @@
+=============================================================================
+Top runs 32 and 33 on the mended RTL
+=============================================================================
+
+Runs 30 and 31 (commit eb0d135) were stopped at global route at -160.8 and
+-292.0 ps of setup at SS, on paths that the mends of the five RTL faults
+had made (runs/2026-12-29-faults.rst, section 5). The RTL was changed for
+timing alone in two commits, and both revisions were laid out again by make
+against lane run 8's views.
+
+1. Causes and RTL changes
+=========================
+
+The next table gives each failing path of runs 30 and 31, its cause and the
+change. None of the changes alters what is seen at the ports, apart from
+the install and removal taking two cycles more in their drain.
+
+=============================== ====================================== ==========================================
+Path (run, stage, slack)        Cause                                  Change (commit)
+=============================== ====================================== ==========================================
+``u_merge.packet_status`` to    the record's beat count was summed     a good packet's count is summed during its
+``record_done`` (30, global     behind the status compare in the       commit, which takes seven cycles or more,
+route, -160.8 ps)               handoff cycle, and ``record_done``     and the handoff only selects between two
+                                now loads the egress queue             registered counts (fe38235)
+``u_parse.fresh_flow`` to       the parser's and the dispatch's        both answers are registered where they are
+``u_flow_table.drained`` (31,   pending answers were combinational     formed, and the flow table reads them from
+placement, -260.1 ps)           into the flow table, across the die    its third drain cycle on (fe38235 and
+                                                                       51f8b6a)
+``u_dispatch.last_lane`` to     ``last_lane`` shared the grant's       the top's synthesis keeps ``last_lane`` off
+``choice_entry`` (31, global    clock gate with the allocation         the clock gates (``gate_excluded``), and the
+route, -292.0 ps)               registers beside the parser and was    search runs from every start lane, so that
+                                placed with them, 330 um from the      ``last_lane`` only selects (fe38235)
+                                search it feeds
+``u_dispatch.slot_pending``     the slot compares read the flow        the slot part compares the dispatch's
+(first start of 33, placement   table's ``op_flow`` across the die     registered copy of the queried flow, like
+repair, -51.0 ps)                                                      the egress part, and the dispatch no longer
+                                                                       forces pending on a changed query
+                                                                       (51f8b6a)
+=============================== ====================================== ==========================================
+
+The first start of runs 32 and 33 on fe38235 was stopped in placement
+repair once the shorter revision showed the ``slot_pending`` path; the
+second change followed and both runs were started again. The lane's
+netlist is byte-identical with the new synthesis script. The unit benches
+and the twelve bench runs pass on both commits, with the bench figures
+unchanged (52.86 / 39.00 / 31.00).
