@@ -229,10 +229,13 @@ check-pins:
 
 # The shorter revision's own checks run the base's scripts on its own final
 # layout and scan chains, with outputs of their own, and the combined drop
-# reads its own sign-off report.
+# reads its own sign-off report. Its floorplan check reads the base's
+# floorplan, since its die has lost the north strip that the base keeps
+# free.
 SHORT_CHECKS     := short-check-floorplan-top short-check-slvt-top short-check-scan-shift-top \
                     short-check-flat-timing short-check-idle-power short-check-ir-combined
 SHORT_CHECK_VARS  = TOP_OUT=$(TOP_SHORT_OUT) CHECKS_OUT=$(CHECKS_OUT)/short SCRIPTS_OUT=$(SCRIPTS_OUT)/short \
+                    CHECK_BASE_ODB=$(TOP_OUT)/2_1_floorplan.odb \
                     TOP_SHIFT_ODB=$(TOP_SHORT_OUT)/6_final.odb TOP_SHARE_ODB=$(TOP_SHORT_OUT)/6_final.odb \
                     TOP_REPORT=build/signoff/rxdec_top_short/report.json
 

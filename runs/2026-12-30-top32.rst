@@ -36,11 +36,23 @@ route, -292.0 ps)               registers beside the parser and was    search ru
 repair, -51.0 ps)                                                      the egress part, and the dispatch no longer
                                                                        forces pending on a changed query
                                                                        (51f8b6a)
+``pay_lane`` to ``rx_valid``    ``pay_ready`` tested the credit        ``pay_ready`` selects between two flags
+and the parser's payload queue  counter of the payload's lane, and the registered from the counters before the
+(second start of 33, placement  placer put the counters beside the     last cycle's take (one credit, two
+-272.4 ps, 611 endpoints)       east lanes, 300 um from the parser     credits) by a flag of that take, which is
+                                                                       exactly the counter's test (55ac8ec)
 =============================== ====================================== ==========================================
 
-The first start of runs 32 and 33 on fe38235 was stopped in placement
-repair once the shorter revision showed the ``slot_pending`` path; the
-second change followed and both runs were started again. The lane's
-netlist is byte-identical with the new synthesis script. The unit benches
-and the twelve bench runs pass on both commits, with the bench figures
-unchanged (52.86 / 39.00 / 31.00).
+Runs 32 and 33 were started three times. The first start (fe38235) was
+stopped in placement repair when the shorter revision showed the
+``slot_pending`` path. The second (51f8b6a) reached the base's clock tree
+with -99.3 ps after placement (``rst_n`` into ``egress_hold_reg``, as in
+earlier runs), but the shorter revision read -272.4 ps on the credit path
+and both were stopped. The third start is on the credit change. A first
+form of it kept only the two-credit flag, which cost a streaming lane one
+credit and lowered the bench figures to 52.75 and 38.92 Gb/s, so it was
+not kept.
+
+The lane's netlist is byte-identical with the new synthesis script. The
+unit benches and the twelve bench runs pass on every commit, and the bench
+figures are unchanged (52.86 / 39.00 / 31.00).

@@ -18,8 +18,10 @@ VVP         ?= vvp
 
 TOP_PLACED ?= $(TOP_OUT)/3_2_scan_stitch.odb
 
+CHECK_BASE_ODB ?=
+
 check-floorplan-top:
-	CHECK_LEVEL=rxdec_top CHECK_ODB=$(TOP_PLACED) \
+	CHECK_LEVEL=rxdec_top CHECK_ODB=$(TOP_PLACED) CHECK_BASE_ODB=$(CHECK_BASE_ODB) \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 # -----------------------------------------------------------------------------
