@@ -150,4 +150,6 @@ black boxes                 SRAMs at both levels, the lane at the top
 A register whose synchronous reset overrides its enable is rewritten with the
 reset folded into the enable before the clock gates are inferred, so that it
 can be gated too. The scan swap after floorplanning joins the gates' SE pins
-to ``scan_en``.
+to ``scan_en``. The top keeps ``u_dispatch.last_lane`` off the clock gates,
+since it shares the grant's enable with the allocation registers beside the
+parser but is read only by the lane search beside the slot table.

@@ -56,3 +56,32 @@ not kept.
 The lane's netlist is byte-identical with the new synthesis script. The
 unit benches and the twelve bench runs pass on every commit, and the bench
 figures are unchanged (52.86 / 39.00 / 31.00).
+
+2. Runs 32 and 33
+=================
+
+Both runs were made by make in ``build/rxdec_top`` (8 threads) and
+``build/rxdec_top_short`` (6 threads), side by side, from synthesis of
+55ac8ec (54,219 cells, 49,305 of them judged by the size check). Their flow
+figures are in the next table (setup at SS, hold at FF; placement with
+ideal clocks after its repairs).
+
+=================== ================ ================ ================ ================
+Stage               Run 32, setup    Run 32, hold     Run 33, setup    Run 33, hold
+=================== ================ ================ ================ ================
+placement repair    -61.5 ps         n/a              -31.0 ps         n/a
+clock tree          -94.0 ps         -17.8 ps         -155.3 ps        -17.7 ps
+global route        see below        see below        -160.3 ps        -14.1 ps
+=================== ================ ================ ================ ================
+
+The worst setup paths after the tree and after global route are on the
+``ctl_clk`` side, from ``rst_n`` into the AXI4-Lite ready and valid
+registers, which the flow's two-corner sessions misjudge by up to about
+100 ps while sign-off reads them one corner a session. In ``clk`` the base
+read -55.5 ps after the tree (``rst_n`` into ``egress_hold_reg``), and the
+shorter revision -112.5 ps after global route (``merge_rst_n_reg`` into a
+clock gate's enable), then -52.0 ps (``packet_payload_bytes`` into
+``packet_plain_bytes``) and about -25 ps on a few parser and merge paths.
+The paths of runs 30 and 31 no longer appear in the first 100 of either
+run. The floorplan check passes on both placements
+(``make check-floorplan-top``, ``make short-check-floorplan-top``).

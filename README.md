@@ -40,25 +40,38 @@ sixth run's, which was signed off the same way on commit 42c4146
 (runs/2026-12-28-lane6.rst).
 
 Neither revision of the top is signed off on the mended RTL. Runs 30
-(base) and 31 (shorter revision), made by make on commit eb0d135 against
-lane run 8, were stopped after global route at -160.8 and -292.0 ps of
-setup at SS, on paths that the install hold-off's new logic lengthened
-(runs/2026-12-29-faults.rst, section 5); those paths need RTL work before
-the next layout. The earlier sign-offs of the top,
-listed below with their runs, are of layouts of the RTL before the mends:
-the base's runs 17 and 20 (commit 04d6d1b, fifth lane) and the shorter
-revision's run 21 (with the sixth lane). Their build folders were lost
-with the machine they were made on, and `make` from this commit rebuilds
-neither.
+(base) and 31 (shorter revision) on commit eb0d135 were stopped after
+global route at -160.8 and -292.0 ps of setup at SS, on paths that the
+mends had lengthened. Four timing changes of the RTL and of the top's
+synthesis followed (fe38235, 51f8b6a, 55ac8ec; runs/2026-12-30-top32.rst):
+the merge sums a good record's beat count during its commit, the install
+hold-off's answers are registered where they are formed and the flow table
+reads them from its third drain cycle on, the lane search runs from every
+start lane with `last_lane` kept off the clock gates, and the payload
+credit is read from registered flags. None changes what is seen at the
+ports, apart from two more cycles in an install's drain, and the bench
+figures are unchanged. Runs 32 (base) and 33 (shorter revision), made by
+make on commit 55ac8ec against lane run 8, were still being built when
+this was written: after placement repair the base read -61.5 ps (`rst_n`
+into `egress_hold_reg`) and the shorter revision -31.0 ps, after the clock
+tree the base read -55.5 ps in `clk`, and after global route the shorter
+revision read -112.5 ps in `clk` (`merge_rst_n_reg` into a clock gate's
+enable) and -160.3 ps on `ctl_clk` paths from `rst_n`, which the flow's
+two-corner sessions misjudge (see Open items). Nothing of them is signed
+off yet. The earlier sign-offs of the top, listed below with their runs,
+are of layouts of the RTL before the mends: the base's runs 17 and 20
+(commit 04d6d1b, fifth lane) and the shorter revision's run 21 (with the
+sixth lane). Their build folders were lost with the machine they were
+made on, and `make` from this commit rebuilds neither.
 
 ## Targets and results
 
 Each figure names the run that produced it; the run records are in `runs/`.
-Bench figures come from the twelve bench runs on commit eb0d135 (Verilator,
-RTL, with the RTL's assertions active); they equal those of the freeze at
-9a3a012. The rows of the top's layout, from placement to sign-off, are of
+Bench figures come from the twelve bench runs on commits eb0d135 and
+55ac8ec (Verilator, RTL, with the RTL's assertions active); they equal those
+of the freeze at 9a3a012. The rows of the top's layout, from placement to sign-off, are of
 the RTL before the mends (runs 13 to 21, commits as named) and are not
-signed off for the current RTL; runs 30 and 31 did not reach a final layout.
+signed off for the current RTL; runs 30 to 33 did not reach a final layout.
 Placement figures are at SS (0.63 V, 100 C) in the functional mode
 with scan flops, clock gates, 5% derates and uncertainty, on placement
 parasitics with ideal clocks; the routed lane figures are on extracted
@@ -66,16 +79,16 @@ parasitics with its clock tree built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `aes128_gbps` | at least 52 | 52.86 | bench `case=workload128,idle_window=5000`, eb0d135 |
-| `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, eb0d135 |
-| `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, eb0d135 |
-| header verdict | 33 / 41 cycles | assertion silent in every run, the `short_length` case included (worst case L+30 / L+38 by design) | the twelve bench runs on eb0d135 |
-| mutants, top (all / control) | 85% / 70% | 90% / 90% (27 of 30, 18 of 20; survivors listed in tb/README.rst, section 7) | `make ci` from a fresh clone of commit afcbba3 (on eb0d135, before the spacing check: 86.7% / 85%) |
+| `aes128_gbps` | at least 52 | 52.86 | bench `case=workload128,idle_window=5000`, eb0d135 and 55ac8ec |
+| `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, eb0d135 and 55ac8ec |
+| `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, eb0d135 and 55ac8ec |
+| header verdict | 33 / 41 cycles | assertion silent in every run, the `short_length` case included (worst case L+30 / L+38 by design) | the twelve bench runs on eb0d135 and on 55ac8ec |
+| mutants, top (all / control) | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20; the four survivors, all in the lanes, are listed in tb/README.rst, section 7) | `make ci-top-function FUNCTION_THREADS=1` on commit 55ac8ec; `make ci` from a fresh clone of afcbba3 gave 90% / 90% |
 | mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make ci` from a fresh clone of commit 394a7d3 |
-| coverage, top (lines / branches) | 90% / 90% | 99.17% / 98.61% | `make ci` from a fresh clone of commit afcbba3 |
+| coverage, top (lines / branches) | 90% / 90% | 99.18% / 98.62% | `make ci-top-function` on commit 55ac8ec (afcbba3: 99.17% / 98.61%) |
 | coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make ci` from a fresh clone of commit 394a7d3 |
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
-| top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 53,843 synthesized, 48,845 judged by the size check | synthesis of eb0d135 (runs 30 and 31), `signoff run --only size` (build/signoff/size-top) |
+| top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 54,219 synthesized, 49,305 judged by the size check | synthesis of 55ac8ec (runs 32 and 33), `signoff run --only size` (build/signoff/size-top) |
 | lane placed WNS at SS | at least -44 ps | -2.5 ps | lane run 4, runs/2026-12-27-closure.rst |
 | top placed WNS at SS, func | at least -44 ps | **-64.7 ps** (TNS -0.12 ns; `rst_n` into `egress_hold_reg`, half a period of input budget; met after the later repairs); run 12: -5.3 ps | placement of runs 13 and 15 (the same), runs/2026-12-27-top13.rst, section 5 |
 | lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift | sign-off of lane run 8 (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2026-12-29-faults.rst; lane run 6 gave the same (runs/2026-12-28-lane6.rst) |
@@ -152,7 +165,7 @@ commit afcbba3 on an otherwise idle machine.
 Every target takes `LANE_OUT` and `TOP_OUT`. The lane's results in this
 README come from `build/rxdec_lane` (the lane's eighth run, made from an
 empty folder). The top's come from the folders of runs 17 to 21 on an
-earlier machine, before the mends, as each row names; runs 30 and 31 were
+earlier machine, before the mends, as each row names; runs 32 and 33 are
 made in `build/rxdec_top` and `build/rxdec_top_short`. Other targets:
 
 | Target | Action |
@@ -175,12 +188,13 @@ made in `build/rxdec_top` and `build/rxdec_top_short`. Other targets:
 
 Each miss below is also listed, with its figure, in `tb/pending`.
 
-- Neither revision of the top is signed off on the mended RTL. Runs 30
-  and 31 (commit eb0d135, lane run 8) were stopped after global route at
-  -160.8 ps (`record_done` into the dispatch's egress queue) and -292.0 ps
-  (the lane choice and the hold-off's `drained` path); sign-off, own checks
-  of both revisions and the pin comparison have not run on the mended RTL
-  (runs/2026-12-29-faults.rst, section 5).
+- Neither revision of the top is signed off on the mended RTL. Runs 32
+  and 33 (commit 55ac8ec, lane run 8) had not reached a final layout when
+  this was written; sign-off, the own checks of both revisions on their
+  final layouts and the pin comparison have not run on the mended RTL
+  (runs/2026-12-30-top32.rst). The shorter revision's floorplan check,
+  which now compares its outline and macro places with the base's, passes
+  on run 33's placement.
 - Flat timing of the base has not passed on any layout. On the RTL before
   the mends, run 20 failed it by 3.6 ps inside a lane with the fifth lane
   and by 18.8 ps on the input path from `rst_n` into `s_axil_bvalid_reg`
@@ -198,7 +212,7 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - The hand-off views were built on the earlier machine, of the sixth lane
   (`make handoff-lane`) and of the shorter revision's run 21 with it
   (`make handoff-short TOP_SHORT_OUT=build/short21l6`), and none has been
-  built of runs 30 and 31. The comparison of run 21's models with flat
+  built of runs 30 to 33. The comparison of run 21's models with flat
   timing (`make handoff-compare COMPARE_REVISION=short`) gave a largest difference of +26.8 ps (late
   clock to output, `out_tdata[13]`, SS) against -40.4 ps with the fifth
   lane, and an early output 104.3 ps before the model's delay on
