@@ -53,8 +53,12 @@ hierarchy -check -top $top
 # The lane search's start register shares the grant's enable with the
 # allocation registers, which sit beside the parser. Gated with them it was
 # placed 330 um from the search that reads it (run 31, -292 ps at global
-# route).
-set gate_excluded {u_dispatch.last_lane}
+# route). The merge's commit number and flow feed the replay unit in the
+# west third, while the other packet registers of their enable stay in the
+# east column. On one gate their group spanned 379 um, and its subtree
+# clocked them 227 ps after the slot table that loads them (run 32, hold
+# -111.4 ps at FF after global route).
+set gate_excluded {u_dispatch.last_lane commit_pn commit_flow}
 
 set abc_script flow/synth/abc_speed.abc
 source flow/synth/map.tcl
