@@ -85,3 +85,16 @@ clock gate's enable), then -52.0 ps (``packet_payload_bytes`` into
 The paths of runs 30 and 31 no longer appear in the first 100 of either
 run. The floorplan check passes on both placements
 (``make check-floorplan-top``, ``make short-check-floorplan-top``).
+
+After detailed routing and the routed ECO the shorter revision read -37.9 ps
+of setup at SS and +11.0 / +10.0 ps of hold at SS / FF (``eco_5_3_1_eco.rpt``),
+and was in its late clock stage when the working session ended. The base
+read -281.7 ps (``ctl_clk``) and -128.2 ps (``clk``) of setup and -111.4 ps of
+hold at FF after global route, with 8,652 hold buffers. Its hold misses run
+from the slot table into the merge's commit number and flow: these shared a
+clock gate with the merge's other packet registers, the group spanned 379 um
+from the replay unit to the east column, and its subtree clocked them 227 ps
+after their launch. The base was in its routed ECO at the end of the session.
+Commit 9a1445c keeps ``commit_pn`` and ``commit_flow`` off the clock gates
+(synthesis passes, 54,100 cells); no layout of it has run. Nothing of runs
+32 and 33 is signed off, and no own check ran on their routed layouts.

@@ -57,8 +57,12 @@ into `egress_hold_reg`) and the shorter revision -31.0 ps, after the clock
 tree the base read -55.5 ps in `clk`, and after global route the shorter
 revision read -112.5 ps in `clk` (`merge_rst_n_reg` into a clock gate's
 enable) and -160.3 ps on `ctl_clk` paths from `rst_n`, which the flow's
-two-corner sessions misjudge (see Open items). Nothing of them is signed
-off yet. The earlier sign-offs of the top, listed below with their runs,
+two-corner sessions misjudge (see Open items). After its routed ECO the
+shorter revision read -37.9 ps of setup and +10.0 ps of hold at FF. The
+base read -111.4 ps of hold at FF after global route, from a clock gate
+whose registers spanned 379 um; the next commit keeps those registers off
+the clock gates, and has not been laid out. Nothing of runs 32 and 33 is
+signed off. The earlier sign-offs of the top, listed below with their runs,
 are of layouts of the RTL before the mends: the base's runs 17 and 20
 (commit 04d6d1b, fifth lane) and the shorter revision's run 21 (with the
 sixth lane). Their build folders were lost with the machine they were
