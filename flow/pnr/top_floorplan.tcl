@@ -141,6 +141,15 @@ foreach pattern {*u_hpkey_ram* *u_key_ram* *u_ivh_ram*} {
 }
 set flow_end [expr {$x - $channel}]
 
+# The base leaves the north strip to the classifier's later table. A soft
+# blockage keeps global placement out of it, so that the logic takes the
+# places it has in the shorter revision. Run 34 without it put the header
+# AES into the strip, spread along 29 um of height, and its round loop
+# missed setup by 128 ps after the tree.
+set strip_blockage [odb::dbBlockage_create $block [expr {round($margin * $dbu)}] [expr {round($strip_y * $dbu)}] \
+  [expr {round(($die_width - $margin) * $dbu)}] [expr {round(($die_height - $margin) * $dbu)}]]
+$strip_blockage setSoft
+
 # -----------------------------------------------------------------------------
 # Number and window memories
 # -----------------------------------------------------------------------------
