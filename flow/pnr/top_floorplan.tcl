@@ -141,14 +141,20 @@ foreach pattern {*u_hpkey_ram* *u_key_ram* *u_ivh_ram*} {
 }
 set flow_end [expr {$x - $channel}]
 
-# The base leaves the north strip to the classifier's later table. A soft
-# blockage keeps global placement out of it, so that the logic takes the
-# places it has in the shorter revision. Run 34 without it put the header
-# AES into the strip, spread along 29 um of height, and its round loop
-# missed setup by 128 ps after the tree.
-set strip_blockage [odb::dbBlockage_create $block [expr {round($margin * $dbu)}] [expr {round($strip_y * $dbu)}] \
-  [expr {round(($die_width - $margin) * $dbu)}] [expr {round(($die_height - $margin) * $dbu)}]]
-$strip_blockage setSoft
+# The base leaves the north strip to the classifier's later table, so its
+# rows are taken out and the logic takes the places that it has in the
+# shorter revision. Run 34 placed the header AES in the strip, 29 um high
+# along the die, and its round loop missed setup by 128 ps after the tree.
+# A soft blockage there (run 36) left the rows in the placer's density
+# target, which then spread the west logic over the whole die.
+set rows_removed 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > round($strip_y * $dbu)} {
+    odb::dbRow_destroy $row
+    incr rows_removed
+  }
+}
+puts "rows removed from the north strip: $rows_removed"
 
 # -----------------------------------------------------------------------------
 # Number and window memories

@@ -39,14 +39,10 @@ set die_height  [expr {round((1.0 - $north_strip) * $base_height * $dbu) / doubl
 # revision had no row in the channels between the lanes, its clock root
 # buffers went to the channel south of the lanes, and the root net was
 # routed over 982 um (323 ps of wire to one branch).
-# The base's blockage over the north strip lies outside the new die and is
-# not put back.
 set blockages {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box yMin] < round($die_height * $dbu) - round(0.27 * $dbu)} {
-    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
-  }
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
   odb::dbBlockage_destroy $blockage
 }
 
