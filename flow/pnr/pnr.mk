@@ -144,7 +144,7 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_3_pdn.odb pnr-force
 	$(call pnr_stage,scan_swap.tcl)
 
 $(TOP_OUT)/3_1_global_place.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_LANE_SLOW) $(TOP_LANE_FAST) pnr-force
-	$(call pnr_stage,global_place.tcl)
+	$(call pnr_stage,top_global_place.tcl)
 
 $(TOP_OUT)/3_2_scan_stitch.odb: $(TOP_OUT)/3_1_global_place.odb pnr-force
 	$(call pnr_stage,scan_stitch.tcl)
