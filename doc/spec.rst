@@ -311,7 +311,7 @@ in the table below.
 ========================== ======================================================================
 Region                     Content
 ========================== ======================================================================
-north strip, 12% of height top standard cells only, AXI4-Lite pins on its north edge
+north strip, 12% of height no rows (kept for the classifier), AXI4-Lite pins on its north edge
 west third, north          the three flow memories side by side, flow table and AXI4-Lite logic
 west third, middle, south  number and window memories with the replay unit, parser, header AES and
                            dispatcher, next to the ingress pins

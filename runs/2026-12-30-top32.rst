@@ -98,3 +98,80 @@ after their launch. The base was in its routed ECO at the end of the session.
 Commit 9a1445c keeps ``commit_pn`` and ``commit_flow`` off the clock gates
 (synthesis passes, 54,100 cells); no layout of it has run. Nothing of runs
 32 and 33 is signed off, and no own check ran on their routed layouts.
+
+3. Runs 34 to 37: the header AES in the base's placement
+=========================================================
+
+Runs 34 (base) and 35 (shorter revision) were made by make from synthesis
+of 9a1445c (54,100 cells). The shorter revision placed as run 33 had, with
+-31.0 ps after placement repair, -66.3 ps after the tree, and -80.1 ps of
+setup and -32.2 ps of hold at FF after global route, and routed with no
+violation. The base placed the header AES in its north strip, a band 29 um
+high along the die (the unit's registers centred at x 98, y 227 um). Its
+round loop then read -42.6 ps after placement repair and -127.7 ps after
+the tree, with 76.7 and 62.9 ps of wire in two hops of one path:
+
+.. code-block:: text
+
+   Startpoint: u_hp_aes.data_sbox_in[51]_reg
+   Endpoint: u_hp_aes.data_sbox_in[52]_reg
+                  233.0   76.7  556.0 v _64304_/B (XNOR2x2_ASAP7_75t_SL)
+                  191.0   62.9  867.1 v u_hp_aes.data_sbox_in[52]_reg/D (SDFHx1_ASAP7_75t_L)
+                              -127.7   slack (VIOLATED)
+
+The base was stopped in global route. Two floorplan changes were tried on
+it, each judged after placement repair:
+
+========== ========================================= ==================================================
+Run        Change (commit)                           Result after placement repair
+========== ========================================= ==================================================
+36         soft blockage over the strip (c7d6ddc)    -1091.3 ps at the start, -793.0 ps after the first
+                                                     round: the strip's rows stayed in the density
+                                                     target, which spread the west logic over the die
+37         the strip's rows taken out (a672a8f)      -492.3 ps at the start, -252.0 ps at the end: an
+                                                     S-box group of the header AES was placed in the
+                                                     east column (x 430 to 445 um), 380 um from its
+                                                     registers, with 124.5 ps of wire on one net
+========== ========================================= ==================================================
+
+The common cause is the density target of the global placement, the cells'
+share of the rows plus 0.10 (0.327 in the base, 0.340 in the shorter
+revision), under which a group with few nets to the rest can drift far from
+the registers that it serves. Commit 113a70c gives the top a global
+placement script of its own with a fixed target of 0.50; the lane keeps its
+script. Run 35 was stopped in its routed ECO, since its floorplan and
+placement were no longer those of the tree.
+
+4. Runs 38 and 39 at a placement density of 0.50
+================================================
+
+Runs 38 (base, 8 threads) and 39 (shorter revision, 6 threads) were made by
+make from commit 113a70c, side by side, on the netlist of 9a1445c and lane
+run 8. Their flow figures are in the next table (setup at SS, hold at FF;
+placement with ideal clocks after its repairs).
+
+=================== ================ ================ ================ ================
+Stage               Run 38, setup    Run 38, hold     Run 39, setup    Run 39, hold
+=================== ================ ================ ================ ================
+placement repair    -31.0 ps         n/a              -189.8 ps        n/a
+clock tree          -79.7 ps         -3.7 ps          -260.5 ps        see below
+global route        -150.3 ps        +7.2 ps          see below        see below
+=================== ================ ================ ================ ================
+
+The base's header AES stays in the west third at this density, and the
+base's placement meets the -44 ps target for the first time since run 12.
+Its worst placement path is the scan input of lane 0 (-31.0 ps, the figure
+of runs 33 and 35 too), then ``rst_n`` into ``egress_hold_reg`` at -35.6 ps.
+After the tree and after global route the base's worst paths run in the
+merge, from ``meta_push_reg`` into every entry of the beat queue (1,024
+loads of one select) and from ``tx_valid_q`` into the queue's clock gate
+enables, with 26.3 ns of TNS at global route. Hold at FF passes after global
+route (+7.2 ps), where run 32 read -111.4 ps before ``commit_pn`` and
+``commit_flow`` were kept off the clock gates.
+
+The shorter revision is worse at this density than at the old one (run 35:
+-66.3 ps after the tree). Its reset input, which enters at x = 232 um on
+the south edge, is buffered west to the parser and back east across the
+lane row to ``egress_hold_reg`` (-256.2 ps after the tree, 111.2 ps of wire
+on the last hop over the lanes, where no buffer can stand), and the record
+buses from lanes 0 and 1 reach ``tx_data_q`` in the merge at -213.3 ps.

@@ -120,6 +120,14 @@ Date       Level       Stage     Cells      WNS    TNS     Hold    Overflow DRC 
 2026-12-29 top short   placement 57,098     -260.1  -0.65   n/a     n/a      n/a   n/a          2026-12-29-faults.rst
 2026-12-29 top short   clock     67,189     -291.0  -1.1    -3.8    n/a      n/a   n/a          2026-12-29-faults.rst
 2026-12-29 top short   glb route 67,991     -292.0  -2.2    -9.7    0        n/a   n/a          2026-12-29-faults.rst
+2026-12-30 rxdec_top   placement n/a        -42.6   -0.24   n/a     n/a      n/a   n/a          2026-12-30-top32.rst
+2026-12-30 rxdec_top   clock     69,666     -127.7  -2.4    -21.5   n/a      n/a   n/a          2026-12-30-top32.rst
+2026-12-30 rxdec_top   placement n/a        -252.0  -33.7   n/a     n/a      n/a   n/a          2026-12-30-top32.rst
+2026-12-30 rxdec_top   placement 55,977     -31.0   -0.23   n/a     n/a      n/a   n/a          2026-12-30-top32.rst
+2026-12-30 rxdec_top   clock     68,191     -79.7   -15.2   -3.7    n/a      n/a   n/a          2026-12-30-top32.rst
+2026-12-30 rxdec_top   glb route 68,961     -150.3  -26.3   7.2     0        n/a   n/a          2026-12-30-top32.rst
+2026-12-30 top short   placement 57,349     -189.8  -0.89   n/a     n/a      n/a   n/a          2026-12-30-top32.rst
+2026-12-30 top short   clock     67,937     -260.5  -3.5    -10.5   n/a      n/a   n/a          2026-12-30-top32.rst
 ========== =========== ========= ========== ====== ======= ======= ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
@@ -210,3 +218,9 @@ sign-off reads it, area the cell area of the sign-off run), equal to the
 sixth run's. The last six rows are runs 30 and 31 on the mended RTL
 (commit eb0d135), stopped after global route; hold at placement is with
 ideal clocks and not given.
+
+The rows of 2026-12-30 are the top's runs 34 (placement and clock), 37
+(placement) and 38 (base), and 39 (shorter revision), made by make on
+commits 9a1445c, a672a8f and 113a70c (flow figures, setup at SS and hold at
+FF with both corners loaded, TNS in ns). Runs 34 and 37 were stopped, and
+runs 38 and 39 had not reached a final layout when this was written.

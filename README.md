@@ -9,7 +9,7 @@ arrival order on a 128-bit AXI4-Stream, and flows are installed over
 AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Top of run 22 after placement (sixth lane, commit 42c4146): flow memories under the north strip, number and window memories in the west third, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
+![Top of run 38 after placement (commit 113a70c): the north strip without rows, flow memories under it, the west logic beside the number and window memories, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
 
 ![Top of run 20 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
 
@@ -43,26 +43,30 @@ Neither revision of the top is signed off on the mended RTL. Runs 30
 (base) and 31 (shorter revision) on commit eb0d135 were stopped after
 global route at -160.8 and -292.0 ps of setup at SS, on paths that the
 mends had lengthened. Four timing changes of the RTL and of the top's
-synthesis followed (fe38235, 51f8b6a, 55ac8ec; runs/2026-12-30-top32.rst):
-the merge sums a good record's beat count during its commit, the install
-hold-off's answers are registered where they are formed and the flow table
-reads them from its third drain cycle on, the lane search runs from every
-start lane with `last_lane` kept off the clock gates, and the payload
+synthesis followed (fe38235, 51f8b6a, 55ac8ec, 9a1445c;
+runs/2026-12-30-top32.rst): the merge sums a good record's beat count
+during its commit, the install hold-off's answers are registered where
+they are formed and the flow table reads them from its third drain cycle
+on, the lane search runs from every start lane with `last_lane`,
+`commit_pn` and `commit_flow` kept off the clock gates, and the payload
 credit is read from registered flags. None changes what is seen at the
 ports, apart from two more cycles in an install's drain, and the bench
-figures are unchanged. Runs 32 (base) and 33 (shorter revision), made by
-make on commit 55ac8ec against lane run 8, were still being built when
-this was written: after placement repair the base read -61.5 ps (`rst_n`
-into `egress_hold_reg`) and the shorter revision -31.0 ps, after the clock
-tree the base read -55.5 ps in `clk`, and after global route the shorter
-revision read -112.5 ps in `clk` (`merge_rst_n_reg` into a clock gate's
-enable) and -160.3 ps on `ctl_clk` paths from `rst_n`, which the flow's
-two-corner sessions misjudge (see Open items). After its routed ECO the
-shorter revision read -37.9 ps of setup and +10.0 ps of hold at FF. The
-base read -111.4 ps of hold at FF after global route, from a clock gate
-whose registers spanned 379 um; the next commit keeps those registers off
-the clock gates, and has not been laid out. Nothing of runs 32 and 33 is
-signed off. The earlier sign-offs of the top, listed below with their runs,
+figures are unchanged.
+
+Two floorplan and placement changes followed from runs 34 to 37
+(runs/2026-12-30-top32.rst, section 3): the base has no rows in its north
+strip (a672a8f), and the top's global placement has a fixed target density
+of 0.50 (113a70c), since at the cells' share of the rows plus 0.10 the
+header AES drifted into the strip or its S-box logic into the east column.
+Runs 38 (base) and 39 (shorter revision), made by make on commit 113a70c
+against lane run 8, are the latest (section 4). The base met the placement
+target (-31.0 ps) and read -150.3 ps of setup and +7.2 ps of hold at FF
+after global route, on the merge's beat queue select and clock gate
+enables. The shorter revision read -189.8 ps after placement and -260.5 ps
+after the tree, on the reset input buffered across the lane row and on the
+record buses into the merge. Neither has reached a final layout, and no
+sign-off, own check on a final layout or pin comparison has run on the
+mended RTL. The earlier sign-offs of the top, listed below with their runs,
 are of layouts of the RTL before the mends: the base's runs 17 and 20
 (commit 04d6d1b, fifth lane) and the shorter revision's run 21 (with the
 sixth lane). Their build folders were lost with the machine they were
@@ -75,7 +79,7 @@ Bench figures come from the twelve bench runs on commits eb0d135 and
 55ac8ec (Verilator, RTL, with the RTL's assertions active); they equal those
 of the freeze at 9a3a012. The rows of the top's layout, from placement to sign-off, are of
 the RTL before the mends (runs 13 to 21, commits as named) and are not
-signed off for the current RTL; runs 30 to 33 did not reach a final layout.
+signed off for the current RTL; runs 30 to 39 did not reach a final layout.
 Placement figures are at SS (0.63 V, 100 C) in the functional mode
 with scan flops, clock gates, 5% derates and uncertainty, on placement
 parasitics with ideal clocks; the routed lane figures are on extracted
@@ -92,9 +96,9 @@ parasitics with its clock tree built.
 | coverage, top (lines / branches) | 90% / 90% | 99.18% / 98.62% | `make ci-top-function` on commit 55ac8ec (afcbba3: 99.17% / 98.61%) |
 | coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make ci` from a fresh clone of commit 394a7d3 |
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
-| top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 54,219 synthesized, 49,305 judged by the size check | synthesis of 55ac8ec (runs 32 and 33), `signoff run --only size` (build/signoff/size-top) |
+| top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 54,100 synthesized (9a1445c, runs 34 to 39); 54,219 synthesized and 49,305 judged by the size check on 55ac8ec | synthesis of 9a1445c and 55ac8ec, `signoff run --only size` on 55ac8ec (build/signoff/size-top) |
 | lane placed WNS at SS | at least -44 ps | -2.5 ps | lane run 4, runs/2026-12-27-closure.rst |
-| top placed WNS at SS, func | at least -44 ps | **-64.7 ps** (TNS -0.12 ns; `rst_n` into `egress_hold_reg`, half a period of input budget; met after the later repairs); run 12: -5.3 ps | placement of runs 13 and 15 (the same), runs/2026-12-27-top13.rst, section 5 |
+| top placed WNS at SS, func | at least -44 ps | base -31.0 ps (the scan input of lane 0; then `rst_n` into `egress_hold_reg` at -35.6 ps); shorter revision **-189.8 ps** (`rst_n` into `egress_hold_reg`) | placement of runs 38 and 39 (commit 113a70c), runs/2026-12-30-top32.rst, section 4 |
 | lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift | sign-off of lane run 8 (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2026-12-29-faults.rst; lane run 6 gave the same (runs/2026-12-28-lane6.rst) |
 | lane utilization, final | 53% within 2 points | 54.02% | `scripts/utilization.tcl` on lane run 8 (and run 6) |
 | lane clock pin slew at TT | at most 60 ps | 46.4 ps | sign-off of lane run 8 (and run 6) |
@@ -169,7 +173,7 @@ commit afcbba3 on an otherwise idle machine.
 Every target takes `LANE_OUT` and `TOP_OUT`. The lane's results in this
 README come from `build/rxdec_lane` (the lane's eighth run, made from an
 empty folder). The top's come from the folders of runs 17 to 21 on an
-earlier machine, before the mends, as each row names; runs 32 and 33 are
+earlier machine, before the mends, as each row names; runs 38 and 39 are
 made in `build/rxdec_top` and `build/rxdec_top_short`. Other targets:
 
 | Target | Action |
@@ -192,13 +196,16 @@ made in `build/rxdec_top` and `build/rxdec_top_short`. Other targets:
 
 Each miss below is also listed, with its figure, in `tb/pending`.
 
-- Neither revision of the top is signed off on the mended RTL. Runs 32
-  and 33 (commit 55ac8ec, lane run 8) had not reached a final layout when
-  this was written; sign-off, the own checks of both revisions on their
-  final layouts and the pin comparison have not run on the mended RTL
-  (runs/2026-12-30-top32.rst). The shorter revision's floorplan check,
-  which now compares its outline and macro places with the base's, passes
-  on run 33's placement.
+- Neither revision of the top is signed off on the mended RTL. Runs 38
+  and 39 (commit 113a70c, lane run 8) had not reached a final layout when
+  this was written (runs/2026-12-30-top32.rst, section 4): the base read
+  -150.3 ps of setup after global route on the merge's beat queue select
+  (`meta_push_reg`, 1,024 loads) and the queue's clock gate enables, and the
+  shorter revision -260.5 ps after the tree on the reset input and on the
+  record buses into the merge. Sign-off, the own checks of both revisions
+  on their final layouts and the pin comparison have not run on the
+  mended RTL. The shorter revision's floorplan check, which compares its
+  outline and macro places with the base's, passed on run 33's placement.
 - Flat timing of the base has not passed on any layout. On the RTL before
   the mends, run 20 failed it by 3.6 ps inside a lane with the fifth lane
   and by 18.8 ps on the input path from `rst_n` into `s_axil_bvalid_reg`
@@ -207,16 +214,16 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   reached sign-off.
 - Release 1.0 is not made: `make signoff` has not run to its end from a
   clean checkout since commit 77fd586.
-- Placement reads -64.7 ps at SS on `rst_n` into `egress_hold_reg` and
-  `port_rst_n_reg`: the reset port has half a period of input budget and
-  enters at x = 232 um on the south edge, about 370 um (Manhattan) from
-  both registers at (450, 151) and (433, 166) um. The later repairs meet
-  it (+4.9 ps at SS in sign-off), but it sets the placement figure past
-  the -44 ps target.
+- The shorter revision's placement misses the -44 ps target (run 39:
+  -189.8 ps on `rst_n` into `egress_hold_reg`). The reset port enters at
+  x = 232 um on the south edge, and repair buffered it west to the parser
+  and back east over the lane row, where no buffer can stand. The base
+  meets the target in run 38 (-31.0 ps); runs 13 and 15 read -64.7 ps on
+  the same path.
 - The hand-off views were built on the earlier machine, of the sixth lane
   (`make handoff-lane`) and of the shorter revision's run 21 with it
   (`make handoff-short TOP_SHORT_OUT=build/short21l6`), and none has been
-  built of runs 30 to 33. The comparison of run 21's models with flat
+  built of runs 30 to 39. The comparison of run 21's models with flat
   timing (`make handoff-compare COMPARE_REVISION=short`) gave a largest difference of +26.8 ps (late
   clock to output, `out_tdata[13]`, SS) against -40.4 ps with the fifth
   lane, and an early output 104.3 ps before the model's delay on
