@@ -175,3 +175,12 @@ the south edge, is buffered west to the parser and back east across the
 lane row to ``egress_hold_reg`` (-256.2 ps after the tree, 111.2 ps of wire
 on the last hop over the lanes, where no buffer can stand), and the record
 buses from lanes 0 and 1 reach ``tx_data_q`` in the merge at -213.3 ps.
+
+The base routed with no violation, read -79.6 ps of setup at SS on its
+extracted wires, and -30.1 ps (TNS -0.48 ns) after the routed ECO's first
+pass (``eco_5_2_1_eco.rpt``: 12 merge and parser clock gates to SLVT,
+three setup rounds, 35 hold buffers on 33 endpoints judged at SS and FF
+alone), and was routing that ECO when this was written. The shorter
+revision was still in its global route repair. No sign-off or own check
+has run on either.
+

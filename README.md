@@ -62,7 +62,8 @@ Runs 38 (base) and 39 (shorter revision), made by make on commit 113a70c
 against lane run 8, are the latest (section 4). The base met the placement
 target (-31.0 ps) and read -150.3 ps of setup and +7.2 ps of hold at FF
 after global route, on the merge's beat queue select and clock gate
-enables. The shorter revision read -189.8 ps after placement and -260.5 ps
+enables, then -79.6 ps after detailed routing and -30.1 ps after the first
+pass of its routed ECO. The shorter revision read -189.8 ps after placement and -260.5 ps
 after the tree, on the reset input buffered across the lane row and on the
 record buses into the merge. Neither has reached a final layout, and no
 sign-off, own check on a final layout or pin comparison has run on the
@@ -168,7 +169,8 @@ A run from a fresh clone with an empty HOME passed its 8 steps in 16
 minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
 commit 90a0ade, in 13 minutes on commit 13b9f19, in 14 minutes on
 commit 32f9199, in 17 minutes on commit e332e8a and in 13 minutes on
-commits 26fd5ba and c2a6927, beside production runs, and in 15 minutes on
+commits 26fd5ba and c2a6927, beside production runs, in 15 minutes on
+commit 9178485 beside runs 38 and 39, and in 15 minutes on
 commit afcbba3 on an otherwise idle machine.
 Every target takes `LANE_OUT` and `TOP_OUT`. The lane's results in this
 README come from `build/rxdec_lane` (the lane's eighth run, made from an
