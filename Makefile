@@ -194,6 +194,12 @@ signoff-top: synth-top
 # signal wire in either revision, and its straps at 2.7 um shorten the M6
 # run from each lane pin to M7, which the narrower M6 straps need. Its pins
 # are compared with the base's on both final layouts.
+# Its global placement keeps the lane's target density (the cells' share of
+# the rows plus 0.10). The base's fixed 0.50 keeps the header AES out of
+# the north strip, which this revision does not have, and here it packed the
+# west and merge logic so that the reset and the lanes' record buses ran
+# unbuffered across the lane row (-189.8 ps after placement repair, against
+# -31.0 ps at the lane's target on the same netlist).
 # The revision runs on 6 threads, so that it can run beside the base on
 # this machine's 15 cores and still repeat exactly.
 TOP_SHORT_OUT  ?= $(BUILD)/rxdec_top_short
@@ -201,6 +207,7 @@ SHORT_SETTINGS  = TOP_OUT=$(TOP_SHORT_OUT) TOP_NETLIST=$(TOP_NETLIST) TOP_FLOORP
                   TOP_BASE_FLOORPLAN=$(TOP_OUT)/2_1_floorplan.odb \
                   "TOP_GRID='PNR_GRID_M7_PITCH=2.7' 'PNR_GRID_LANE_M6_WIDTH=0.16'" \
                   TOP_IMAGE=runs/rxdec_top_short_place.png TOP_ROUTE_IMAGE=runs/rxdec_top_short_route.png \
+                  TOP_GLOBAL_PLACE=global_place.tcl \
                   PNR_THREADS=6 'TOP_ROUTE_ADJUST=M2:0.30 M3:0.25 M4:0.20 M5:0.20 M6:0.00 M7:0.00'
 
 .PHONY: top-short-place top-short-cts top-short-route top-short signoff-top-short check-pins

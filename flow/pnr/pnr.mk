@@ -112,6 +112,7 @@ TOP_BASE_FLOORPLAN ?=
 TOP_PDN       ?= top_pdn.tcl
 TOP_GRID      ?= 'PNR_GRID_M7_PITCH=5.4' 'PNR_GRID_LANE_M6_WIDTH=0.288'
 TOP_IMAGE     ?= runs/rxdec_top_place.png
+TOP_GLOBAL_PLACE ?= top_global_place.tcl
 
 $(TOP_OUT)/%.odb: private export PNR_OUT             = $(TOP_OUT)
 $(TOP_OUT)/%.odb: private export PNR_NETLIST         = $(TOP_NETLIST)
@@ -144,7 +145,7 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_3_pdn.odb pnr-force
 	$(call pnr_stage,scan_swap.tcl)
 
 $(TOP_OUT)/3_1_global_place.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_LANE_SLOW) $(TOP_LANE_FAST) pnr-force
-	$(call pnr_stage,top_global_place.tcl)
+	$(call pnr_stage,$(TOP_GLOBAL_PLACE))
 
 $(TOP_OUT)/3_2_scan_stitch.odb: $(TOP_OUT)/3_1_global_place.odb pnr-force
 	$(call pnr_stage,scan_stitch.tcl)
