@@ -128,6 +128,16 @@ Date       Level       Stage     Cells      WNS    TNS     Hold    Overflow DRC 
 2026-12-30 rxdec_top   glb route 68,961     -150.3  -26.3   7.2     0        n/a   n/a          2026-12-30-top32.rst
 2026-12-30 top short   placement 57,349     -189.8  -0.89   n/a     n/a      n/a   n/a          2026-12-30-top32.rst
 2026-12-30 top short   clock     67,937     -260.5  -3.5    -10.5   n/a      n/a   n/a          2026-12-30-top32.rst
+2026-12-31 rxdec_lane  placement 32,981     -4.5   -0.06   0.0     n/a      n/a   n/a          2026-12-31-rebuild.rst
+2026-12-31 rxdec_lane  clock     35,049     -6.4   -0.00   10.3    n/a      n/a   n/a          2026-12-31-rebuild.rst
+2026-12-31 rxdec_lane  glb route 35,314     -30.1  -0.9    10.3    0        n/a   n/a          2026-12-31-rebuild.rst
+2026-12-31 rxdec_lane  final     35,335     +2.2   0.0     6.8     0        0     4,545        2026-12-31-rebuild.rst
+2026-12-31 rxdec_top   placement 55,977     -31.0  -0.23   n/a     n/a      n/a   n/a          2026-12-31-rebuild.rst
+2026-12-31 rxdec_top   clock     68,191     -79.7  -15.2   -3.7    n/a      n/a   n/a          2026-12-31-rebuild.rst
+2026-12-31 rxdec_top   glb route 68,961     -150.3 -26.3   7.2     0        n/a   n/a          2026-12-31-rebuild.rst
+2026-12-31 top short   placement 56,683     -31.0  -0.23   n/a     n/a      n/a   n/a          2026-12-31-rebuild.rst
+2026-12-31 top short   clock     67,571     -66.3  -0.4    -20.8   n/a      n/a   n/a          2026-12-31-rebuild.rst
+2026-12-31 top short   glb route 69,153     -80.1  -0.3    -32.2   0        n/a   n/a          2026-12-31-rebuild.rst
 ========== =========== ========= ========== ====== ======= ======= ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
@@ -224,3 +234,10 @@ The rows of 2026-12-30 are the top's runs 34 (placement and clock), 37
 commits 9a1445c, a672a8f and 113a70c (flow figures, setup at SS and hold at
 FF with both corners loaded, TNS in ns). Runs 34 and 37 were stopped, and
 runs 38 and 39 had not reached a final layout when this was written.
+
+The rows of 2026-12-31 are lane run 9 and the top's runs 40 (base) and 41
+(shorter revision), made by make from an empty folder on commit d70a699
+(flow figures as above; the lane's final row as sign-off reads it). The
+lane's rows and the base's equal those of lane run 8 and run 38, and the
+shorter revision's placement and clock rows those of run 35. Runs 40 and 41
+had not reached a final layout when this was written.

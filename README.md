@@ -9,7 +9,7 @@ arrival order on a 128-bit AXI4-Stream, and flows are installed over
 AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Top of run 38 after placement (commit 113a70c): the north strip without rows, flow memories under it, the west logic beside the number and window memories, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
+![Top of run 40 after placement (commit d70a699, the same as run 38's): the north strip without rows, flow memories under it, the west logic beside the number and window memories, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
 
 ![Top of run 20 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
 
@@ -30,14 +30,17 @@ arguments), 78ebe37 (the merge's metadata beat from registers of its own)
 and e049328 (the round unit's decode assertions off until the first
 reset).
 
-The lane is **signed off**. Its RTL is unchanged by the mends. Its eighth
+The lane is **signed off**. Its RTL is unchanged by the mends. Its ninth
 run (`build/rxdec_lane`, made by make from an empty folder on commit
-c8fae46, whose lane inputs are those of this commit) gave SIGNOFF PASS,
-30 checks, in `signoff run signoff/rxdec_lane.toml -D lane=build/rxdec_lane`
-(`build/signoff/rxdec_lane`): setup +2.2 ps at SS, hold +6.8 ps at FF,
-utilization 54.02%, SLVT 16.5%. Every figure of its flow equals the
-sixth run's, which was signed off the same way on commit 42c4146
-(runs/2026-12-28-lane6.rst).
+d70a699, whose lane inputs are those of every commit since c8fae46) gave
+SIGNOFF PASS, 30 checks, in `signoff run signoff/rxdec_lane.toml -D
+lane=build/rxdec_lane -j 1` (`build/signoff/rxdec_lane`): setup +2.2 ps at
+SS, hold +6.8 ps at FF, utilization 54.02%, SLVT 16.5%, and its own checks
+(floorplan, SLVT share, utilization, scan shift on the final layout,
+four-state reset) passed (runs/2026-12-31-rebuild.rst). Every figure of
+its flow equals those of the sixth and eighth runs, which were signed off
+the same way on commits 42c4146 and c8fae46 (runs/2026-12-28-lane6.rst,
+runs/2026-12-29-faults.rst).
 
 Neither revision of the top is signed off on the mended RTL. Runs 30
 (base) and 31 (shorter revision) on commit eb0d135 were stopped after
@@ -55,23 +58,32 @@ figures are unchanged.
 
 Two floorplan and placement changes followed from runs 34 to 37
 (runs/2026-12-30-top32.rst, section 3): the base has no rows in its north
-strip (a672a8f), and the top's global placement has a fixed target density
-of 0.50 (113a70c), since at the cells' share of the rows plus 0.10 the
-header AES drifted into the strip or its S-box logic into the east column.
-Runs 38 (base) and 39 (shorter revision), made by make on commit 113a70c
-against lane run 8, are the latest (section 4). The base met the placement
-target (-31.0 ps) and read -150.3 ps of setup and +7.2 ps of hold at FF
-after global route, on the merge's beat queue select and clock gate
-enables, then -79.6 ps after detailed routing and -30.1 ps after the first
-pass of its routed ECO. The shorter revision read -189.8 ps after placement and -260.5 ps
-after the tree, on the reset input buffered across the lane row and on the
-record buses into the merge. Neither has reached a final layout, and no
-sign-off, own check on a final layout or pin comparison has run on the
-mended RTL. The earlier sign-offs of the top, listed below with their runs,
-are of layouts of the RTL before the mends: the base's runs 17 and 20
-(commit 04d6d1b, fifth lane) and the shorter revision's run 21 (with the
-sixth lane). Their build folders were lost with the machine they were
-made on, and `make` from this commit rebuilds neither.
+strip (a672a8f), and the base's global placement has a fixed target
+density of 0.50 (113a70c), since at the cells' share of the rows plus 0.10
+its header AES drifted into the strip or its S-box logic into the east
+column. The shorter revision, which has no strip, keeps the lane's target
+(d70a699), since at 0.50 its run 39 read -189.8 ps after placement on the
+reset and the record buses across the lane row.
+
+Runs 40 (base) and 41 (shorter revision) are the latest, made by make from
+an empty folder on commit d70a699 against lane run 9
+(runs/2026-12-31-rebuild.rst). The base repeats run 38 exactly: -31.0 ps
+after placement repair, -79.7 ps after the tree, and -150.3 ps of setup
+and +7.2 ps of hold at FF after global route, on the merge's beat queue
+select (`meta_push_reg`, 1,024 loads) and clock gate enables. Run 38 read
+-79.6 ps after detailed routing and -30.1 ps after the first pass of its
+routed ECO before its folder was lost. The shorter revision repeats run 35
+(9a1445c): -31.0 ps after placement repair, -66.3 ps after the tree, and
+-80.1 ps of setup and -32.2 ps of hold at FF after global route, with no
+overflow. It then routed with no violation. Neither has reached a final layout, and no sign-off,
+own check on a final layout or pin comparison of the top has run on the
+mended RTL.
+
+The last finished layouts of the top, and its last sign-offs, are of the
+RTL before the mends and carry all five faults: the base's runs 17 and 20
+(commit 04d6d1b, fifth lane) and the shorter revision's run 21 (commit
+c391562, with the sixth lane). Their build folders were lost with the
+machine they were made on, and `make` from this commit rebuilds neither.
 
 ## Targets and results
 
@@ -92,25 +104,25 @@ parasitics with its clock tree built.
 | `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, eb0d135 and 55ac8ec |
 | `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, eb0d135 and 55ac8ec |
 | header verdict | 33 / 41 cycles | assertion silent in every run, the `short_length` case included (worst case L+30 / L+38 by design) | the twelve bench runs on eb0d135 and on 55ac8ec |
-| mutants, top (all / control) | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20; the four survivors, all in the lanes, are listed in tb/README.rst, section 7) | `make ci-top-function FUNCTION_THREADS=1` on commit 55ac8ec; `make ci` from a fresh clone of afcbba3 gave 90% / 90% |
-| mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make ci` from a fresh clone of commit 394a7d3 |
-| coverage, top (lines / branches) | 90% / 90% | 99.18% / 98.62% | `make ci-top-function` on commit 55ac8ec (afcbba3: 99.17% / 98.61%) |
-| coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make ci` from a fresh clone of commit 394a7d3 |
+| mutants, top (all / control) | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20; the four survivors, all in the lanes, are listed in tb/README.rst, section 7) | `make ci-top-function FUNCTION_THREADS=4` on commit d70a699 (55ac8ec gave the same); `make ci` from a fresh clone of afcbba3 gave 90% / 90% |
+| mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make ci-lane-function FUNCTION_THREADS=4` on commit d70a699, and `make ci` from a fresh clone of commit 394a7d3 |
+| coverage, top (lines / branches) | 90% / 90% | 99.18% / 98.62% | `make ci-top-function` on commits d70a699 and 55ac8ec (afcbba3: 99.17% / 98.61%) |
+| coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make ci-lane-function` on commit d70a699, and `make ci` from a fresh clone of commit 394a7d3 |
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
-| top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 54,100 synthesized (9a1445c, runs 34 to 39); 54,219 synthesized and 49,305 judged by the size check on 55ac8ec | synthesis of 9a1445c and 55ac8ec, `signoff run --only size` on 55ac8ec (build/signoff/size-top) |
+| top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 54,100 synthesized (9a1445c and d70a699, runs 34 to 41); 54,219 synthesized and 49,305 judged by the size check on 55ac8ec | synthesis of 9a1445c and 55ac8ec, `signoff run --only size` on 55ac8ec (build/signoff/size-top) |
 | lane placed WNS at SS | at least -44 ps | -2.5 ps | lane run 4, runs/2026-12-27-closure.rst |
-| top placed WNS at SS, func | at least -44 ps | base -31.0 ps (the scan input of lane 0; then `rst_n` into `egress_hold_reg` at -35.6 ps); shorter revision **-189.8 ps** (`rst_n` into `egress_hold_reg`) | placement of runs 38 and 39 (commit 113a70c), runs/2026-12-30-top32.rst, section 4 |
-| lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift | sign-off of lane run 8 (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2026-12-29-faults.rst; lane run 6 gave the same (runs/2026-12-28-lane6.rst) |
-| lane utilization, final | 53% within 2 points | 54.02% | `scripts/utilization.tcl` on lane run 8 (and run 6) |
-| lane clock pin slew at TT | at most 60 ps | 46.4 ps | sign-off of lane run 8 (and run 6) |
-| SLVT share | at most 25% | lane 16.5%; top 4.3% and shorter revision 2.3% before the mends | `scripts/slvt_share.tcl` on lane runs 6 and 8, run 20 and run 21 |
+| top placed WNS at SS, func | at least -44 ps | base -31.0 ps (the scan input of lane 0; then `rst_n` into `egress_hold_reg` at -35.6 ps); shorter revision -31.0 ps (the scan input of lane 0) | placement repair of runs 40 and 41 (commit d70a699), runs/2026-12-31-rebuild.rst; run 38 (113a70c) gave the base's figures too |
+| lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift | sign-off of lane run 9 (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2026-12-31-rebuild.rst; lane runs 6 and 8 gave the same |
+| lane utilization, final | 53% within 2 points | 54.02% | `scripts/utilization.tcl` on lane run 9 (and runs 6 and 8) |
+| lane clock pin slew at TT | at most 60 ps | 46.4 ps | sign-off of lane run 9 (and runs 6 and 8) |
+| SLVT share | at most 25% | lane 16.5%; top 4.3% and shorter revision 2.3% before the mends | `scripts/slvt_share.tcl` on lane runs 6, 8 and 9, run 20 and run 21 |
 | top clock tree, setup at SS / hold at FF | 0 / 0 | -162.3 ps / -20.6 ps, on placement parasitics after the stage's repairs (run 13: -191.4 / -8.9 ps) | run 15, runs/2026-12-27-top15.rst, section 5 |
 | top port registers after the tree | within 44.4 ps | 0 of 772 over, 27.5 ps worst (placement parasitics); shorter revision: 0 of 771 over, 40.5 ps worst | trees of runs 15 and 16, runs/2026-12-27-top15.rst, sections 3 and 5 |
 | top global route | no overflow | 0 gcells; -94.9 ps setup at SS and -6.7 ps hold at FF after repair (run 13: -129.4 / -2.4 ps); shorter revision 0 gcells, -113.6 / -17.6 ps | runs 15 and 16, runs/2026-12-27-top15.rst, section 5 |
 | top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-26-outline.rst |
-| lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off of lane runs 6 and 8 |
+| lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off of lane runs 6, 8 and 9 |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
-| lane static IR drop | 1% (lane share) | 0.17% VDD / 0.18% VSS | sign-off of lane run 8 (and run 6) |
+| lane static IR drop | 1% (lane share) | 0.17% VDD / 0.18% VSS | sign-off of lane run 9 (and runs 6 and 8) |
 | top routed setup at SS / hold | 0 / 0 | +5.2 ps in func (`u_parse.job_dtls_reg` into `post_head[22]`) / +10.0 ps at FF, both modes; run 20: +3.9 / +10.0 ps | sign-off of run 17 (build/signoff/top17b, SIGNOFF PASS); run 20 (build/signoff/top20c, SIGNOFF PASS) |
 | top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 13 and 15 |
 | top static IR drop | 1% (top share) | 0.72% VDD / 0.74% VSS (at `wire19302`); run 15: 1.29% / 1.24% | sign-off of run 17 |
@@ -121,7 +133,7 @@ parasitics with its clock tree built.
 | flat timing, both levels | 0 / 0 | base: **-18.8 ps** setup at SS from `rst_n` into `s_axil_bvalid_reg` with lane run 6 (run 20's tree was balanced against lane run 5's views); **-3.6 ps** inside lane 1 with lane run 5; hold passes with both (+6.8 / +2.2 ps at FF); every net annotated | `scripts/flat_timing` on run 20 with build/rxdec_lane (build/trial/flat_top20_lane6) and with build/lane5 (build/checkstop20) |
 | idle power | at most 15% | 4.94% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on runs 17 and 20 and build/lane5 |
 | scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on runs 13, 15 and 20 and build/lane5 |
-| four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c), and on run 15's synthesized top netlist (78ebe37) | `scripts/four_state_sim` |
+| four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c), and on run 15's synthesized top netlist (78ebe37); on the RTL and the synthesized netlists of d70a699 | `scripts/four_state_sim` |
 | top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 13 and 15 | sign-off runs of runs 13 and 15 |
 | shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on runs 20 and 21, and on earlier pairs |
 | shorter revision setup at SS / hold | 0 / 0 | +4.3 ps in func / +9.9 ps at FF, both modes, with lane run 6 and with lane run 5; run 19: +5.1 / +9.9 ps | sign-off of run 21 (build/signoff/short21l6 and short21, SIGNOFF PASS) |
@@ -173,10 +185,12 @@ commits 26fd5ba and c2a6927, beside production runs, in 15 minutes on
 commit 9178485 beside runs 38 and 39, and in 15 minutes on
 commit afcbba3 on an otherwise idle machine.
 Every target takes `LANE_OUT` and `TOP_OUT`. The lane's results in this
-README come from `build/rxdec_lane` (the lane's eighth run, made from an
+README come from `build/rxdec_lane` (the lane's ninth run, made from an
 empty folder). The top's come from the folders of runs 17 to 21 on an
-earlier machine, before the mends, as each row names; runs 38 and 39 are
-made in `build/rxdec_top` and `build/rxdec_top_short`. Other targets:
+earlier machine, before the mends, as each row names; runs 40 and 41 are
+made in `build/rxdec_top` and `build/rxdec_top_short`. A lane run from
+synthesis to its views takes about 2 hours 20 minutes on 8 threads, and the
+lane's sign-off at `-j 1` 2 hours 15 minutes. Other targets:
 
 | Target | Action |
 |---|---|
@@ -198,16 +212,17 @@ made in `build/rxdec_top` and `build/rxdec_top_short`. Other targets:
 
 Each miss below is also listed, with its figure, in `tb/pending`.
 
-- Neither revision of the top is signed off on the mended RTL. Runs 38
-  and 39 (commit 113a70c, lane run 8) had not reached a final layout when
-  this was written (runs/2026-12-30-top32.rst, section 4): the base read
-  -150.3 ps of setup after global route on the merge's beat queue select
-  (`meta_push_reg`, 1,024 loads) and the queue's clock gate enables, and the
-  shorter revision -260.5 ps after the tree on the reset input and on the
-  record buses into the merge. Sign-off, the own checks of both revisions
-  on their final layouts and the pin comparison have not run on the
-  mended RTL. The shorter revision's floorplan check, which compares its
-  outline and macro places with the base's, passed on run 33's placement.
+- Neither revision of the top is signed off on the mended RTL. Runs 40
+  and 41 (commit d70a699, lane run 9) had not reached a final layout when
+  this was written (runs/2026-12-31-rebuild.rst, section 3): the base was
+  in its detailed route, after -150.3 ps of setup at global route (run 38,
+  its exact repeat, read -30.1 ps after the first pass of its routed ECO),
+  and the shorter revision had routed with no violation and begun its
+  routed ECO, after -80.1 ps of setup and -32.2 ps of hold at FF at global
+  route.
+  Sign-off, the own checks of both revisions on their final layouts and
+  the pin comparison have not run on the mended RTL. The floorplan checks
+  of both revisions passed on the placements of runs 40 and 41.
 - Flat timing of the base has not passed on any layout. On the RTL before
   the mends, run 20 failed it by 3.6 ps inside a lane with the fifth lane
   and by 18.8 ps on the input path from `rst_n` into `s_axil_bvalid_reg`
@@ -216,16 +231,10 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   reached sign-off.
 - Release 1.0 is not made: `make signoff` has not run to its end from a
   clean checkout since commit 77fd586.
-- The shorter revision's placement misses the -44 ps target (run 39:
-  -189.8 ps on `rst_n` into `egress_hold_reg`). The reset port enters at
-  x = 232 um on the south edge, and repair buffered it west to the parser
-  and back east over the lane row, where no buffer can stand. The base
-  meets the target in run 38 (-31.0 ps); runs 13 and 15 read -64.7 ps on
-  the same path.
 - The hand-off views were built on the earlier machine, of the sixth lane
   (`make handoff-lane`) and of the shorter revision's run 21 with it
   (`make handoff-short TOP_SHORT_OUT=build/short21l6`), and none has been
-  built of runs 30 to 39. The comparison of run 21's models with flat
+  built of runs 30 to 41. The comparison of run 21's models with flat
   timing (`make handoff-compare COMPARE_REVISION=short`) gave a largest difference of +26.8 ps (late
   clock to output, `out_tdata[13]`, SS) against -40.4 ps with the fifth
   lane, and an early output 104.3 ps before the model's delay on
