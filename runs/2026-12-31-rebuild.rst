@@ -83,8 +83,11 @@ and ``make short-check-floorplan-top``, which holds the shorter revision's
 die, lanes and macros to the base's floorplan).
 
 The shorter revision's detailed route ended with no violation after 77
-minutes, and its routed ECO had begun when this was written. The base was
-in its detailed route, in the router's third optimization pass. Neither
+minutes. Its routed ECO, on the extracted wires, brought setup at SS to
++6.0 ps in its own session (``u_parse.job_raw[2]_reg/D``, against a margin
+of 5 ps) and padded hold with 132 buffers, and was in its per-corner hold
+judge when this was written. The base's detailed route also ended with no
+violation (62 minutes), and its routed ECO had begun. Neither
 has had its late clock stage, fill, GDS, sign-off or own checks on a final
 layout. Both runs go on from their last saved stage in the same folders,
 since the stamps of their stages hold the content of their inputs.

@@ -215,11 +215,11 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - Neither revision of the top is signed off on the mended RTL. Runs 40
   and 41 (commit d70a699, lane run 9) had not reached a final layout when
   this was written (runs/2026-12-31-rebuild.rst, section 3): the base was
-  in its detailed route, after -150.3 ps of setup at global route (run 38,
-  its exact repeat, read -30.1 ps after the first pass of its routed ECO),
-  and the shorter revision had routed with no violation and begun its
-  routed ECO, after -80.1 ps of setup and -32.2 ps of hold at FF at global
-  route.
+  in its routed ECO after a detailed route with no violation (-150.3 ps of
+  setup at global route; run 38, its exact repeat, read -30.1 ps after the
+  first pass of that ECO), and the shorter revision, also routed with no
+  violation, was in its routed ECO, whose repair read +6.0 ps of setup at
+  SS in its own session.
   Sign-off, the own checks of both revisions on their final layouts and
   the pin comparison have not run on the mended RTL. The floorplan checks
   of both revisions passed on the placements of runs 40 and 41.
