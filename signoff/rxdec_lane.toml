@@ -89,6 +89,19 @@ from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
 
 # -----------------------------------------------------------------------------
+# Released views
+# -----------------------------------------------------------------------------
+
+# The top is placed and timed against these copies of the lane's models.
+[[rebuilt]]
+committed = "flow/pnr/lane_models/rxdec_lane_SS.lib"
+built     = "$lane/rxdec_lane_SS.lib"
+
+[[rebuilt]]
+committed = "flow/pnr/lane_models/rxdec_lane_FF.lib"
+built     = "$lane/rxdec_lane_FF.lib"
+
+# -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 

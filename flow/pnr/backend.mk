@@ -112,6 +112,14 @@ lane-route: $(LANE_OUT)/5_2_route.odb
 lane-final: $(LANE_OUT)/6_final.odb $(LANE_OUT)/6_final.gds
 lane-views: $(LANE_OUT)/rxdec_lane_SS.lib $(LANE_OUT)/rxdec_lane_TT.lib $(LANE_OUT)/rxdec_lane_FF.lib
 
+# The top's copy of the lane's models, which sign-off holds to the built
+# ones ([[rebuilt]] in the lane's configuration)
+.PHONY: lane-release
+LANE_MODEL_CORNERS := SS FF
+
+lane-release: lane-views
+	cp $(foreach corner,$(LANE_MODEL_CORNERS),$(LANE_OUT)/rxdec_lane_$(corner).lib) $(LANE_MODELS)/
+
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------

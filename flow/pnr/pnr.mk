@@ -100,13 +100,19 @@ lane-place:        $(LANE_OUT)/3_place.odb
 # Top
 # -----------------------------------------------------------------------------
 
+# The top is placed against the lane's released timing models, so that it
+# can start while the lane is made again, which takes over two hours. The
+# models are the lane's own views of its final layout, copied by make
+# lane-release, and the lane's sign-off holds them to the views it built.
+LANE_MODELS   ?= $(PNR_DIR)/lane_models
+
 TOP_OUT       ?= $(BUILD)/rxdec_top
 TOP_NETLIST   ?= $(TOP_OUT)/synth/rxdec_top.v
 TOP_SDC       ?= constraints/rxdec_top_flow.sdc
 TOP_FUNC_SDC  ?= constraints/rxdec_top_func.sdc
 TOP_LANE_LEF  ?= $(LANE_OUT)/rxdec_lane.lef
-TOP_LANE_SLOW ?= $(LANE_OUT)/rxdec_lane_SS.lib
-TOP_LANE_FAST ?= $(LANE_OUT)/rxdec_lane_FF.lib
+TOP_LANE_SLOW ?= $(LANE_MODELS)/rxdec_lane_SS.lib
+TOP_LANE_FAST ?= $(LANE_MODELS)/rxdec_lane_FF.lib
 TOP_FLOORPLAN ?= top_floorplan.tcl
 TOP_BASE_FLOORPLAN ?=
 TOP_PDN       ?= top_pdn.tcl

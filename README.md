@@ -199,7 +199,8 @@ lane's sign-off at `-j 1` 2 hours 15 minutes. Other targets:
 | `make model` | run the Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis |
 | `make lane-route`, `make lane-final`, `make lane-views` | lane clock tree, routing, ECO stage, fill, GDS and its LEF and Liberty views |
-| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top's stages, with the lane's views; `top-route` routes into `route/`, then runs the ECO on its extracted wires and routes the changed nets in a session of their own; `top-final` adds a second, size-only ECO pass and the late clock stage before fill and GDS: on the routed clock it pads port registers that stand over 30 ps before the mean arrival and gates whose enable fails, gives late gated groups SLVT gates or lifts them up their leaf (with the registers that start their tightest paths), routes those edits, then moves registers that start the last failing paths up their leaf, repairs hold and routes again |
+| `make lane-release` | copies the lane's SS and FF models into `flow/pnr/lane_models`, which the top's stages read, so that the top can be laid out while the lane is made again; the lane's sign-off compares the copies with the views it has just built |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top's stages, with the lane's LEF abstract and released models; `top-route` routes into `route/`, then runs the ECO on its extracted wires and routes the changed nets in a session of their own; `top-final` adds a second, size-only ECO pass and the late clock stage before fill and GDS: on the routed clock it pads port registers that stand over 30 ps before the mean arrival and gates whose enable fails, gives late gated groups SLVT gates or lifts them up their leaf (with the registers that start their tightest paths), routes those edits, then moves registers that start the last failing paths up their leaf, repairs hold and routes again |
 | `make top-views` | the top's Liberty views at SS, TT and FF, each in a session of its own, and its LEF abstract |
 | `make top-short-place`, `make top-short-cts`, `make top-short-route`, `make top-short` | the shorter revision's stages, from the base floorplan, in `build/rxdec_top_short`, on 6 threads and with M6 and M7 unadjusted in the global route |
 | `make signoff-top-short`, `make check-pins` | `signoff run signoff/rxdec_top_short.toml` on the shorter revision, and the comparison of both revisions' pins on their final layouts |
