@@ -65,7 +65,15 @@ column. The shorter revision, which has no strip, keeps the lane's target
 (d70a699), since at 0.50 its run 39 read -189.8 ps after placement on the
 reset and the record buses across the lane row.
 
-Runs 40 (base) and 41 (shorter revision) are the latest, made by make from
+The lane's tenth run (commit 6f60bc4, from an empty folder) repeats the
+ninth and gave SIGNOFF PASS, 31 checks, with the released models that the
+top now reads (`flow/pnr/lane_models`, commit a425c90) equal to its views
+(runs/2026-12-31-models.rst). Runs 42 (base) and 43 (shorter revision) on
+a425c90 repeat runs 40 and 41 through the clock tree but not through
+global route (-151.8 and -186.5 ps of setup at SS, cause not found); the
+base routed with no violation and was in its routed ECO, and the shorter
+revision in its detailed route, when this was written. Before them, runs
+40 (base) and 41 (shorter revision) were the latest, made by make from
 an empty folder on commit d70a699 against lane run 9
 (runs/2026-12-31-rebuild.rst). The base repeats run 38 exactly: -31.0 ps
 after placement repair, -79.7 ps after the tree, and -150.3 ps of setup
