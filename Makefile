@@ -154,14 +154,17 @@ ci:
 # The shorter revision and its pin comparison come last, since its layout
 # takes the longest to build. Every step runs even after one has failed, so
 # that a single run lists every open item, and the last line counts them.
-SIGNOFF_STEPS := signoff-lane signoff-top \
+SIGNOFF_STEPS  = signoff-lane signoff-top \
                  check-floorplan check-floorplan-top check-slvt check-slvt-top \
                  check-utilization-lane check-scan-shift check-scan-shift-top \
                  check-four-state check-four-state-netlist \
                  check-flat-timing check-idle-power check-ir-combined \
                  signoff-top-short check-pins $(SHORT_CHECKS)
 
-# The own checks read the final layouts here, not the placed ones.
+# The own checks read the final layouts here, not the placed ones. The
+# sign-off runs do not get these values, since a make started by a fault's
+# command inherits them in MAKEFLAGS and would read the final layout instead
+# of the file that the fault damaged.
 SIGNOFF_CHECK_VARS = LANE_SHIFT_ODB=$(LANE_OUT)/6_final.odb TOP_SHIFT_ODB=$(TOP_OUT)/6_final.odb \
                      LANE_SHARE_ODB=$(LANE_OUT)/6_final.odb TOP_SHARE_ODB=$(TOP_OUT)/6_final.odb
 
@@ -262,7 +265,8 @@ signoff:
 	@passed=0; failed=0; verdicts=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  started=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_CHECK_VARS); then result=0; else result=1; fi; \
+	  case $$step in signoff-*) vars="" ;; *) vars="$(SIGNOFF_CHECK_VARS)" ;; esac; \
+	  if $(MAKE) --no-print-directory $$step $$vars; then result=0; else result=1; fi; \
 	  for level in $(SIGNOFF_LEVELS); do \
 	    if [ "$${level%%=*}" = "$$step" ]; then \
 	      verdict=$$($(PYTHON) scripts/signoff_verdict.py $${level#*=}/report.json $$started) || result=1; \

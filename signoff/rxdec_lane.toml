@@ -106,7 +106,9 @@ built     = "$lane/rxdec_lane_FF.lib"
 # -----------------------------------------------------------------------------
 
 # Each build damages a built file of the copy in place, and the own check
-# that reads the file must then fail.
+# that reads the file must then fail. Each command names the file that its
+# check reads on its own command line, which overrides any value of the same
+# variable that a calling make passes down in MAKEFLAGS.
 
 [[fault]]
 name    = "lane_cells_removed"
@@ -119,13 +121,13 @@ release = true
 [[fault]]
 name    = "lane_lvt_swapped_to_slvt"
 build   = "FAULT_ODB=$lane/3_place.odb openroad -no_init -no_splash -threads 2 -exit tests/faults/swap_to_slvt.tcl"
-command = "make check-slvt LANE_OUT=$lane THREADS=2"
+command = "make check-slvt LANE_OUT=$lane LANE_SHARE_ODB=$lane/3_place.odb THREADS=2"
 says    = "FAIL: SLVT is"
 needs   = ["$lane/3_place.odb"]
 
 [[fault]]
 name    = "lane_scan_enable_open"
 build   = "FAULT_ODB=$lane/3_place.odb openroad -no_init -no_splash -threads 2 -exit tests/faults/open_scan_enable.tcl"
-command = "make check-scan-shift LANE_OUT=$lane"
+command = "make check-scan-shift LANE_OUT=$lane LANE_SHIFT_ODB=$lane/3_place.odb"
 says    = "SHIFT FAIL rxdec_lane"
 needs   = ["$lane/3_place.odb"]
