@@ -143,6 +143,7 @@ Date       Level       Stage     Cells      WNS    TNS     Hold    Overflow DRC 
 2026-12-31 rxdec_top   glb route 69,165     -151.8 -31.3   3.2     0        n/a   n/a          2026-12-31-models.rst
 2026-12-31 top short   clock     67,571     -66.3  -0.4    -20.8   n/a      n/a   n/a          2026-12-31-models.rst
 2026-12-31 top short   glb route 69,061     -186.5 -0.4    -22.5   0        n/a   n/a          2026-12-31-models.rst
+2027-01-01 rxdec_lane  final     35,335     +2.2   0.0     6.8     0        0     4,545        2027-01-01-lane-faults.rst
 ========== =========== ========= ========== ====== ======= ======= ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
@@ -247,9 +248,13 @@ lane's rows and the base's equal those of lane run 8 and run 38, and the
 shorter revision's placement and clock rows those of run 35. Runs 40 and 41
 had not reached a final layout when this was written.
 
-The last five rows are lane run 10 and the top's runs 42 (base) and 43
-(shorter revision), made by make from an empty folder on commits 6f60bc4
+The five rows before the last are lane run 10 and the top's runs 42
+(base) and 43 (shorter revision), made by make from an empty folder on commits 6f60bc4
 (lane) and a425c90 (top, against the released lane models). Their
 placement rows equal those of runs 40 and 41 and are not repeated. Runs 42
-and 43 differ from runs 40 and 41 from global route on, and had not
-reached a final layout when this was written.
+and 43 differ from runs 40 and 41 from global route on, and did not reach
+a final layout: their build folder was lost with its machine.
+
+The last row, of 2027-01-01, is lane run 11, made by make from an empty
+folder on commit d236be0 and signed off under make with the overrides that make
+signoff passed before that commit (final row as sign-off reads it).

@@ -71,8 +71,12 @@ top now reads (`flow/pnr/lane_models`, commit a425c90) equal to its views
 (runs/2026-12-31-models.rst). Runs 42 (base) and 43 (shorter revision) on
 a425c90 repeat runs 40 and 41 through the clock tree but not through
 global route (-151.8 and -186.5 ps of setup at SS, cause not found); the
-base routed with no violation and was in its routed ECO, and the shorter
-revision in its detailed route, when this was written. Before them, runs
+base routed with no violation, and neither reached a final layout before
+their build folder was lost with its machine. The lane's eleventh run
+(commit d236be0, from an empty folder) repeats the tenth and gave SIGNOFF
+PASS, 31 checks, as the signoff-lane step of make signoff runs it, faults
+included, and its own steps of make signoff passed on its final layout
+(runs/2027-01-01-lane-faults.rst). Before them, runs
 40 (base) and 41 (shorter revision) were the latest, made by make from
 an empty folder on commit d70a699 against lane run 9
 (runs/2026-12-31-rebuild.rst). The base repeats run 38 exactly: -31.0 ps
@@ -222,13 +226,14 @@ lane's sign-off at `-j 1` 2 hours 15 minutes. Other targets:
 Each miss below is also listed, with its figure, in `tb/pending`.
 
 - Neither revision of the top is signed off on the mended RTL. Runs 40
-  and 41 (commit d70a699, lane run 9) had not reached a final layout when
-  this was written (runs/2026-12-31-rebuild.rst, section 3): the base was
-  in its routed ECO after a detailed route with no violation (-150.3 ps of
-  setup at global route; run 38, its exact repeat, read -30.1 ps after the
-  first pass of that ECO), and the shorter revision, also routed with no
-  violation, was in its routed ECO, whose repair read +6.0 ps of setup at
-  SS in its own session.
+  to 43 (commits d70a699 and a425c90) did not reach a final layout, since
+  their build folders were lost with their machines
+  (runs/2026-12-31-rebuild.rst, section 3; runs/2026-12-31-models.rst).
+  Run 40, the base, was in its routed ECO after a detailed route with no
+  violation (-150.3 ps of setup at global route; run 38, its exact repeat,
+  read -30.1 ps after the first pass of that ECO), and run 41, the shorter
+  revision, also routed with no violation, was in its routed ECO, whose
+  repair read +6.0 ps of setup at SS in its own session.
   Sign-off, the own checks of both revisions on their final layouts and
   the pin comparison have not run on the mended RTL. The floorplan checks
   of both revisions passed on the placements of runs 40 and 41.
@@ -239,7 +244,10 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   changed the tree for the sixth lane (runs/2026-12-29-top-tree.rst); none
   reached sign-off.
 - Release 1.0 is not made: `make signoff` has not run to its end from a
-  clean checkout since commit 77fd586.
+  clean checkout since commit 77fd586. On commit d236be0 only its lane
+  steps were run (signoff-lane and the lane's own checks, all passed;
+  runs/2027-01-01-lane-faults.rst); the six `short-check-*` steps, which
+  make signoff runs from that commit on, have not run within it.
 - The hand-off views were built on the earlier machine, of the sixth lane
   (`make handoff-lane`) and of the shorter revision's run 21 with it
   (`make handoff-short TOP_SHORT_OUT=build/short21l6`), and none has been
