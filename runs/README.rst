@@ -144,6 +144,12 @@ Date       Level       Stage     Cells      WNS    TNS     Hold    Overflow DRC 
 2026-12-31 top short   clock     67,571     -66.3  -0.4    -20.8   n/a      n/a   n/a          2026-12-31-models.rst
 2026-12-31 top short   glb route 69,061     -186.5 -0.4    -22.5   0        n/a   n/a          2026-12-31-models.rst
 2027-01-01 rxdec_lane  final     35,335     +2.2   0.0     6.8     0        0     4,545        2027-01-01-lane-faults.rst
+2027-01-01 rxdec_top   clock     68,191     -79.7  -15.2   -3.7    n/a      n/a   n/a          2027-01-01-top44.rst
+2027-01-01 rxdec_top   glb route 69,165     -151.8 -31.3   3.2     0        n/a   n/a          2027-01-01-top44.rst
+2027-01-01 rxdec_top   ECO 1     n/a        -29.3  n/a     n/a     n/a      n/a   n/a          2027-01-01-top44.rst
+2027-01-01 top short   clock     67,571     -66.3  -0.4    -20.8   n/a      n/a   n/a          2027-01-01-top44.rst
+2027-01-01 top short   glb route 69,153     -80.1  -0.2    -32.2   0        n/a   n/a          2027-01-01-top44.rst
+2027-01-01 top short   ECO 2     n/a        +12.9  0.0     10.0    n/a      0     n/a          2027-01-01-top44.rst
 ========== =========== ========= ========== ====== ======= ======= ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
@@ -258,3 +264,11 @@ a final layout: their build folder was lost with its machine.
 The last row, of 2027-01-01, is lane run 11, made by make from an empty
 folder on commit d236be0 and signed off under make with the overrides that make
 signoff passed before that commit (final row as sign-off reads it).
+
+The six rows after it are the top's runs 44 (base) and 45 (shorter
+revision), made by make from an empty top folder on commit 809408c against
+lane run 11 and its released models. Their placement rows equal those of
+runs 40 and 41 and are not repeated. The ECO rows are the repair's own
+figures in its session: the base's first pass before its hold repair,
+and the shorter revision's second pass, with hold at SS and FF. Neither run had reached a final layout when this
+was written.

@@ -9,87 +9,40 @@ arrival order on a 128-bit AXI4-Stream, and flows are installed over
 AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Top of run 40 after placement (commit d70a699, the same as run 38's): the north strip without rows, flow memories under it, the west logic beside the number and window memories, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
+![Top of run 44 after placement (commit 809408c, the same as runs 38 and 40): the north strip without rows, flow memories under it, the west logic beside the number and window memories, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
 
 ![Top of run 20 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
 
 ## Status
 
 The RTL was frozen at commit 9a3a012 and has changed since only for
-failing checks. The latest changes (659ff24, afd845d, 09d59b4, eb0d135)
-mend five faults that directed cases found at the ports: a datagram cut
-after exactly 16 bytes of a longer header, a late header verdict after a
-DTLS record whose length ends it before its sample, an install that ended
-while records of its flow still waited at the egress, a length overrun
-with a refused number leaving as REPLAY, and CONFIG bits 31:16 in the
-DTLS nonce. Each has a case in the testbench that fails on the earlier
-RTL (runs/2026-12-29-faults.rst). Earlier RTL changes after the freeze:
-aa8395a and 250a69c (top), 9e7e908 (the lane's round unit registers its
-selects), 69ae2d5 (the parser's beat checks take their inputs as
-arguments), 78ebe37 (the merge's metadata beat from registers of its own)
-and e049328 (the round unit's decode assertions off until the first
-reset).
+failing checks. The latest changes mend five faults found at the ports: a
+datagram cut after exactly 16 bytes of a longer header, a late header
+verdict after a DTLS record whose length ends it before its sample, an
+install that ended while records of its flow still waited at the egress,
+a length overrun with a refused number leaving as REPLAY, and CONFIG bits
+31:16 in the DTLS nonce (659ff24, afd845d, 09d59b4, eb0d135, with the
+timing changes fe38235, 51f8b6a, 55ac8ec and 9a1445c). Each has a case in
+the testbench that fails on the earlier RTL (runs/2026-12-29-faults.rst),
+and wider probes of all five passed (runs/2027-01-01-top44.rst, section 1).
+The bench, mutants and coverage pass at both levels on commit 809408c.
 
-The lane is **signed off**. Its RTL is unchanged by the mends. Its ninth
-run (`build/rxdec_lane`, made by make from an empty folder on commit
-d70a699, whose lane inputs are those of every commit since c8fae46) gave
-SIGNOFF PASS, 30 checks, in `signoff run signoff/rxdec_lane.toml -D
-lane=build/rxdec_lane -j 1` (`build/signoff/rxdec_lane`): setup +2.2 ps at
-SS, hold +6.8 ps at FF, utilization 54.02%, SLVT 16.5%, and its own checks
-(floorplan, SLVT share, utilization, scan shift on the final layout,
-four-state reset) passed (runs/2026-12-31-rebuild.rst). Every figure of
-its flow equals those of the sixth and eighth runs, which were signed off
-the same way on commits 42c4146 and c8fae46 (runs/2026-12-28-lane6.rst,
-runs/2026-12-29-faults.rst).
+The lane is **signed off**. Lane run 11 (`build/rxdec_lane`, made by make
+from an empty folder on commit d236be0, whose lane inputs are those of
+every commit since c8fae46) gave SIGNOFF PASS, 31 checks, in `make
+signoff-lane` on 809408c, and its own steps of make signoff passed on its
+final layout (runs/2027-01-01-top44.rst, section 2). Its flow figures equal
+those of lane runs 6 and 8 to 10.
 
-Neither revision of the top is signed off on the mended RTL. Runs 30
-(base) and 31 (shorter revision) on commit eb0d135 were stopped after
-global route at -160.8 and -292.0 ps of setup at SS, on paths that the
-mends had lengthened. Four timing changes of the RTL and of the top's
-synthesis followed (fe38235, 51f8b6a, 55ac8ec, 9a1445c;
-runs/2026-12-30-top32.rst): the merge sums a good record's beat count
-during its commit, the install hold-off's answers are registered where
-they are formed and the flow table reads them from its third drain cycle
-on, the lane search runs from every start lane with `last_lane`,
-`commit_pn` and `commit_flow` kept off the clock gates, and the payload
-credit is read from registered flags. None changes what is seen at the
-ports, apart from two more cycles in an install's drain, and the bench
-figures are unchanged.
-
-Two floorplan and placement changes followed from runs 34 to 37
-(runs/2026-12-30-top32.rst, section 3): the base has no rows in its north
-strip (a672a8f), and the base's global placement has a fixed target
-density of 0.50 (113a70c), since at the cells' share of the rows plus 0.10
-its header AES drifted into the strip or its S-box logic into the east
-column. The shorter revision, which has no strip, keeps the lane's target
-(d70a699), since at 0.50 its run 39 read -189.8 ps after placement on the
-reset and the record buses across the lane row.
-
-The lane's tenth run (commit 6f60bc4, from an empty folder) repeats the
-ninth and gave SIGNOFF PASS, 31 checks, with the released models that the
-top now reads (`flow/pnr/lane_models`, commit a425c90) equal to its views
-(runs/2026-12-31-models.rst). Runs 42 (base) and 43 (shorter revision) on
-a425c90 repeat runs 40 and 41 through the clock tree but not through
-global route (-151.8 and -186.5 ps of setup at SS, cause not found); the
-base routed with no violation, and neither reached a final layout before
-their build folder was lost with its machine. The lane's eleventh run
-(commit d236be0, from an empty folder) repeats the tenth and gave SIGNOFF
-PASS, 31 checks, as the signoff-lane step of make signoff runs it, faults
-included, and its own steps of make signoff passed on its final layout
-(runs/2027-01-01-lane-faults.rst). Before them, runs
-40 (base) and 41 (shorter revision) were the latest, made by make from
-an empty folder on commit d70a699 against lane run 9
-(runs/2026-12-31-rebuild.rst). The base repeats run 38 exactly: -31.0 ps
-after placement repair, -79.7 ps after the tree, and -150.3 ps of setup
-and +7.2 ps of hold at FF after global route, on the merge's beat queue
-select (`meta_push_reg`, 1,024 loads) and clock gate enables. Run 38 read
--79.6 ps after detailed routing and -30.1 ps after the first pass of its
-routed ECO before its folder was lost. The shorter revision repeats run 35
-(9a1445c): -31.0 ps after placement repair, -66.3 ps after the tree, and
--80.1 ps of setup and -32.2 ps of hold at FF after global route, with no
-overflow. It then routed with no violation. Neither has reached a final layout, and no sign-off,
-own check on a final layout or pin comparison of the top has run on the
-mended RTL.
+Neither revision of the top is signed off on the mended RTL. Runs 44
+(base) and 45 (shorter revision) were made by make from an empty top
+folder on 809408c. Both routed with no violation. The shorter revision's
+second routed ECO pass read +12.9 ps of setup at SS and +10.0 ps of hold.
+The base read -151.8 ps after global route and -29.3 ps after its first
+routed ECO pass, on `s_axil_bvalid_reg`. Neither run has reached a final
+layout, so no sign-off, own check on a final layout or pin comparison of
+the top has run on the mended RTL (runs/2027-01-01-top44.rst, sections 3
+and 4).
 
 The last finished layouts of the top, and its last sign-offs, are of the
 RTL before the mends and carry all five faults: the base's runs 17 and 20
@@ -100,11 +53,11 @@ machine they were made on, and `make` from this commit rebuilds neither.
 ## Targets and results
 
 Each figure names the run that produced it; the run records are in `runs/`.
-Bench figures come from the twelve bench runs on commits eb0d135 and
-55ac8ec (Verilator, RTL, with the RTL's assertions active); they equal those
-of the freeze at 9a3a012. The rows of the top's layout, from placement to sign-off, are of
-the RTL before the mends (runs 13 to 21, commits as named) and are not
-signed off for the current RTL; runs 30 to 39 did not reach a final layout.
+Bench figures come from the bench runs of `make ci-top-function` on
+commit 809408c (Verilator, RTL, with the RTL's assertions active); eb0d135
+and 55ac8ec gave the same. The rows of the top's layout after placement are
+of the RTL before the mends (runs 13 to 21, commits as named) and are not
+signed off for the current RTL; runs 30 to 45 did not reach a final layout.
 Placement figures are at SS (0.63 V, 100 C) in the functional mode
 with scan flops, clock gates, 5% derates and uncertainty, on placement
 parasitics with ideal clocks; the routed lane figures are on extracted
@@ -112,29 +65,29 @@ parasitics with its clock tree built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `aes128_gbps` | at least 52 | 52.86 | bench `case=workload128,idle_window=5000`, eb0d135 and 55ac8ec |
-| `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, eb0d135 and 55ac8ec |
-| `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, eb0d135 and 55ac8ec |
-| header verdict | 33 / 41 cycles | assertion silent in every run, the `short_length` case included (worst case L+30 / L+38 by design) | the twelve bench runs on eb0d135 and on 55ac8ec |
-| mutants, top (all / control) | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20; the four survivors, all in the lanes, are listed in tb/README.rst, section 7) | `make ci-top-function FUNCTION_THREADS=4` on commit d70a699 (55ac8ec gave the same); `make ci` from a fresh clone of afcbba3 gave 90% / 90% |
-| mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make ci-lane-function FUNCTION_THREADS=4` on commit d70a699, and `make ci` from a fresh clone of commit 394a7d3 |
-| coverage, top (lines / branches) | 90% / 90% | 99.18% / 98.62% | `make ci-top-function` on commits d70a699 and 55ac8ec (afcbba3: 99.17% / 98.61%) |
-| coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make ci-lane-function` on commit d70a699, and `make ci` from a fresh clone of commit 394a7d3 |
+| `aes128_gbps` | at least 52 | 52.86 | bench `case=workload128,idle_window=5000`, 809408c (eb0d135 and 55ac8ec gave the same) |
+| `aes256_gbps` | at least 38 | 39.00 | bench `case=workload256`, 809408c (eb0d135 and 55ac8ec gave the same) |
+| `packet_cycles` | at most 32 | 31.00 | bench `case=cycles256`, 809408c (eb0d135 and 55ac8ec gave the same) |
+| header verdict | 33 / 41 cycles | assertion silent in every run, the `short_length` case included (worst case L+30 / L+38 by design) | the bench runs on 809408c, eb0d135 and 55ac8ec |
+| mutants, top (all / control) | 85% / 70% | 93.3% / 90% (28 of 30, 18 of 20; the four survivors, all in the lanes, are listed in tb/README.rst, section 7) | `make ci-top-function FUNCTION_THREADS=3` on commit 809408c, runs/2027-01-01-top44.rst (d70a699 and 55ac8ec gave the same) |
+| mutants, lane (all / control) | 85% / 70% | 90% / 95% | `make signoff-lane` on commit 809408c (build/signoff/rxdec_lane), runs/2027-01-01-top44.rst |
+| coverage, top (lines / branches) | 90% / 90% | 99.18% / 98.62% | `make ci-top-function` on commit 809408c (d70a699 and 55ac8ec gave the same) |
+| coverage, lane (lines / branches) | 90% / 90% | 98.03% / 97.67% | `make signoff-lane` on commit 809408c |
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
-| top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 54,100 synthesized (9a1445c and d70a699, runs 34 to 41); 54,219 synthesized and 49,305 judged by the size check on 55ac8ec | synthesis of 9a1445c and 55ac8ec, `signoff run --only size` on 55ac8ec (build/signoff/size-top) |
+| top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 54,100 synthesized (9a1445c to 809408c, runs 34 to 45); 54,219 synthesized and 49,305 judged by the size check on 55ac8ec | synthesis of 9a1445c, 55ac8ec and 809408c, `signoff run --only size` on 55ac8ec (build/signoff/size-top) |
 | lane placed WNS at SS | at least -44 ps | -2.5 ps | lane run 4, runs/2026-12-27-closure.rst |
-| top placed WNS at SS, func | at least -44 ps | base -31.0 ps (the scan input of lane 0; then `rst_n` into `egress_hold_reg` at -35.6 ps); shorter revision -31.0 ps (the scan input of lane 0) | placement repair of runs 40 and 41 (commit d70a699), runs/2026-12-31-rebuild.rst; run 38 (113a70c) gave the base's figures too |
-| lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift | sign-off of lane run 9 (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2026-12-31-rebuild.rst; lane runs 6 and 8 gave the same |
-| lane utilization, final | 53% within 2 points | 54.02% | `scripts/utilization.tcl` on lane run 9 (and runs 6 and 8) |
-| lane clock pin slew at TT | at most 60 ps | 46.4 ps | sign-off of lane run 9 (and runs 6 and 8) |
-| SLVT share | at most 25% | lane 16.5%; top 4.3% and shorter revision 2.3% before the mends | `scripts/slvt_share.tcl` on lane runs 6, 8 and 9, run 20 and run 21 |
+| top placed WNS at SS, func | at least -44 ps | base -31.0 ps (the scan input of lane 0; then `rst_n` into `egress_hold_reg` at -35.6 ps); shorter revision -31.0 ps (the scan input of lane 0) | placement repair of runs 44 and 45 (commit 809408c), runs/2027-01-01-top44.rst; runs 38, 40 and 41 gave the same |
+| lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift | sign-off of lane run 11 in `make signoff-lane` on 809408c (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2027-01-01-top44.rst; lane runs 6 and 8 to 10 gave the same |
+| lane utilization, final | 53% within 2 points | 54.02% | `make check-utilization-lane` on lane run 11 (and runs 6 and 8 to 10) |
+| lane clock pin slew at TT | at most 60 ps | 46.4 ps | sign-off of lane run 11 (and runs 6 and 8 to 10) |
+| SLVT share | at most 25% | lane 16.5%; top 4.3% and shorter revision 2.3% before the mends | `make check-slvt` on lane run 11 (809408c), `scripts/slvt_share.tcl` on run 20 and run 21 |
 | top clock tree, setup at SS / hold at FF | 0 / 0 | -162.3 ps / -20.6 ps, on placement parasitics after the stage's repairs (run 13: -191.4 / -8.9 ps) | run 15, runs/2026-12-27-top15.rst, section 5 |
 | top port registers after the tree | within 44.4 ps | 0 of 772 over, 27.5 ps worst (placement parasitics); shorter revision: 0 of 771 over, 40.5 ps worst | trees of runs 15 and 16, runs/2026-12-27-top15.rst, sections 3 and 5 |
 | top global route | no overflow | 0 gcells; -94.9 ps setup at SS and -6.7 ps hold at FF after repair (run 13: -129.4 / -2.4 ps); shorter revision 0 gcells, -113.6 / -17.6 ps | runs 15 and 16, runs/2026-12-27-top15.rst, section 5 |
 | top outline, base / short | about 2:1 | 463.968 x 244.080 um (1.90:1) / 463.968 x 214.790 um (2.16:1) | runs/2026-12-26-outline.rst |
-| lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off of lane runs 6, 8 and 9 |
+| lane die area | at most 11,418 um2 | 11,417.7 um2 (57.456 x 198.720 um) | sign-off of lane runs 6 and 8 to 11 |
 | top channels | at most 12 um | 11.664 um | runs/2026-12-25-top-floorplan.rst |
-| lane static IR drop | 1% (lane share) | 0.17% VDD / 0.18% VSS | sign-off of lane run 9 (and runs 6 and 8) |
+| lane static IR drop | 1% (lane share) | 0.17% VDD / 0.18% VSS | sign-off of lane run 11 (and runs 6 and 8 to 10) |
 | top routed setup at SS / hold | 0 / 0 | +5.2 ps in func (`u_parse.job_dtls_reg` into `post_head[22]`) / +10.0 ps at FF, both modes; run 20: +3.9 / +10.0 ps | sign-off of run 17 (build/signoff/top17b, SIGNOFF PASS); run 20 (build/signoff/top20c, SIGNOFF PASS) |
 | top DRC / LVS / routing | clean | all three pass | sign-off runs of runs 13 and 15 |
 | top static IR drop | 1% (top share) | 0.72% VDD / 0.74% VSS (at `wire19302`); run 15: 1.29% / 1.24% | sign-off of run 17 |
@@ -145,7 +98,7 @@ parasitics with its clock tree built.
 | flat timing, both levels | 0 / 0 | base: **-18.8 ps** setup at SS from `rst_n` into `s_axil_bvalid_reg` with lane run 6 (run 20's tree was balanced against lane run 5's views); **-3.6 ps** inside lane 1 with lane run 5; hold passes with both (+6.8 / +2.2 ps at FF); every net annotated | `scripts/flat_timing` on run 20 with build/rxdec_lane (build/trial/flat_top20_lane6) and with build/lane5 (build/checkstop20) |
 | idle power | at most 15% | 4.94% (estimate: activity from an RTL run of the bench) | `scripts/idle_power` on runs 17 and 20 and build/lane5 |
 | scan shift through all chains | no broken or inverted bit | passes: 8 chains of 2,954 to 2,961 flops (1,709 or 1,710 in a lane), 128 bits each | `scripts/scan_shift_sim` on runs 13, 15 and 20 and build/lane5 |
-| four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists (250a69c), and on run 15's synthesized top netlist (78ebe37); on the RTL and the synthesized netlists of d70a699 | `scripts/four_state_sim` |
+| four-state reset | no control output unknown after reset | passes on the RTL and on both synthesized netlists of 809408c | `make check-four-state check-four-state-netlist` on 809408c, runs/2027-01-01-top44.rst |
 | top gate-level simulation, equivalence, structure, LVS | pass | pass on runs 13 and 15 | sign-off runs of runs 13 and 15 |
 | shorter revision pins | unchanged W/E/S, AXI4-Lite x and order | passes: 442 pin boxes (159 east, 107 north, 21 south, 155 west) on both revisions' final layouts | `make check-pins` on runs 20 and 21, and on earlier pairs |
 | shorter revision setup at SS / hold | 0 / 0 | +4.3 ps in func / +9.9 ps at FF, both modes, with lane run 6 and with lane run 5; run 19: +5.1 / +9.9 ps | sign-off of run 21 (build/signoff/short21l6 and short21, SIGNOFF PASS) |
@@ -189,20 +142,15 @@ It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels in the background while it synthesizes both levels, takes the lane
 through global placement, runs `signoff run --early` at both levels and
 checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
-A run from a fresh clone with an empty HOME passed its 8 steps in 16
-minutes on this machine (commits 99524d2 and 0782671), in 15 minutes on
-commit 90a0ade, in 13 minutes on commit 13b9f19, in 14 minutes on
-commit 32f9199, in 17 minutes on commit e332e8a and in 13 minutes on
-commits 26fd5ba and c2a6927, beside production runs, in 15 minutes on
-commit 9178485 beside runs 38 and 39, and in 15 minutes on
-commit afcbba3 on an otherwise idle machine.
-Every target takes `LANE_OUT` and `TOP_OUT`. The lane's results in this
-README come from `build/rxdec_lane` (the lane's ninth run, made from an
-empty folder). The top's come from the folders of runs 17 to 21 on an
-earlier machine, before the mends, as each row names; runs 40 and 41 are
-made in `build/rxdec_top` and `build/rxdec_top_short`. A lane run from
-synthesis to its views takes about 2 hours 20 minutes on 8 threads, and the
-lane's sign-off at `-j 1` 2 hours 15 minutes. Other targets:
+A run from a fresh clone with an empty HOME passes its 8 steps in 13 to
+17 minutes on this machine, last on commit 809408c. Every target takes
+`LANE_OUT` and `TOP_OUT`. The lane's results in this README come from
+`build/rxdec_lane` (lane run 11), and the top's runs 44 and 45 are made in
+`build/rxdec_top` and `build/rxdec_top_short`. A lane run from synthesis
+to its views takes about 2 hours 10 minutes on 8 threads, and its
+sign-off at `-j 4` 35 minutes. The top's routed ECO holds up to 20 GB and
+the shorter revision's ECO route 14 GB, so on this machine's 48 GB nothing
+else runs beside the two revisions' ECOs. Other targets:
 
 | Target | Action |
 |---|---|
@@ -223,20 +171,27 @@ lane's sign-off at `-j 1` 2 hours 15 minutes. Other targets:
 
 ## Open items
 
-Each miss below is also listed, with its figure, in `tb/pending`.
+Each miss of the project's own scripts below is also listed, with its
+figure, in `tb/pending`.
 
-- Neither revision of the top is signed off on the mended RTL. Runs 40
-  to 43 (commits d70a699 and a425c90) did not reach a final layout, since
-  their build folders were lost with their machines
-  (runs/2026-12-31-rebuild.rst, section 3; runs/2026-12-31-models.rst).
-  Run 40, the base, was in its routed ECO after a detailed route with no
-  violation (-150.3 ps of setup at global route; run 38, its exact repeat,
-  read -30.1 ps after the first pass of that ECO), and run 41, the shorter
-  revision, also routed with no violation, was in its routed ECO, whose
-  repair read +6.0 ps of setup at SS in its own session.
-  Sign-off, the own checks of both revisions on their final layouts and
-  the pin comparison have not run on the mended RTL. The floorplan checks
-  of both revisions passed on the placements of runs 40 and 41.
+- Neither revision of the top is signed off on the mended RTL, and
+  neither has a final layout of it. Runs 44 and 45 on 809408c routed with
+  no violation and were in their routed ECOs when this work ended
+  (runs/2027-01-01-top44.rst, section 4). Sign-off, the own checks of both
+  revisions on their final layouts, the pin comparison and the hand-off
+  views have not run on the mended RTL. The floorplan checks of both
+  revisions passed on the placements of runs 40 and 41, whose placements
+  runs 44 and 45 repeat.
+- The base's first routed ECO pass ends at -29.3 ps of setup at SS in the
+  flow, on `s_axil_bvalid_reg` (run 44). Whether sign-off, which times
+  `ctl_clk` one corner a session, reads the same has not been run.
+- The shorter revision's global route gives one of two results at a fixed
+  thread count on the same inputs: -80.1 ps after repair in runs 41 and 45,
+  -186.5 ps in run 43. The cause is not known.
+- With CONFIG bits 12:8 above 20, which the interface specification does
+  not allow and for which it states no outcome, the RTL gives HEADER for
+  every datagram of the flow, while the reference model decodes them
+  (runs/2027-01-01-top44.rst, section 1).
 - Flat timing of the base has not passed on any layout. On the RTL before
   the mends, run 20 failed it by 3.6 ps inside a lane with the fifth lane
   and by 18.8 ps on the input path from `rst_n` into `s_axil_bvalid_reg`
@@ -244,14 +199,13 @@ Each miss below is also listed, with its figure, in `tb/pending`.
   changed the tree for the sixth lane (runs/2026-12-29-top-tree.rst); none
   reached sign-off.
 - Release 1.0 is not made: `make signoff` has not run to its end from a
-  clean checkout since commit 77fd586. On commit d236be0 only its lane
-  steps were run (signoff-lane and the lane's own checks, all passed;
-  runs/2027-01-01-lane-faults.rst); the six `short-check-*` steps, which
-  make signoff runs from that commit on, have not run within it.
+  clean checkout since commit 77fd586. On commit 809408c its lane steps
+  passed (signoff-lane and the lane's own checks); the top's steps and the
+  six `short-check-*` steps have not run.
 - The hand-off views were built on the earlier machine, of the sixth lane
   (`make handoff-lane`) and of the shorter revision's run 21 with it
   (`make handoff-short TOP_SHORT_OUT=build/short21l6`), and none has been
-  built of runs 30 to 41. The comparison of run 21's models with flat
+  built of runs 30 to 45. The comparison of run 21's models with flat
   timing (`make handoff-compare COMPARE_REVISION=short`) gave a largest difference of +26.8 ps (late
   clock to output, `out_tdata[13]`, SS) against -40.4 ps with the fifth
   lane, and an early output 104.3 ps before the model's delay on
@@ -266,11 +220,9 @@ Each miss below is also listed, with its figure, in `tb/pending`.
 - A mutant of the dispatch's `last_lane` (its third candidate only)
   survives the top bench, which checks the lane order at the ports; the
   candidate is reached only when every lane is full.
-- Two parser mutants survived the sign-off draw on eb0d135 (`sample_owned`
-  held at 0 in `Pay`, and the start bound of `push_safe`), since only the
-  RTL's header verdict assertion caught them. The bench's sample spacing
-  check and the `sample_edge` case catch both in hand-built mutants
-  (tb/README.rst, section 3.7), and neither survives the sign-off draw in
-  `make ci` on afcbba3.
+- Two parser mutants (`sample_owned` held at 0 in `Pay`, and the start
+  bound of `push_safe`) are caught at the ports only by the bench's sample
+  spacing check and the `sample_edge` case (tb/README.rst, section 3.7);
+  before those, only the RTL's header verdict assertion caught them.
 - Flat timing's fault entry cannot pass while the script fails on the base's
   real layouts.
