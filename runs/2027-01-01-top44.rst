@@ -125,20 +125,20 @@ late clock stage (``5_4_route``) began at 08:50.
 
 No further run was started after 09:00, and this record was written while
 both runs were in progress; the session's end stops them. What each run
-had written last:
+had written last at 09:15:
 
 =================== ==================================== =====================================
-Run                 last checkpoint                      next stage
+Run                 last checkpoint                      stage in progress
 =================== ==================================== =====================================
-44 (base)           ``route/5_2_route.odb`` (detailed    first ECO pass (``5_2_1_eco``), in
-                    route, no violation)                 its hold judge
-45 (shorter)        ``5_3_route.odb`` (second ECO pass   late clock stage (``5_4_route``)
-                    routed, no violation)
+44 (base)           ``5_2_1_eco.odb`` (first ECO pass,   route of the changed nets
+                    with 157 hold buffers, 09:01)        (``5_2_route``)
+45 (shorter)        ``5_3_route.odb`` (second ECO pass   late clock stage (``5_4_route``): its
+                    routed, no violation, 08:50)         23 edits placed, their route session
 =================== ==================================== =====================================
 
 ``make top-final`` and ``make top-short`` take each run on from its last
 checkpoint, since every stage's stamp holds the content of its inputs.
 Sign-off, the own checks of the top on a final layout, the pin comparison
-and the hand-off views have not run on the mended RTL. Nothing of this
-work changes the design, its scripts or its limits, so runs 44 and 45
-stand as the layout of commit 809408c.
+and the hand-off views have not run on the mended RTL. The commits after
+809408c change only documents, so make on them finds the checkpoints of
+runs 44 and 45 up to date.
