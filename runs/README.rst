@@ -150,6 +150,13 @@ Date       Level       Stage     Cells      WNS    TNS     Hold    Overflow DRC 
 2027-01-01 top short   clock     67,571     -66.3  -0.4    -20.8   n/a      n/a   n/a          2027-01-01-top44.rst
 2027-01-01 top short   glb route 69,153     -80.1  -0.2    -32.2   0        n/a   n/a          2027-01-01-top44.rst
 2027-01-01 top short   ECO 2     n/a        +12.9  0.0     10.0    n/a      0     n/a          2027-01-01-top44.rst
+2027-01-01 rxdec_lane  final     35,335     +2.2   0.0     6.8     0        0     n/a          2027-01-01-top46.rst
+2027-01-01 rxdec_top   clock     68,191     -79.7  -15.2   -3.7    n/a      n/a   n/a          2027-01-01-top46.rst
+2027-01-01 rxdec_top   glb route 68,961     -150.3 -26.3   7.2     0        n/a   n/a          2027-01-01-top46.rst
+2027-01-01 rxdec_top   ECO 1     n/a        -34.1  -0.59   n/a     n/a      n/a   n/a          2027-01-01-top46.rst
+2027-01-01 top short   clock     67,571     -66.3  -0.4    -20.8   n/a      n/a   n/a          2027-01-01-top46.rst
+2027-01-01 top short   glb route 69,153     -80.1  -0.3    -32.2   0        n/a   n/a          2027-01-01-top46.rst
+2027-01-01 top short   ECO 1     n/a        +5.3   0.0     10.0    n/a      n/a   n/a          2027-01-01-top46.rst
 ========== =========== ========= ========== ====== ======= ======= ======== ===== ============ ===============================
 
 The three final rows marked 2026-12-27-lane5-top11.rst are sign-off runs:
@@ -272,3 +279,12 @@ runs 40 and 41 and are not repeated. The ECO rows are the repair's own
 figures in its session: the base's first pass before its hold repair,
 and the shorter revision's second pass, with hold at SS and FF. Neither run had reached a final layout when this
 was written.
+
+The last seven rows are lane run 12 and the top's runs 46 (base) and 47
+(shorter revision), made by make from an empty folder on commit 74aa8c8.
+Lane run 12's row gives its flow figures, which equal lane run 11's
+sign-off, and its views equal the released models byte for byte; it was
+not signed off again. The top's placement rows equal those of runs 44 and
+45 and are not repeated. The ECO rows are the first pass's own figures in
+its session after its setup repair, the shorter revision's hold after its
+padding. Neither top run had reached a final layout when this was written.

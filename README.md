@@ -9,7 +9,7 @@ arrival order on a 128-bit AXI4-Stream, and flows are installed over
 AXI4-Lite. The specification is in [doc/spec.rst](doc/spec.rst) and
 [doc/interface.rst](doc/interface.rst).
 
-![Top of run 44 after placement (commit 809408c, the same as runs 38 and 40): the north strip without rows, flow memories under it, the west logic beside the number and window memories, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
+![Top of run 44 after placement (commit 809408c, the same as runs 38, 40 and 46): the north strip without rows, flow memories under it, the west logic beside the number and window memories, four lanes in a row, merge in the east column](runs/rxdec_top_place.png)
 
 ![Top of run 20 after routing and fill: flow memories in the north-west, number and window memories beside the lanes, four lanes with their channels](runs/rxdec_top_route.png)
 
@@ -34,15 +34,22 @@ signoff-lane` on 809408c, and its own steps of make signoff passed on its
 final layout (runs/2027-01-01-top44.rst, section 2). Its flow figures equal
 those of lane runs 6 and 8 to 10.
 
-Neither revision of the top is signed off on the mended RTL. Runs 44
-(base) and 45 (shorter revision) were made by make from an empty top
-folder on 809408c. Both routed with no violation. The shorter revision's
-second routed ECO pass read +12.9 ps of setup at SS and +10.0 ps of hold.
-The base read -151.8 ps after global route and -29.3 ps after its first
-routed ECO pass, on `s_axil_bvalid_reg`. Neither run has reached a final
-layout, so no sign-off, own check on a final layout or pin comparison of
-the top has run on the mended RTL (runs/2027-01-01-top44.rst, sections 3
-and 4).
+Neither revision of the top is signed off on the mended RTL, and no
+layout of it has reached its final stage. The build folder of runs 44 and
+45 was lost, so runs 46 (base) and 47 (shorter revision) and lane run 12
+were made by make from an empty folder on 74aa8c8, whose design and flow
+inputs are those of 809408c. Lane run 12 repeats lane run 11 exactly. Both
+top runs routed with no violation. After the first routed ECO pass the
+shorter revision read +5.3 ps of setup at SS and +10.0 ps of hold, and the
+base -34.1 ps on `u_parse.head_avail[0]_reg`. Both were in their routed
+ECOs when this work ended, so no sign-off, own check on a final layout or
+pin comparison of the top has run on the mended RTL
+(runs/2027-01-01-top46.rst). From an empty folder the base took 4 hours
+41 minutes on this machine to the end of its first routed ECO pass, beside
+the shorter revision and the lane. Its later stages include three more
+routes of changed nets, of which the first took 41 and 49 minutes in
+the two runs, so a layout of the base and its sign-off do not fit into one working
+session from an empty folder.
 
 The last finished layouts of the top, and its last sign-offs, are of the
 RTL before the mends and carry all five faults: the base's runs 17 and 20
@@ -76,7 +83,7 @@ parasitics with its clock tree built.
 | lane cells (synthesis, `SBOX_COUNT` 16) | 44,000 planned limit | 28,223 (sign-off's count) | synthesis of 9e7e908, build/lane5 |
 | top cells (synthesis) | 36,000 planned, 54,000 size check (buffers and ties aside) | 54,100 synthesized (9a1445c to 809408c, runs 34 to 45); 54,219 synthesized and 49,305 judged by the size check on 55ac8ec | synthesis of 9a1445c, 55ac8ec and 809408c, `signoff run --only size` on 55ac8ec (build/signoff/size-top) |
 | lane placed WNS at SS | at least -44 ps | -2.5 ps | lane run 4, runs/2026-12-27-closure.rst |
-| top placed WNS at SS, func | at least -44 ps | base -31.0 ps (the scan input of lane 0; then `rst_n` into `egress_hold_reg` at -35.6 ps); shorter revision -31.0 ps (the scan input of lane 0) | placement repair of runs 44 and 45 (commit 809408c), runs/2027-01-01-top44.rst; runs 38, 40 and 41 gave the same |
+| top placed WNS at SS, func | at least -44 ps | base -31.0 ps (the scan input of lane 0; then `rst_n` into `egress_hold_reg` at -35.6 ps); shorter revision -31.0 ps (the scan input of lane 0) | placement repair of runs 44 and 45 (commit 809408c), runs/2027-01-01-top44.rst; runs 38, 40, 41, 46 and 47 gave the same |
 | lane routed setup / hold | 0 / 0 | +2.2 ps at SS / +6.8 ps at FF, in func and shift | sign-off of lane run 11 in `make signoff-lane` on 809408c (build/signoff/rxdec_lane, SIGNOFF PASS), runs/2027-01-01-top44.rst; lane runs 6 and 8 to 10 gave the same |
 | lane utilization, final | 53% within 2 points | 54.02% | `make check-utilization-lane` on lane run 11 (and runs 6 and 8 to 10) |
 | lane clock pin slew at TT | at most 60 ps | 46.4 ps | sign-off of lane run 11 (and runs 6 and 8 to 10) |
@@ -145,8 +152,8 @@ checks the lane's floorplan and scan targets (`scripts/check_floorplan.tcl`).
 A run from a fresh clone with an empty HOME passes its 8 steps in 13 to
 17 minutes on this machine, last on commit 809408c. Every target takes
 `LANE_OUT` and `TOP_OUT`. The lane's results in this README come from
-`build/rxdec_lane` (lane run 11), and the top's runs 44 and 45 are made in
-`build/rxdec_top` and `build/rxdec_top_short`. A lane run from synthesis
+`build/rxdec_lane` (lane run 11, which lane run 12 repeats), and the top's
+runs 46 and 47 are made in `build/rxdec_top` and `build/rxdec_top_short`. A lane run from synthesis
 to its views takes about 2 hours 10 minutes on 8 threads, and its
 sign-off at `-j 4` 35 minutes. The top's routed ECO holds up to 20 GB and
 the shorter revision's ECO route 14 GB, so on this machine's 48 GB nothing
@@ -175,19 +182,25 @@ Each miss of the project's own scripts below is also listed, with its
 figure, in `tb/pending`.
 
 - Neither revision of the top is signed off on the mended RTL, and
-  neither has a final layout of it. Runs 44 and 45 on 809408c routed with
+  neither has a final layout of it. Runs 46 and 47 on 74aa8c8 routed with
   no violation and were in their routed ECOs when this work ended
-  (runs/2027-01-01-top44.rst, section 4). Sign-off, the own checks of both
-  revisions on their final layouts, the pin comparison and the hand-off
-  views have not run on the mended RTL. The floorplan checks of both
-  revisions passed on the placements of runs 40 and 41, whose placements
-  runs 44 and 45 repeat.
-- The base's first routed ECO pass ends at -29.3 ps of setup at SS in the
-  flow, on `s_axil_bvalid_reg` (run 44). Whether sign-off, which times
-  `ctl_clk` one corner a session, reads the same has not been run.
-- The shorter revision's global route gives one of two results at a fixed
-  thread count on the same inputs: -80.1 ps after repair in runs 41 and 45,
-  -186.5 ps in run 43. The cause is not known.
+  (runs/2027-01-01-top46.rst, section 4). Sign-off, the own checks of both
+  revisions on their final layouts (the six `short-check-*` steps among
+  them), the pin comparison and the hand-off views have not run on the
+  mended RTL. The floorplan checks of both revisions passed on the
+  placements of runs 40 and 41, whose placements runs 44 to 47 repeat.
+- The base's first routed ECO pass ends at -34.1 ps of setup at SS in the
+  flow in run 46, on `u_parse.head_avail[0]_reg` (43 endpoints), and ended
+  at -29.3 ps on `s_axil_bvalid_reg` in run 44. On the extracted wires of
+  the route of its changes, run 46's second pass read -80.5 ps before its
+  repair, worse than before the first pass (-73.9 ps), and the shorter
+  revision's read -60.7 ps after the first pass had left +5.3 ps. The cause
+  was not examined. Neither second pass had finished when this work ended.
+- The global route of both revisions gives one of two results at a fixed
+  thread count on the same inputs. The base gave -150.3 ps after repair in
+  runs 38, 40 and 46 and -151.8 ps in runs 42 and 44, and the shorter
+  revision -80.1 ps in runs 41, 45 and 47 and -186.5 ps in run 43. The
+  router's own wire length already differs, and the cause is not known.
 - With CONFIG bits 12:8 above 20, which the interface specification does
   not allow and for which it states no outcome, the RTL gives HEADER for
   every datagram of the flow, while the reference model decodes them
