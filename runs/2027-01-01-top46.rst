@@ -114,18 +114,20 @@ and the base worse than before its first pass (-73.9 ps). Whether the
 whole-die iterations of the route moved wires of nets that the pass did
 not touch, or the pass's figures rested on estimates for the nets it
 changed, was not examined. The shorter revision's second pass repaired
-setup to +5.3 ps with hold at +10.3 ps (SS) and +6.2 ps (FF) before its
-padding.
+setup to +5.3 ps with hold at +10.0 ps at FF after padding one endpoint,
+and saved ``5_3_1_eco.odb`` at 19:40. The base's size-only pass had
+reached -64.8 ps (TNS -0.34 ns) at 19:47, with hold at +10.0 ps (SS) and
++9.9 ps (FF).
 
-What each run had written last when this record was committed (19:40):
+What each run had written last when this record was committed (19:48):
 
 =================== ==================================== =====================================
 Run                 last checkpoint                      stage in progress
 =================== ==================================== =====================================
 46 (base)           ``5_2_route.odb`` (first ECO pass    second, size-only pass
                     routed, no violation, 19:24)         (``5_3_1_eco``)
-47 (shorter)        ``5_2_route.odb`` (first ECO pass    second pass, padding and its
-                    routed, no violation, 19:11)         checkpoint (``5_3_1_eco``)
+47 (shorter)        ``5_3_1_eco.odb`` (second pass,      route of the changed nets
+                    +5.3 ps / +10.0 ps, 19:40)           (``5_3_route``)
 =================== ==================================== =====================================
 
 Sign-off, the own checks of the top on a final layout (the six
