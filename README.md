@@ -195,7 +195,9 @@ figure, in `tb/pending`.
   the route of its changes, run 46's second pass read -80.5 ps before its
   repair, worse than before the first pass (-73.9 ps), and the shorter
   revision's read -60.7 ps after the first pass had left +5.3 ps. The cause
-  was not examined. Neither second pass had finished when this work ended.
+  was not examined. The shorter revision's second pass repaired it to
+  +5.3 ps, and the base's size-only pass stood at -64.8 ps when this work
+  ended.
 - The global route of both revisions gives one of two results at a fixed
   thread count on the same inputs. The base gave -150.3 ps after repair in
   runs 38, 40 and 46 and -151.8 ps in runs 42 and 44, and the shorter
